@@ -1,0 +1,95 @@
+Towhee-TAC design review
+========================
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show with a failing
+case. A second review of the plan, by reading alone, added cases C1 to C5.
+Each row gives the failing case, its severity, the fix now in the
+specification, and the testbench run (``+test=NAME``) or script that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Clock gates keyed to the port valids freeze beats in flight: a single pass-through beat stops in stage 1 until the next beat, and after a one-product group the last beats stay in the pipeline, so the drain reads stale sums.
+     - serious
+     - Each data stage is gated by the valid entering it, valid and control flops are ungated, the reset is ORed into every gate enable, and the gate's test enable is ``scan_en``.
+     - ``passthrough`` (isolated one-cycle beats, latency 2), ``groups`` (one-product group followed by idle cycles)
+   * - R2
+     - The overrun rule "a group ends while the other bank drains" fires in every back-to-back group of three, so full rate cannot be reached; with a free coefficient order the true margin is zero.
+     - serious
+     - Ascending coefficient order, drain start at a fixed offset after the group's last beat, overrun defined per access (see C4 for the margin).
+     - ``workload`` (no flag at full rate), ``overrun`` (lag 126 and 127, short groups with the least and one fewer idle cycles)
+   * - R3
+     - The credit count at the east end saw about nine beats in flight from the spine with no credit, so short credit gaps lost beats.
+     - serious
+     - The sequencer keeps the count and debits it at read issue; ``res_credit`` is registered at the east column; the least count is 16 + *k* for a crossbar loop of *k* cycles.
+     - ``credits`` (gaps of several lengths, least count and one fewer, crossbar capacity checked)
+   * - R4
+     - The result sideband listed 17 bits in a 16-bit field.
+     - serious
+     - No last-beat mark: component 2 at index 127 is the last beat by the fixed order.
+     - every run checks every beat's fields against the interface note
+   * - R5
+     - A limb entry spans three ring words and the drain read the table live, so a write during a drain mixed an old constant with a new modulus.
+     - serious
+     - Words staged in the ring node, the entry committed in one ``clk`` cycle, constants latched at drain start, a commit takes effect from the next drain.
+     - ``ring`` (commit one cycle before, at and after a drain start; a write to the active limb during a drain)
+   * - R6
+     - A ``clk`` reset alone cleared the configuration and the credit count while the crossbar held beats, leaving a surplus or a stall.
+     - serious
+     - Configuration reset by ``ring_rst_n`` only; the credit count survives a ``clk`` reset and takes back the credits of cancelled reads.
+     - ``clk_reset`` (reset in mid-drain with credits outstanding, full-rate traffic after it against the crossbar's capacity, configuration used after the reset)
+   * - R7
+     - At six slices the square slice gives a 1.53:1 die with no middle channel.
+     - serious
+     - The slice outline is chosen with the slice count at trial synthesis; six slices use a rectangle and a three-tap spine tree.
+     - floorplan scripts and the floorplan check
+   * - R8
+     - The IR-drop split of 1.5% and 1.5% does not match the expected density.
+     - serious
+     - 1.0% slice and 2.0% top, with a derived bump map of about 40 um a rail.
+     - sign-off ``ir`` at both levels; the bump map derivation in the floorplan note
+   * - R9
+     - The latency list summed to 9 stages while the plan said 10.
+     - minor
+     - Every stage numbered; the write lands at edge 10.
+     - ``groups`` (latency at the ports), RTL assertions on the stage counts
+   * - R10
+     - The port-visible latency cannot tell a longer write path from a shorter drain.
+     - minor
+     - The testbench checks the total at the ports; RTL assertions hold each internal stage count.
+     - the assertions, each seen to fail by the extra-stage fault patches
+   * - C1
+     - Output budgets counted from the ``clk`` port cannot be met behind 600 ps of insertion, and about 1,440 input bits would need hold padding.
+     - serious
+     - Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``), so the insertion cancels; port registers are kept near the mean arrival by the clock tree.
+     - sign-off ``sdc`` and ``clocks`` (port registers near the mean), placed and routed timing
+   * - C2
+     - After a ``clk`` reset in mid-group the rest of the group looks like a new group, and a truncated sum is delivered without a flag.
+     - serious
+     - The mark means start of group at index 0 and end of group at index 127; after a reset beats are ignored until a start mark.
+     - ``clk_reset`` (stream resumed mid-group, and a group starting in the first cycle after the reset)
+   * - C3
+     - With ``ks_ready`` low and the queue full, the next drain's request has no entry and is lost.
+     - serious
+     - A drain reserves a request entry before its first read and waits while none is free.
+     - ``groups`` (queue full with ``ks_ready`` low, every request delivered)
+   * - C4
+     - A drain lagging 127 cycles reads its last entry at the same edge as the accumulating read of the group two later, on the same one-port SRAM.
+     - serious
+     - The margin is 126 cycles; an accumulating read while the bank's drain still has reads is an overrun, as is a write ahead of the drain.
+     - ``overrun`` (lag 126 passes, lag 127 drops the group)
+   * - C5
+     - Asynchronous reset assertion reaches a counter's bits in different cycles, so a credit count that must survive a ``clk`` reset can take a wrong value.
+     - serious
+     - Two stages without asynchronous reset follow each reset synchronizer, so both edges of every internal reset are synchronous.
+     - ``resets`` (both resets at minimum length from random starts), crossings check at sign-off

@@ -1,0 +1,360 @@
+Towhee-TAC design plan
+======================
+
+Towhee-TAC sums up to 128 CKKS ciphertext products in the NTT domain, so that
+the key-switch engine relinearizes and rescales the sum once. Each of
+``SLICES`` identical slices takes one coefficient of both operands per cycle,
+forms the three tensor components with three Karatsuba multipliers and adds
+them unreduced into 64-bit partial sums held in SRAM. When a group ends, its
+bank is drained through a Barrett reducer per slice, and the residues leave on
+the result stream. A shared top holds the group sequencer, the scale tracker,
+the key-switch request queue, the pass-through pipeline and the ring node.
+The ports, field layouts and ring registers are in the interface note; this
+note gives the behaviour behind them.
+
+Function
+--------
+
+For a coefficient with operands ``a = (a0, a1)`` and ``b = (b0, b1)`` a slice forms
+
+- ``d0 = a0*b0`` and ``d2 = a1*b1`` (28 x 28 bits),
+- ``m = (a0+a1)*(b0+b1)`` (29 x 29 bits) and ``d1 = m - d0 - d2``,
+
+and adds ``d0``, ``d1`` and ``d2`` to the partial sums at the coefficient's
+index. ``d1`` is formed before accumulation because ``d1 < 2^57`` while
+``m < 2^58``; with ``d1`` formed, 128 products stay below ``2^64``. The first
+product of a group writes without reading. Sums wrap modulo ``2^64``, which
+only a group of over 128 products could reach, and such products are not added.
+
+Each slice has two banks, each of three ``tac_sram_1r1w_128x64`` (one per
+component). Groups use the banks in turn: the group that opens after a reset
+uses bank 0, the next bank 1, and so on, a dropped group included.
+
+The residue of a 64-bit sum ``x`` for the limb's modulus ``q`` and constant
+``mu`` is computed exactly as follows, for any table contents:
+
+1. ``t = floor(x * mu / 2^64)`` (the 101-bit product's upper 37 bits),
+2. ``r0 = (x - t*q) mod 2^30``,
+3. ``r1 = r0 - q`` if ``r0 >= q``, else ``r0``; ``r2 = r1 - q`` if ``r1 >= q``, else ``r1``,
+4. the residue is ``r2 mod 2^28``.
+
+With ``2^27 < q < 2^28`` and ``mu = floor(2^64/q)``, ``x - t*q`` lies below
+``3q``, so the residue is ``x mod q``. The reference model uses the same steps,
+so it also matches the hardware for a table that is not set.
+
+Groups and the sequencer
+------------------------
+
+No group is open after a ``clk`` reset. A beat with index 0 and the mark opens
+a group. While no group is open, other beats are ignored. The beat with index
+127 and the mark closes the group, as its last product. Every product of an
+open group counts, and the beat at index 127 ends a product.
+
+The first product's limb, level, scale and tag are the group's. The scale
+tracker compares every later beat's limb, level and scale with these and sets
+the matching mismatch flag. ``rescale_pending`` is decided on the first beat,
+against the ``RESCALE_THRESHOLD`` in force then. Mismatched products are still
+added.
+
+Products after the 128th are not added: their reads and writes are suppressed,
+``too_long`` is set, and ``products`` stays at 128.
+
+Accumulating pipeline
+---------------------
+
+An operand beat at the port in cycle 0 is written to its partial sums at edge
+10. Each stage is a register loaded at the edge given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - edge
+     - where
+     - stage
+   * - 0
+     - top, west column
+     - operand input register (``tac_operand_in``), sideband decoded after it
+   * - 1
+     - top
+     - sequencer decision (open, first product, bank, suppressed) and fan-out register
+   * - 2
+     - slice, west edge
+     - slice input register
+   * - 3
+     - slice
+     - pre-add ``a0+a1``, ``b0+b1``
+   * - 4 to 7
+     - slice
+     - three multipliers: partial products, reduction and carry-propagate add
+   * - 8
+     - slice
+     - ``d1 = m - d0 - d2``; the SRAM samples the accumulating read at this edge
+   * - 9
+     - slice
+     - read data plus the products into the write register (zero in place of the read data for the first product)
+   * - 10
+     - slice
+     - SRAM write of the three partial sums
+
+The top keeps a copy of each beat's control (valid, index, bank, first
+product, suppressed) in step with the slices, so that it can decide the
+overrun rule at the read and the write. RTL assertions hold the stage counts
+from the top input register to the slice input register (2) and from the
+slice input register to the SRAM write (8).
+
+Drain
+-----
+
+A drain reads its bank's 384 entries in the result order, one read per cycle
+while credits last. The sequencer decides each read in a cycle *t*; the read
+reaches the slices in cycle *t* + 1, the SRAMs sample it at edge *t* + 2, and
+the result beat is on ``res_data`` in cycle *t* + 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - edge
+     - where
+     - stage
+   * - *t*
+     - top, spine
+     - read decision register: bank, component, index, limb constants
+   * - *t* + 1
+     - slice, north edge
+     - drain command register
+   * - *t* + 2
+     - slice
+     - SRAM read
+   * - *t* + 3
+     - slice
+     - read data register ``x``
+   * - *t* + 4 to *t* + 6
+     - slice
+     - ``x * mu``, three stages, giving ``t``
+   * - *t* + 7, *t* + 8
+     - slice
+     - low 30 bits of ``t * q``
+   * - *t* + 9
+     - slice
+     - ``r0``
+   * - *t* + 10
+     - slice
+     - ``r1``
+   * - *t* + 11
+     - slice, east edge
+     - ``r2``, slice output register
+   * - *t* + 12
+     - top, east column
+     - result register, driving ``res_valid`` and ``res_data``
+
+Drains run in group order, one at a time, from a queue of four groups, the
+group being drained included. A group enters the queue at edge *c* + 2. The drain of a group whose last beat was in cycle *c* can first issue a
+read in cycle *c* + 9, so that its first SRAM read (edge *c* + 11) follows the
+group's last write (edge *c* + 10). A read is issued in cycle *t* when:
+
+- the group is at the head of the queue and *t* is *c* + 9 or later,
+- the credit count at the start of cycle *t* is above zero, and
+- for its first read, a request entry can be reserved: entries held in the key-switch queue plus entries reserved are below 16.
+
+The next group's drain may issue its first read in the cycle after the last
+read of the previous one, so back-to-back groups of three products drain with
+no gap. The sequencer latches the limb's ``q`` and ``mu`` when a drain issues
+its first read, and the drain uses them throughout. A dropped group at the head
+of the queue reserves an entry, issues no read, and leaves the queue after one
+cycle; its request passes down the same delay line as a beat, so requests keep
+the group order. A group that closes while the queue holds four groups at the
+start of cycle *c* + 2 is lost, even if the head leaves in that cycle: it gets
+no drain and no request, and ``LOST`` counts it.
+
+If no drain is held up, the first result beat of a group leaves 22 cycles after
+the group's last operand beat (*c* + 9 + 13).
+
+Overrun
+-------
+
+A drain that is held up (by credits, by a full key-switch queue, or by an
+earlier drain) falls behind the group that reuses its bank two groups later.
+The sequencer checks each of that group's accesses to a bank with a drain
+that has reads left (active or waiting):
+
+- an accumulating read sampled at edge *e* while the bank's drain still has a read that reaches the SRAMs at edge *e* or later (including a drain that has not started), or
+- a partial-sum write of index *i* at edge *w* while the drain's read of component 2, index *i*, reaches the SRAMs at edge *w* or later.
+
+The sequencer decides both in the cycle two before the edge, the same cycle in
+which it decides a drain read for that edge.
+
+Either event drops the accumulating group: the drain keeps the SRAM, the
+access is suppressed, and every later read and write of the dropped group is
+suppressed too. The dropped group sends no result beats. Its request is sent
+in order with ``overrun`` set and ``products`` as counted, and ``OVERRUNS``
+counts it. The older group's results are exact.
+
+For back-to-back groups of three products at full rate, the drain of group
+*n* may lag by 126 cycles with no overrun. At a lag of 127 cycles its last read
+meets the first accumulating read of group *n* + 2's second product at the same
+edge, and group *n* + 2 is dropped. A stream of one-product groups needs at
+least 256 idle cycles after each group, since each drain takes 384 cycles.
+
+Credits
+-------
+
+The credit count is kept by the sequencer. Each read debits one credit when it
+is issued, so every beat between the SRAM and ``res_data`` owns a credit and
+the drain path never stalls. ``res_credit`` is registered at the east column
+and again in the spine, and the count takes it at the next edge, so a credit
+returned in cycle *u* can pay for a read in cycle *u* + 3. A read issued in
+cycle *t* leaves in cycle *t* + 13. If the crossbar returns a beat's credit *k*
+cycles after the beat (*k* >= 1), a full-rate drain needs at least
+13 + 3 + *k* = 16 + *k* credits; with fewer, the drain has a gap in every
+16 + *k* cycles. The count is set by writes to ``CREDIT`` and saturates at 255.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-stage synchronizer in its own domain, followed by two more stages without
+asynchronous reset. The logic uses only that last output, as a synchronous
+reset, so both edges of the internal reset are synchronous, and a step of a
+counter cannot see the reset on some bits and not on others. The ``clk`` reset
+reaches the slices through two more pipeline registers. ``ring_rst_n`` is also
+synchronized into the ``clk`` domain, the same way, as the configuration reset.
+In ``test_mode`` the reset ports are used directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - clears
+     - keeps
+   * - ``rst_n`` alone
+     - operand, pass-through and accumulating pipelines, open group, drain queue, drain pipeline, key-switch queue and reservations, result register
+     - configuration (limb table, threshold), status counters, credit count (with the credits of cancelled reads added back), ``res_credit`` path, the ring node and its handshake
+   * - ``ring_rst_n`` alone
+     - ring node, staging registers, handshake, limb table (to zero), threshold (to 0xFF), status counters
+     - the datapath and its traffic, the credit count; a drain that has started keeps its latched constants
+   * - both together
+     - everything, and the credit count (to zero)
+     -
+
+Let cycle *r* be the cycle in which ``rst_n`` falls and cycle *R* the first
+cycle whose ending edge samples it high again. The internal reset is asserted
+in cycles *r* + 2 to *R* + 3, ``pt_out_valid``, ``res_valid`` and ``ks_valid``
+are low from cycle *r* + 3, and the first operand or pass-through beat that is
+taken is in cycle *R* + 4. The ring node's reset follows the same pattern in
+``ring_clk`` cycles.
+
+The minimum length is eight cycles of the reset's own clock: eight ``clk``
+cycles for ``rst_n`` and eight ``ring_clk`` cycles for ``ring_rst_n``. Four
+cycles pass through the synchronizer and the two later stages, and the rest
+lets the two slice reset stages clear every slice pipeline before the first
+beat after the reset can reach the SRAMs. When both resets are asserted
+together, each must meet its own length.
+
+A ``clk`` reset in mid-drain cancels the beats between the read and
+``res_data``. The sequencer counts the reads that are issued and whose beats
+have not left, and adds that number back to the credit count as the reset
+takes effect. The beats that did leave are returned by the crossbar through
+``res_credit``, which is taken during the reset too. The count is therefore
+neither short nor over once the crossbar has returned its credits. Groups that
+were open or waiting to drain are lost without requests; the testbench restarts
+the stream with a start mark.
+
+Configuration
+-------------
+
+The configuration is the limb table (32 entries of a 28-bit ``q`` and a 37-bit
+``mu``, 2,080 bits), the rescale threshold and the credit count. It lives in
+the ``clk`` domain and is reset by ``ring_rst_n`` only. A limb entry is written
+as three ring words: ``LIMB_Q`` and ``LIMB_MU`` are staged in the ring node,
+and ``LIMB_COMMIT`` carries the limb number and the top five bits of ``mu``,
+and sends the whole entry across the handshake, where it is written in one
+``clk`` cycle. A drain latches its constants when it issues its first read, so
+a commit takes effect from the next drain to start, and a commit in the same
+cycle as a drain start is not seen by that drain.
+
+Ring node
+---------
+
+The ring node runs on ``ring_clk`` and forwards every word with a latency of
+two cycles. Writes that reach the ``clk`` domain use a four-phase request and
+acknowledge handshake through two-stage synchronizers at both ends. The
+``clk`` end is reset by the configuration reset only, so a ``clk`` reset alone
+neither loses nor repeats a write. The same handshake brings back a snapshot of
+the credit count and the status counters, refreshed continuously.
+
+Clocks, clock gating and scan
+-----------------------------
+
+``clk`` drives the whole datapath, and the slices use ``clk`` alone.
+``ring_clk`` drives only the ring node. Every data stage is clock-gated by the
+valid that enters that stage (``tac_clock_gate``), so a beat in flight keeps
+moving when the stream goes idle. Valid and control registers run on the free
+clock. The synchronous reset is ORed into every gate enable, and each gate's
+test enable is ``scan_en``.
+
+Scan chains are separate for each clock domain: two in each slice, four
+``clk`` chains and one ``ring_clk`` chain in the top, brought out in the order
+of the interface note. No chain ends on a synchronizer's first stage.
+
+Partitions
+----------
+
+``tac_slice`` is hardened once and placed ``SLICES`` times. Its ports are
+below; cycles are those of the top-level pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - port
+     - edge
+     - width
+     - timing and use
+   * - ``clk``
+     - north
+     - 1
+     -
+   * - ``rst``
+     - north
+     - 1
+     - synchronous reset, active high
+   * - ``acc_valid``, ``acc_first``, ``acc_bank``, ``acc_index``
+     - west
+     - 1, 1, 1, 7
+     - the beat's control, on the port in cycle 2 (sampled at edge 2); ``acc_valid`` is low for a suppressed beat
+   * - ``acc_data``
+     - west
+     - 112
+     - ``a0``, ``a1``, ``b0``, ``b1`` as in the operand beat, with ``acc_valid``
+   * - ``acc_read_kill``
+     - north
+     - 1
+     - on the port in cycle 7: suppresses the read sampled at edge 8 for the beat given in cycle 2
+   * - ``acc_write_kill``
+     - north
+     - 1
+     - on the port in cycle 9: suppresses the write at edge 10 for that beat
+   * - ``drain_valid``, ``drain_bank``, ``drain_component``, ``drain_index``
+     - north
+     - 1, 1, 2, 7
+     - a drain read, on the port in cycle *t* + 1
+   * - ``drain_q``, ``drain_mu``
+     - north
+     - 28, 37
+     - the drain's constants, with each read
+   * - ``out_valid``, ``out_residue``
+     - east
+     - 1, 28
+     - the residue, on the port in cycle *t* + 12
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - 1, 2, 2
+     - scan; ``scan_out`` is driven low in the RTL
+
+The top's units are ``tac_operand_in`` (west column), ``tac_group_seq`` and
+``tac_scale_tracker`` (spine), ``tac_result_out`` and ``tac_ks_queue`` (east
+column), ``tac_pass_through`` (one stage at each edge) and ``tac_ring_node``
+(spine, by the north edge).
