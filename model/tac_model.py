@@ -1,7 +1,7 @@
 import bisect
 from collections import deque
 
-SLICES = 8
+SLICES = 6
 MASK64 = (1 << 64) - 1
 QUEUE_ENTRIES = 16
 DRAIN_QUEUE = 4

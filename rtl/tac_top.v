@@ -1,6 +1,6 @@
 // Towhee-TAC ciphertext tensor multiply-accumulator, top level.
 module tac_top #(
-    parameter       SLICES = 8,
+    parameter       SLICES = 6,
     parameter [7:0] RING_NODE = 8'h3C
 ) (
     input                        clk,

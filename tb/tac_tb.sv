@@ -2,7 +2,7 @@
 
 module tac_tb;
 
-  localparam int SLICES = 8;
+  localparam int SLICES = 6;
   localparam int OPERAND_BITS = 112 * SLICES + 32;
   localparam int RESULT_BITS = 28 * SLICES + 16;
   localparam int SCAN_CHAINS = 2 * SLICES + 5;
