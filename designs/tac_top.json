@@ -1,0 +1,92 @@
+{
+  "top": "tac_top",
+  "files": [
+    "rtl/tac_clock_gate.v",
+    "rtl/tac_csa_tree.v",
+    "rtl/tac_sram_1r1w_128x64.v",
+    "rtl/tac_mul_pipe.v",
+    "rtl/tac_karatsuba_mul.v",
+    "rtl/tac_barrett.v",
+    "rtl/tac_slice.v",
+    "rtl/tac_reset_sync.v",
+    "rtl/tac_sync.v",
+    "rtl/tac_config.v",
+    "rtl/tac_group_seq.v",
+    "rtl/tac_ks_queue.v",
+    "rtl/tac_operand_in.v",
+    "rtl/tac_pass_through.v",
+    "rtl/tac_result_out.v",
+    "rtl/tac_ring_bridge.v",
+    "rtl/tac_ring_node.v",
+    "rtl/tac_scale_tracker.v",
+    "rtl/tac_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tac_tb",
+    "files": [
+      "tb/tac_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+case=workload",
+      "+case=groups",
+      "+case=queue",
+      "+case=overrun",
+      "+case=credits",
+      "+case=limbs",
+      "+case=clk_reset",
+      "+case=ring_reset",
+      "+case=reset_sweep"
+    ],
+    "seconds": 6
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tac_model.py",
+  "macros": [
+    "tac_slice",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tac_top/config.mk",
+    "sdc": [
+      "constraints/tac_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "throughput_per_slice",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

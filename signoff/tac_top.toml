@@ -1,0 +1,103 @@
+include = "signoff/tac_top.limits.toml"
+design = "designs/tac_top.json"
+
+[files]
+synth = "build/tac_top/results/asap7/tac_top/base/1_2_yosys.v"
+odb = "build/tac_top/results/asap7/tac_top/base/6_final.odb"
+gds = "build/tac_top/results/asap7/tac_top/base/6_final.gds"
+
+# PORT BUDGETS
+# OpenSTA times the data inputs of the scan registers with scan_en high, so shift mode keeps the functional
+# budgets on the functional ports.
+[[timing.port]]
+name = ["op_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = ["pt_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["pt_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = ["ks_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["func", "func_aged"]
+input_ns = [0.0, 0.230]
+output_ns = [0.0, 0.230]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tac_top_func.sdc"]
+
+[[mode]]
+name = "func_aged"
+sdc = ["constraints/tac_top_func_aged.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tac_top_shift.sdc"]
+
+[[macro]]
+name = "tac_slice"
+lef = "build/tac_top/slice/tac_slice.lef"
+gds = "build/tac_slice/results/asap7/tac_slice/base/6_final.gds"
+lib = { slow = "build/tac_top/slice/tac_slice_slow.lib", typical = "build/tac_top/slice/tac_slice_typical.lib", fast = "build/tac_top/slice/tac_slice_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.v"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "func_aged"]
+reason = "asserted asynchronously by the cluster, each reset reaches only its reset synchronizers outside test mode, and shift mode holds both off"
+
+# RING HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_node/write_request*", "ring_node/snapshot_request*", "ring_bridge/write_acknowledge*", "ring_bridge/snapshot_acknowledge*"]
+reason = "request and acknowledge of the four-phase handshakes between ring_clk and clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_node/write_kind*", "ring_node/write_value*", "ring_node/write_q*", "ring_node/write_mu*", "ring_bridge/snapshot[*"]
+reason = "held steady from before the request rises until it is acknowledged, and taken only once the synchronized request is seen"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan registers are swapped in after the floorplan and chained after global placement"
