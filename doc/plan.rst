@@ -220,7 +220,10 @@ reset, so both edges of the internal reset are synchronous, and a step of a
 counter cannot see the reset on some bits and not on others. The ``clk`` reset
 reaches the slices through two more pipeline registers. ``ring_rst_n`` is also
 synchronized into the ``clk`` domain, the same way, as the configuration reset.
-In ``test_mode`` the reset ports are used directly.
+In ``test_mode`` the reset ports are used directly: the internal reset is
+asserted in each cycle in which the port is low, and acts at that cycle's
+ending edge, still as a synchronous reset. ``test_mode`` must not change while
+either reset is asserted or within four cycles after its release.
 
 .. list-table::
    :header-rows: 1

@@ -28,6 +28,9 @@ MAY_RETRY = 4
 DONE_UNCHECKED = 16
 ALTERNATIVE = 32
 
+# RESET RECORD KINDS BEYOND RST_N (1) AND RING_RST_N (2)
+TEST_MODE = 4
+
 # CROSSBAR EVENTS
 SET_K = 0
 GAP_START = 1
@@ -168,6 +171,14 @@ class Case:
         self.reset(1, fall, cycles * CLK_PERIOD)
         return cycle + cycles
 
+    def test_mode_reset(self, cycle, cycles=8, margin=10):
+        """rst_n low for cycles from cycle, with test_mode high from margin cycles before to margin cycles after."""
+        # Both ports change a quarter period after the rising edge, so the testbench sees them at the falling edge.
+        early = CLK_PERIOD // 4
+        self.reset(TEST_MODE, (cycle - margin) * CLK_PERIOD - early, (cycles + 2 * margin) * CLK_PERIOD)
+        self.reset(1, cycle * CLK_PERIOD - early, cycles * CLK_PERIOD)
+        return cycle + cycles
+
     def ring_reset(self, cycle, ring_cycles=8):
         fall = cycle * CLK_PERIOD + 15
         self.reset(2, fall, ring_cycles * RING_PERIOD)
@@ -192,9 +203,10 @@ class Case:
         sim = model.Model(end)
         sim.segments = self.segments
         sim.ks_ready = sorted(self.ks)
+        test_windows = [(fall, fall + length) for kind, fall, length in self.resets if kind == TEST_MODE]
         for kind, fall, length in self.resets:
             if kind & 1:
-                sim.add_clk_reset(fall, length)
+                sim.add_clk_reset(fall, length, direct=any(first < fall < last for first, last in test_windows))
             if kind & 2:
                 sim.add_ring_reset(fall, length)
         sim.credit_k = [(cycle, value) for cycle, kind, value in self.crossbar if kind == SET_K]
@@ -404,8 +416,13 @@ def groups():
     at = case.configure(100, credits=24, threshold=0x80, limbs=4, k=3)
     case.limb(at, 5, MODULI[4], model.mu_for(MODULI[4]) - 5)
     case.limb(at + 60, 31, MODULI[5])
-    start = at + 200
-    tags = iter([0, 63, 21, 42, 7, 56, 13, 50, 33, 1, 62, 31, 32, 17, 46])
+
+    # moduli with dense low bits, and a constant below 2^36
+    case.limb(at + 120, 8, 0xB5C3B97)
+    case.limb(at + 180, 9, 0xE6D2A5F)
+    case.limb(at + 240, 10, 0x9A3C6ED, 0xC3A5F0E1B)
+    start = at + 400
+    tags = iter([0, 63, 21, 42, 7, 56, 13, 50, 33, 1, 62, 31, 32, 17, 46, 3, 44, 58])
     plan = [
         (1, dict(limb=0, level=0, scale=0x00)),
         (2, dict(limb=1, level=31, scale=0x7F)),
@@ -418,6 +435,9 @@ def groups():
         (3, dict(limb=1, level=4, scale=0x20, changes={2: dict(scale=0x21)})),
         (2, dict(limb=2, level=4, scale=0x20, changes={1: dict(limb=3)})),
         (1, dict(limb=3, level=4, scale=0x20, mode=3)),
+        (2, dict(limb=8, level=4, scale=0x20)),
+        (1, dict(limb=9, level=4, scale=0x20, mode=1)),
+        (3, dict(limb=10, level=4, scale=0x20)),
     ]
     cycle = follow(case, start, plan, tags)
 
@@ -548,6 +568,40 @@ def overrun_trial(gap, short_idle=None):
     return case.sim
 
 
+LATE_FOLLOWERS = [(1, 0), (3, 0), (3, 0), (3, 0), (3, 0)]
+LATE_PARTS = [(127, 7), (127, 9), (126, 9), (124, 7), (121, 9), (118, 9)]
+
+
+def late_trial(offset, length):
+    """Reads of the drain of the second of three one-product groups, counted from its close, under a credit gap."""
+    case = Case("trial", "", 41)
+    case.power_on()
+    start = case.configure(100, credits=24, limbs=1, k=2)
+    closes = overrun_part(case, start, [(1, offset, length)], [(1, 0)] * 3, tag_source())
+    case.build(closes[-1] + 1200)
+    return [read - closes[1] for read in case.sim.groups[1].reads]
+
+
+def first_stall(reads):
+    return next(n for n in range(1, BEATS) if reads[n] > reads[n - 1] + 1)
+
+
+def late_overrun_part(case, start, index, length, tags):
+    """Lays a one-product group whose writes first meet a stalled drain at index; returns its close and the last one."""
+    offset = 400 + 256 + index - first_stall(late_trial(400, length))
+    reads = late_trial(offset, length)
+    assert first_stall(reads) == 256 + index, (index, first_stall(reads))
+    closes = overrun_part(case, start, [(1, offset, length)], [(1, 0)] * 3, tags)
+
+    # The fourth group writes index - 1 one edge after the drain reads it, and the stall of a credit gap taken in
+    # component 2 lets the drain's read of index reach the SRAMs at or after the write's edge.
+    close = closes[1] + reads[255 + index] + 121 - index
+    assert close - 127 > closes[2] + 1
+    case.group(close - 127, 1, next(tags), seed=310)
+    followers = back_to_back(case, close + 1, LATE_FOLLOWERS, tags, seed=320)
+    return close, followers[-1]
+
+
 def overrun():
     inside = next(gap for gap in range(60, 200) if max(lags(overrun_trial(gap), [1, 2])) >= 126)
     assert max(lags(overrun_trial(inside), [1, 2])) == 126, lags(overrun_trial(inside), [1, 2])
@@ -562,7 +616,8 @@ def overrun():
     assert not any(group.dropped for group in overrun_trial(write_inside, "write").groups)
     assert [group.dropped for group in overrun_trial(write_inside + 1, "write").groups] == [0, 0, 0, 1]
 
-    case = Case("overrun", "drain lag of 126 and 127 cycles, short groups with the least and one fewer idle cycles", 41)
+    case = Case("overrun", "drain lag of 126 and 127 cycles, short groups with the least idle, overruns at the last writes",
+                41)
     case.power_on()
     start = case.configure(100, credits=24, limbs=1, k=2)
     tags = tag_source(8)
@@ -574,13 +629,28 @@ def overrun():
         start = closes[-1] + 2 * BEATS + 400
         for n in range(4):
             case.pass_beats(closes[1] + 50 * n, 1 + n)
+
+    # overruns at the last writes of a group, each on bank 1 and then on bank 0
+    late = []
+    for index, length in LATE_PARTS:
+        for bank in (1, 0):
+            close, last = late_overrun_part(case, start, index, length, tags)
+            late.append((close, index, bank))
+            start = last + 2 * BEATS + 400
     end = start + 300
     case.read(end - 150, REGISTER_OVERRUNS)
     case.read(end - 140, REGISTER_CREDIT)
     case.build(end)
-    drops = [group.dropped for group in case.sim.groups]
+    groups = case.sim.groups
+    drops = [group.dropped for group in groups]
     assert sum(drops) >= 3 and not any(drops[:5]) and not any(drops[10:16]), drops
-    assert drops[-8:] == [0, 0, 0, 0, 0, 0, 0, 1], drops
+    assert drops[22:30] == [0, 0, 0, 0, 0, 0, 0, 1], drops
+    for close, index, bank in late:
+        number = next(group.number for group in groups if group.close == close)
+        part = groups[number - 3:number + 1 + len(LATE_FOLLOWERS)]
+        assert groups[number].bank == bank and groups[number].dropped_by == ("write", index), vars(groups[number])
+        assert [group.dropped for group in part] == [0, 0, 1, 1, 0, 0, 0, 0, 0], drops
+        assert groups[number - 1].dropped_by == ("write", 0) and not any(group.lost for group in part)
     return case
 
 
@@ -735,11 +805,24 @@ def clk_reset():
     cycle = closes[-1] + 2 * BEATS + 300
     case.read(cycle - 150, REGISTER_CREDIT)
     case.read(cycle - 140, REGISTER_OVERRUNS)
+
+    # test_mode: rst_n in mid-drain with a request held, then normal traffic
+    case.ready(cycle, 0)
+    closes = back_to_back(case, cycle, [(1, 0), (1, 0)], tags, seed)
+    fall = closes[0] + model.DRAIN_START + BEATS + 150
+    case.pass_beats(fall - 20, 50)
+    release = case.test_mode_reset(fall)
+    case.ready(release + 20, 1)
+    closes = back_to_back(case, release + 30, [(3, 0), (3, 0)], tags, seed)
+    cycle = closes[-1] + 2 * BEATS + 300
+    case.read(cycle - 150, REGISTER_CREDIT)
+    case.read(cycle - 140, REGISTER_REQUESTS)
     end = cycle
     case.build(end)
     sim = case.sim
-    assert sum(group.lost for group in sim.groups) >= 2
+    assert sum(group.lost for group in sim.groups) >= 3
     assert not any(group.dropped for group in sim.groups)
+    assert sum(request.get("take") is None for request in sim.requests) == 1
     return case
 
 

@@ -163,6 +163,7 @@ class Group:
         self.scale_mismatch = 0
         self.limb_mismatch = 0
         self.dropped = 0
+        self.dropped_by = None
         self.too_long = 0
         self.lost = False
         self.products = 1
@@ -200,8 +201,12 @@ class Model:
         release = period_cycle_at(fall + length)
         return fall_cycle + 2, release + 3
 
-    def add_clk_reset(self, fall, length):
-        self.clk_resets.append(self.reset_window(fall, length, clk_cycle_at))
+    def add_clk_reset(self, fall, length, direct=False):
+        if direct:
+            # In test_mode the port is the internal reset, so it acts from the edge that first samples it low.
+            self.clk_resets.append((clk_cycle_at(fall), clk_cycle_at(fall + length) - 1))
+        else:
+            self.clk_resets.append(self.reset_window(fall, length, clk_cycle_at))
 
     def add_ring_reset(self, fall, length):
         first, last = self.reset_window(fall, length, clk_cycle_at)
@@ -402,6 +407,7 @@ class Model:
                             hit = reads_before <= 256 + index
                         if hit:
                             group.dropped = 1
+                            group.dropped_by = (kind, index)
                             counters["overruns"] = min(counters["overruns"] + 1, 0xFFFF)
                             break
 

@@ -156,8 +156,21 @@ module tac_tb;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
   // RESETS
+  localparam int CLK_RESET = 1;
+  localparam int RING_RESET = 2;
+  localparam int TEST_MODE = 4;
+
   int clk_resets = 0;
   int ring_resets = 0;
+  int test_mode_windows = 0;
+
+  task automatic set_reset(input int kind, input logic asserted);
+    case (kind)
+      CLK_RESET: rst_n = !asserted;
+      RING_RESET: ring_rst_n = !asserted;
+      default: test_mode = asserted;
+    endcase
+  endtask
 
   task automatic drive_resets(input int kind);
     int count;
@@ -172,22 +185,25 @@ module tac_tb;
         fall = real'(record[63:0]) * 1.0e-4;
         length = real'(record[95:64]) * 1.0e-4;
         if (fall > $realtime) #(fall - $realtime);
-        if (kind == 1) rst_n = 1'b0;
-        else ring_rst_n = 1'b0;
-        if (kind == 1) clk_resets++;
-        else ring_resets++;
+        set_reset(kind, 1'b1);
+        case (kind)
+          CLK_RESET: clk_resets++;
+          RING_RESET: ring_resets++;
+          default: test_mode_windows++;
+        endcase
         #(length);
-        if (kind == 1) rst_n = 1'b1;
-        else ring_rst_n = 1'b1;
+        set_reset(kind, 1'b0);
       end
     end
   endtask
 
-  initial drive_resets(1);
-  initial drive_resets(2);
+  initial drive_resets(CLK_RESET);
+  initial drive_resets(RING_RESET);
+  initial drive_resets(TEST_MODE);
 
   // The internal resets are released through a two-stage synchronizer and two more stages, and assert through
   // the two later stages; these copies give the cycles in which the block is in reset as seen at its ports.
+  // In test_mode rst_n itself is the internal reset, and the cases change it before the falling edge.
   logic [3:0] clk_sync = '0;
   logic [3:0] ring_sync = '0;
   logic clk_sync_seen = 1'b0;
@@ -207,7 +223,7 @@ module tac_tb;
 
   always @(posedge ring_clk) ring_sync[3:2] <= ring_sync[2:1];
 
-  wire clk_in_reset = !clk_sync[3];
+  wire clk_in_reset = test_mode ? !rst_n : !clk_sync[3];
   wire ring_in_reset = !ring_sync[3];
 
   // DATA GENERATORS
@@ -468,6 +484,7 @@ module tac_tb;
   int requests_withdrawn = 0;
   logic showing = 1'b0;
   logic [63:0] shown = '0;
+  logic was_in_reset = 1'b0;
 
   task automatic ks_schedule();
     logic [255:0] event_word;
@@ -488,6 +505,7 @@ module tac_tb;
       show = int'(request[95:64]);
     end
     else show = -1;
+    if (ks_valid === 1'b1 && was_in_reset) fail("ks_valid high in the cycle after a cycle of internal reset");
     if (ks_valid === 1'b1) begin
       if (showing) begin
         if (ks_data !== shown) fail("ks_data changed before the request was taken");
@@ -534,6 +552,7 @@ module tac_tb;
     drive_operands();
     drive_pass_through();
     load_pass_through();
+    was_in_reset = clk_in_reset;
     if (cycle == end_cycle) finish_run();
     if (cycle > end_cycle + 100) fail("watchdog: run did not end");
   end
@@ -699,6 +718,9 @@ module tac_tb;
                choices_new);
     $display("CHECK resets: %0d rst_n and %0d ring_rst_n pulses, every output checked through them, %0d requests withdrawn",
              clk_resets, ring_resets, requests_withdrawn);
+    if (test_mode_windows > 0)
+      $display("CHECK test_mode: %0d windows, rst_n used as the internal reset without synchronizer stages",
+               test_mode_windows);
     $display("CHECK operands: %0d beats driven", beats_driven);
     if (figure_last > figure_first) begin
       $display("FIGURE coefficients_per_cycle %0.3f", real'(SLICES * window_beats) / real'(figure_last - figure_first + 1));
