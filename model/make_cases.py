@@ -436,7 +436,7 @@ def groups():
         (2, dict(limb=2, level=4, scale=0x20, changes={1: dict(limb=3)})),
         (1, dict(limb=3, level=4, scale=0x20, mode=3)),
         (2, dict(limb=8, level=4, scale=0x20)),
-        (1, dict(limb=9, level=4, scale=0x20, mode=1)),
+        (3, dict(limb=9, level=4, scale=0x20)),
         (3, dict(limb=10, level=4, scale=0x20)),
     ]
     cycle = follow(case, start, plan, tags)
