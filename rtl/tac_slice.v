@@ -263,12 +263,14 @@ module tac_slice (
     reg [6:0] entry_history;
     reg       write_kill_seen;
     reg [9:0] command_history;
+    reg [15:0] check_key;    // 16'hC3A5 once a reset has acted
 
     always @(posedge clk) begin
         if (rst) begin
             entry_history <= 7'b0;
             write_kill_seen <= 1'b0;
             command_history <= 10'b0;
+            check_key <= 16'hC3A5;
         end else begin
             entry_history <= {entry_history[5:0], beat_valid[2]};
             write_kill_seen <= acc_write_kill;
@@ -276,8 +278,10 @@ module tac_slice (
         end
     end
 
+    // Gate-level runs start from arbitrary register contents, so the checks
+    // wait for the first reset.
     always @(posedge clk) begin
-        if (!rst) begin
+        if (!rst && check_key == 16'hC3A5) begin
             write_stage_count: assert ((|bank_write) == (entry_history[6] & ~write_kill_seen));
             drain_stage_count: assert (out_valid == command_history[9]);
         end

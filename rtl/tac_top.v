@@ -398,6 +398,7 @@ module tac_top #(
     reg [6:0]              entry_index;
     reg [OPERAND_BITS-1:0] entry_operands;
     reg [11:0]             read_history;
+    reg [15:0]             check_key;    // 16'hC3A5 once a reset has acted
 
     always @(posedge clk) begin
         port_valid <= op_valid;
@@ -408,16 +409,21 @@ module tac_top #(
         entry_operands <= port_operands;
         if (reset) begin
             read_history <= 12'd0;
+            check_key <= 16'hC3A5;
         end else begin
             read_history <= {read_history[10:0], drain_valid};
         end
     end
 
+    // Gate-level runs start from arbitrary register contents, so the checks
+    // wait for the first reset.
+    wire checks_on = !reset && check_key == 16'hC3A5;
+
     always @(posedge clk) begin
-        if (!reset && acc_valid) begin
+        if (checks_on && acc_valid) begin
             assert (entry_valid && entry_index == acc_index && entry_operands == acc_data);
         end
-        if (!reset) begin
+        if (checks_on) begin
             assert (out_valid == {SLICES{read_history[10]}});
             assert (res_valid == read_history[11]);
         end
