@@ -1,0 +1,223 @@
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+export FLOW_HOME
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+.DEFAULT_GOAL := help
+
+# COMMON
+ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# A stage stamp lists its inputs: the named sections of config.mk ($(2), a
+# regular expression), settings given on the command line ($(4)) and the
+# hashes of the stage's own files and of the previous stamp ($(3)). It is
+# rewritten only when that list changes, and results depend on stamps, so
+# make restarts from the first stage whose inputs changed.
+define stage_stamp
+	@mkdir -p $(@D)
+	@{ awk '/^# [A-Z][A-Z ]*$$/ { on = ($$0 ~ /^# ($(2))$$/) } on' $(1); echo '$(4)'; \
+	   cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(3)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else diff $@ $@.new || true; mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# RTL files of a module and all it instantiates, one module a file named
+# after it. Platform cells and macros are not in rtl/, so they drop out.
+rtl_children = $(wildcard $(patsubst %,$(ROOT)/rtl/%.v,$(shell sed -n 's/^ *\(tac_[a-z0-9_]*\) \+[#a-z_].*/\1/p' $(1))))
+rtl_tree = $(if $(filter-out $(1),$(2)),$(call rtl_tree,$(sort $(1) $(2)),$(call rtl_children,$(sort $(1) $(2)))),$(1))
+
+.PHONY: FORCE help
+FORCE:
+
+help:
+	@echo "slice-synth slice-floorplan slice-place slice-timing slice-check slice-image ci-slice-place"
+
+# TAC_SLICE
+SLICE_CONFIG  = $(ROOT)/flow/tac_slice/config.mk
+SLICE_FLOW    = $(ROOT)/flow/tac_slice
+SLICE_WORK    = $(ROOT)/build/tac_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/tac_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/tac_slice/base
+SLICE_OBJECTS = $(SLICE_WORK)/objects/asap7/tac_slice/base
+SLICE_STAMPS  = $(SLICE_WORK)/stamps
+
+SLICE_RTL     ?= $(call rtl_tree,,$(ROOT)/rtl/tac_slice.v)
+SLICE_SDC     ?= $(ROOT)/constraints/tac_slice.sdc
+SLICE_SDC_ALL  = $(SLICE_SDC) $(ROOT)/constraints/tac_slice_interfaces.sdc $(ROOT)/build/grade/grade_setup.tcl
+
+# Synthesis maps without SLVT, which then comes only from timing repair, so
+# that its share stays within the 35% limit.
+SLICE_SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) TAC_ROOT=$(ROOT) \
+             VERILOG_FILES="$(SLICE_RTL)" SDC_FILE=$(SLICE_SDC) DONT_USE_CELLS="$(DONT_USE)"
+
+# Scripts outside the stages run in the flow's own environment.
+# The mode SDCs name their files from the project root.
+slice_run = bash -c 'source $(SLICE_OBJECTS)/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+                     cd $(ROOT) && TAC_ROOT=$(ROOT) $(OPENROAD) $(1)'
+
+.PHONY: slice-synth slice-floorplan slice-place-gp slice-place slice-vars \
+        slice-timing slice-check slice-image ci-slice-place
+
+# stamps
+$(SLICE_STAMPS)/synth: $(SLICE_SDC_ALL) FORCE
+	$(call stage_stamp,$(SLICE_CONFIG),DESIGN|SYNTHESIS,$(SLICE_RTL) $(SLICE_SDC_ALL) $(SLICE_FLOW)/setup.tcl,\
+	  $(DONT_USE) / $(SLICE_SYNTH_DONT_USE))
+
+$(SLICE_STAMPS)/floorplan: $(SLICE_STAMPS)/synth FORCE
+	$(call stage_stamp,$(SLICE_CONFIG),FLOORPLAN,$< $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/pdn.tcl \
+	  $(ROOT)/flow/common/scan_replace.tcl)
+
+$(SLICE_STAMPS)/place: $(SLICE_STAMPS)/floorplan FORCE
+	$(call stage_stamp,$(SLICE_CONFIG),PLACEMENT,$< $(ROOT)/flow/common/scan_stitch.tcl)
+
+# stages
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys DONT_USE_CELLS="$(SLICE_SYNTH_DONT_USE)"
+	$(SLICE_ORFS) do-1_synth
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_STAMPS)/floorplan $(SLICE_RESULTS)/1_synth.odb
+	$(SLICE_ORFS) do-floorplan
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_STAMPS)/place $(SLICE_RESULTS)/2_floorplan.odb
+	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Timing repair on the placed design, ahead of the clock tree.
+$(SLICE_RESULTS)/3_6_place_repair_timing.odb: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_ORFS) do-3_6_place_repair_timing
+
+slice-synth: $(SLICE_RESULTS)/1_synth.odb
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-place-gp: $(SLICE_RESULTS)/3_3_place_gp.odb
+slice-place: $(SLICE_RESULTS)/3_place.odb
+
+slice-vars:
+	@$(SLICE_ORFS) vars >/dev/null
+
+# reports
+slice-timing: $(SLICE_RESULTS)/3_6_place_repair_timing.odb slice-vars
+	for stage in 3_place 3_6_place_repair_timing; do \
+	  TIMING_ODB=$(SLICE_RESULTS)/$$stage.odb TIMING_SDC=$(ROOT)/constraints/tac_slice_func.sdc \
+	    $(call slice_run,$(ROOT)/flow/common/placed_timing.tcl) > $(SLICE_REPORTS)/timing_$$stage.rpt; \
+	done
+
+slice-check: slice-place slice-vars
+	CHECK_ODB=$(SLICE_RESULTS)/3_place.odb $(call slice_run,$(ROOT)/scripts/check_floorplan.tcl)
+
+slice-image: slice-place
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(SLICE_RESULTS)/3_place.odb IMAGE=$(SLICE_WORK)/placement.png \
+	  $(OPENROAD) $(ROOT)/flow/common/save_image.tcl
+
+# ci
+ci-slice-place: slice-place-gp slice-vars
+	CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb $(call slice_run,$(ROOT)/flow/common/check_place.tcl)
+	CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb $(call slice_run,$(ROOT)/scripts/check_floorplan.tcl)
+
+# TAC_TOP
+TOP_CONFIG  = $(ROOT)/flow/tac_top/config.mk
+TOP_FLOW    = $(ROOT)/flow/tac_top
+TOP_WORK    = $(ROOT)/build/tac_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/tac_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/tac_top/base
+TOP_OBJECTS = $(TOP_WORK)/objects/asap7/tac_top/base
+TOP_STAMPS  = $(TOP_WORK)/stamps
+TOP_CORES  ?= 4
+
+# The slice is a black box, known by its views, so the top's RTL tree stops at
+# it. The views are written from the slice's database, one corner a session.
+top_tree = $(if $(filter-out $(1),$(2)),$(call top_tree,$(sort $(1) $(2)),$(filter-out %/tac_slice.v,$(call rtl_children,$(sort $(1) $(2))))),$(1))
+
+TOP_RTL           ?= $(call top_tree,,$(ROOT)/rtl/tac_top.v)
+TOP_SDC           ?= $(ROOT)/constraints/tac_top.sdc
+TOP_SDC_ALL        = $(TOP_SDC) $(ROOT)/constraints/tac_top_interfaces.sdc $(ROOT)/build/grade/grade_setup.tcl
+SLICE_VIEWS       ?= $(TOP_WORK)/slice
+SLICE_VIEW_SOURCE ?= $(SLICE_RESULTS)/3_place.odb
+SLICE_VIEW_FILES   = $(SLICE_VIEWS)/tac_slice.lef $(SLICE_VIEWS)/tac_slice_slow.lib $(SLICE_VIEWS)/tac_slice_fast.lib
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_CORES) TAC_ROOT=$(ROOT) \
+           DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+           VERILOG_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(DONT_USE)" \
+           SLICE_LEF=$(abspath $(SLICE_VIEWS))/tac_slice.lef \
+           SLICE_SLOW_LIB=$(abspath $(SLICE_VIEWS))/tac_slice_slow.lib \
+           SLICE_FAST_LIB=$(abspath $(SLICE_VIEWS))/tac_slice_fast.lib
+
+top_run = bash -c 'source $(TOP_OBJECTS)/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+                   cd $(ROOT) && TAC_ROOT=$(ROOT) openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(1)'
+
+.PHONY: top-slice-views top-synth top-floorplan top-place-gp top-place top-vars \
+        top-timing top-image top-bumps ci-top-place
+
+# slice views
+$(TOP_WORK)/slice/tac_slice.lef: $(SLICE_VIEW_SOURCE) $(TOP_FLOW)/slice_views.tcl
+	@$(SLICE_ORFS) vars >/dev/null
+	@mkdir -p $(@D)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(@D) \
+	    bash -c 'source $(SLICE_OBJECTS)/vars.sh && cd $(@D) && \
+	      openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(TOP_FLOW)/slice_views.tcl' \
+	    > $(@D)/views_$$corner.log; \
+	done
+
+top-slice-views: $(TOP_WORK)/slice/tac_slice.lef
+
+# stamps
+$(TOP_STAMPS)/synth: $(SLICE_VIEWS)/tac_slice.lef $(TOP_SDC_ALL) FORCE
+	$(call stage_stamp,$(TOP_CONFIG),DESIGN|SYNTHESIS,$(TOP_RTL) $(TOP_SDC_ALL) $(SLICE_VIEW_FILES),$(DONT_USE))
+
+$(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE
+	$(call stage_stamp,$(TOP_CONFIG),FLOORPLAN,$< $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl)
+
+$(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan FORCE
+	$(call stage_stamp,$(TOP_CONFIG),PLACEMENT,$< $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/repair.tcl \
+	  $(TOP_FLOW)/repeaters.tcl)
+
+# stages
+# As in the slice, synthesis maps without SLVT, which only timing repair adds.
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_SL"
+	$(TOP_ORFS) do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/1_synth.odb
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/place $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place-gp: $(TOP_RESULTS)/3_3_place_gp.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+top-vars:
+	@$(TOP_ORFS) vars >/dev/null
+
+# reports
+top-timing: top-place top-vars
+	TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=$(ROOT)/constraints/tac_top_func.sdc \
+	  $(call top_run,$(ROOT)/flow/common/placed_timing.tcl) > $(TOP_REPORTS)/timing_3_place.rpt
+
+top-image: top-place
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE=$(TOP_WORK)/placement.png \
+	  openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(ROOT)/flow/common/save_image.tcl
+
+# ci
+ci-top-place: top-place-gp top-vars
+	CHECK_ODB=$(TOP_RESULTS)/3_3_place_gp.odb $(call top_run,$(ROOT)/flow/common/check_place.tcl)
+
+top-bumps: top-floorplan
+	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_FILE=$(TOP_WORK)/bumps.toml \
+	  openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(TOP_FLOW)/bumps.tcl
