@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with the long-life derates and 27 ps of setup
+uncertainty; before the clock tree it is taken with ideal clocks and
+placement parasitics. Area is standard cells and SRAMs. Figures that involve
+the SRAM rest on its typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 9 9 9 8 7 10
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - slice-p1
+     - f585519
+     - tac_slice detailed placement, 125.28 x 125.28 um
+     - -51.6
+     - -368
+     - +13.3
+     - --
+     - --
+     - 6,925 (49%)
+   * - slice-p2
+     - 72d5e96
+     - tac_slice detailed placement, 120.53 x 120.96 um
+     - -43.0
+     - -474
+     - +12.6
+     - --
+     - --
+     - 6,925 (51.8%)
+   * - slice-p2r
+     - 72d5e96
+     - slice-p2 plus timing repair after placement
+     - -0.5
+     - -0.7
+     - +12.6
+     - --
+     - --
+     - 6,930 (51.8%)
+
+Records of the runs that decided something:
+
+- ``size_decision.rst``: first synthesis of both levels and the slice count.
+- ``slice_first_placement.rst``: the first placed slices and their worst paths.
+- ``bench_and_mutants.rst``: the testbench on the RTL, coverage and the mutant draws.
