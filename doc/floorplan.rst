@@ -1,0 +1,376 @@
+Top-level floorplan and clocking
+================================
+
+The top places its slices in two rows with their north edges facing each
+other across a spine, so that every slice takes its clock, reset and drain
+control from the spine. Operands and pass-through data enter at the west edge,
+results, key-switch requests and the pass-through output leave at the east
+edge, and the ring, clocks, resets and scan enter at the north edge. The data
+of each interface therefore flows west to east, as it does inside a slice.
+
+- The south row is placed R0 and the north row MX, so a slice's north edge
+  faces the spine in both rows and its west edge stays west.
+- A column at the west edge holds the operand input and fan-out registers and
+  the first pass-through stage. A column at the east edge holds the result
+  register, the key-switch request queue and the second pass-through stage.
+- The spine holds the group sequencer, the scale tracker, the configuration
+  table, the ring node with its bridge, the reset synchronizers and the clock
+  trunk.
+- The vertical channels between slice columns hold repeaters and clock
+  branches only. The margins at the north and south edges hold repeaters.
+
+The operand, pass-through and result buses run east-west on M6 over the
+slices, at the height of the slice pins that they serve, and come down to the
+pins in the channels and columns. M7 carries the vertical runs and the clock
+trunk. Nothing is buffered inside a slice, so the repeaters stand in the
+channels, the columns and the spine.
+
+The sizes below are derived in the flow from the slice outline, which is read
+from the slice's abstract, and from five widths that are set in one place
+with the other flow settings.
+
+Slice outline
+-------------
+
+The slice outline is chosen with the slice count, because two rows of square
+slices give a 2:1 die only at four columns. Its area comes from the placed
+slice at 52% utilization, with the SRAMs counted as occupied. Its shape comes
+from the 2:1 die with plain columns: at three columns and the widths below,
+three slice widths must equal four slice heights plus 21.6 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - quantity
+     - value
+     - note
+   * - slice cells after placement (scan and design repair included)
+     - 5,560 um2
+     - 39,280 cells
+   * - six SRAMs of 8.36 x 33.6 um, and taps
+     - 1,750 um2
+     -
+   * - core at 52% utilization, SRAMs counted as occupied
+     - 14,060 um2
+     - 7,310 um2 occupied
+   * - die across, slice width w
+     - 51.84 + 3w um
+     - columns 12.096 and 16.416, two channels of 11.664
+   * - die down, slice height h
+     - 36.72 + 2h um
+     - margins 2 x 6.48, spine 23.76
+   * - 2:1 die
+     - w = 7.2 + 4h/3
+     -
+   * - h = 2.16k with w on the 0.432 um grid
+     - k = 44, 47, 50
+     - 133.92 x 95.04, 142.56 x 101.52, 151.2 x 108 um
+   * - outline, k = 47
+     - 142.56 x 101.52 um
+     - core 140.4 x 99.36 um, 13,950 um2, 52.4% at placement
+   * - die at six slices
+     - 479.52 x 239.76 um
+     - exactly 2:1
+   * - SRAM strip, three mirrored pairs along the south edge
+     - 30.03 um
+     - between the SRAMs of a pair, whose pins face each other
+
+The outline's width is a multiple of 0.432 um (sites and M5 tracks) and its
+height a multiple of 2.16 um (rows and M4 tracks), so that the slice pins land
+on the top's tracks. The SRAM strip runs along the long edge.
+
+Die
+---
+
+The die is the west column, the slice columns and channels, and the east
+column across, and two margins, two slice rows and the spine down. All five
+widths are rounded onto the placement and track grids (0.432 um across,
+2.16 um down). One more 2.16 um step is reserved in the spine, since the
+north row may move towards the spine by up to one step to put its mirrored
+pins on the M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - width
+     - value
+     - rule
+   * - west column
+     - 12.096 um
+     - 12 um, rounded up
+   * - east column
+     - 16.416 um
+     - 16 um, rounded up
+   * - channel between slice columns
+     - 11.664 um
+     - 12 um at most, rounded down
+   * - spine
+     - 21.6 um + 2.16 um
+     - 20 um at least, rounded up, plus the step for the north row
+   * - margin at north and south
+     - 6.48 um
+     - 5 um, rounded up
+   * - core margin
+     - 1.08 um
+     - four rows
+
+The die is then made 2:1. If the slices make it too tall, the two edge
+columns widen by the same amount. Otherwise the spine grows. The flow warns
+when the columns widen by more than one grid step, and names the slice
+outline that would fill the die with plain columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - case
+     - slice (um)
+     - die (um)
+     - ratio
+     - edge columns (um)
+   * - six slices
+     - 142.56 x 101.52
+     - 479.52 x 239.76
+     - 2.000
+     - 12.1 and 16.4
+   * - six slices, square outline
+     - 125.28 x 125.28
+     - 574.56 x 287.28
+     - 2.000
+     - 85.5 and 89.9
+   * - eight slices, square outline
+     - 125.28 x 125.28
+     - 574.99 x 287.28
+     - 2.002
+     - 17.3 and 21.6
+   * - eight slices, first sizing
+     - 101 x 101
+     - 468 x 232
+     - 2.02
+     - 12 and 16
+
+At six slices the square outline that the slice first had gives a die 44%
+larger, the excess all in the edge columns. With the first sizing's smaller
+slice and the widths unrounded, the same rule gives about 118 x 86 um and a
+die of about 405 x 203 um.
+
+Six slices stand in two rows of three. There is then no channel at the middle
+of the die: the two channels lie a third and two thirds of the way across.
+
+Regions and pins
+----------------
+
+Each cell of the top is placed in the region of its unit, found by its RTL
+instance name. The pass-through is split by its stage names, and its unnamed
+glue (the gate enables and valid resets) goes with the stage that it drives.
+The regions hold the units during global placement only. They are removed
+before design repair, since legalization keeps cells of no region out of
+every region, and the repeaters that repair adds belong to none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - region
+     - units
+     - extent
+   * - west
+     - ``operand_in``, first stage of ``pass_through``
+     - west column, full core height
+   * - east
+     - ``result_out``, ``ks_queue``, second stage of ``pass_through``
+     - east column, full core height
+   * - spine
+     - ``group_seq``, ``scale_tracker``, ``configuration``, ``ring_node``, ``ring_bridge``, reset synchronizers and the rest
+     - between the rows, from column to column
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - edge
+     - ports
+     - layers
+   * - west
+     - ``op_*``, ``pt_in_*``
+     - M4, M6
+   * - east
+     - ``res_*``, ``ks_*``, ``pt_out_*``
+     - M4, M6
+   * - north
+     - ``ring_*``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5, M7
+
+Each port has a buffer, which stands next to its pin. The buffers of the
+west and east ports join the column at their edge, and those of the north
+ports stand in the north margin.
+
+Signals route on M2 to M7. M8 and M9 carry the supply only.
+
+Repeaters
+---------
+
+One slice width of M6 meets the 80 ps transition limit at SS only with a
+BUFx6f or stronger repeater. Design repair after placement therefore uses
+BUFx6f and stronger buffers only, and estimates wires with the RC of M6 and
+M7, where the long nets run. Timing and hold repair later may use any
+buffer.
+
+Design repair estimates the slew of a long wire at about two and a half
+times what timing then reads, and so would put a BUFx6f every 36 um of M6.
+Long wires are therefore repaired first against 200 ps, which spaces BUFx12f
+about 85 um apart (35 ps read by timing), and the 80 ps limit is then met on
+the rest. A repeater that would land on a slice is moved west or east, along
+its bus, to the nearest channel or column, so the long buses are repeated at
+the channel crossings, about one slice width apart.
+
+Clocking
+--------
+
+``clk`` enters at the north edge, at the centre of the channel nearest the
+die centre. At four columns that is the middle channel, whose centre is also
+the centre of the four column taps.
+
+- The trunk runs on M7 down that channel, across the north row, to the
+  spine (about one slice height).
+- Along the spine it branches on M6 as an H-tree: one branch point at the
+  channel, two half-trunks of one column pitch each way, then two arms of
+  half a column pitch to the four column taps. All paths from the pin to a
+  tap are equal by construction.
+- Each tap feeds the two slices of its column at their ``clk`` pins, which
+  both face the spine, and the top registers near it.
+- Inside a slice the tree runs on M4 and M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - budget at SS
+     - value
+     - share
+   * - insertion from ``clk`` to any register
+     - 600 ps
+     -
+   * - top trunk, pin to slice ``clk`` pin
+     - about 300 ps
+     - half
+   * - slice tree
+     - about 300 ps
+     - half
+   * - skew across slices
+     - 100 ps
+     -
+
+At six slices the clock comes down channel 1 (or 2), which lies between two
+of the three columns. The spine tree then has three taps: two arms of half a
+column pitch to the neighbouring columns and one of one and a half column
+pitches to the far column. The two short arms are padded with delay to match
+the long one, so the three taps stay within the skew budget.
+
+``ring_clk`` drives only the ring node and its bridge in the spine, and its
+pin stands on the north edge with the ring ports.
+
+Power grid
+----------
+
+The slice grid ends in M5 straps, which are its supply pins. The top carries
+the current on M8 and M9, which hold no signal, and takes it down on M6 and M7
+over the slices and the top's own rows. Its own cells get M5 straps only
+where the top has rows, since the slices block M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 40
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - direction
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - horizontal
+     - rails on the top's rows
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical
+     - top rows only, joins the rails to M6
+   * - M6
+     - 0.288
+     - 10.8
+     - horizontal
+     - crosses the slices' M5 straps, which are joined to it
+   * - M7
+     - 0.544
+     - 10.8
+     - vertical
+     -
+   * - M8
+     - 1.6
+     - 6.4
+     - horizontal
+     -
+   * - M9
+     - 1.6
+     - 6.4
+     - vertical
+     - pin layer, fed from the bumps
+
+Pitches are those of one net. VDD and VSS alternate at half the pitch.
+
+- The vias between M6 and M7 are cut at a pitch of 0.34 um by 0.08 um, since
+  the default arrays place V6 cuts 34 nm apart against the 45 nm rule.
+- The vias between M8 and M9 are cut at 0.114 um.
+- The platform gives M8 and M9 no resistance. The flow sets 8.4 and 8.9
+  mohm/um from the extraction rules, so that the grid analysis can run.
+
+Static IR drop and bump map
+---------------------------
+
+The 3% drop allowed for each rail is shared between the levels, since their
+drops add: 1.0% inside a slice and 2.0% in the top grid, from the bumps to
+the slice pins and the top's rails. The top grid gets the larger share
+because at 2.5 to 3 W/mm2 it carries the current of every slice.
+
+The drop of a grid fed at bumps grows with the power density and with the
+square of the bump pitch. The kit's reference case read 1.3% at 1.6 W/mm2
+with each rail's bumps 50 um apart, fed at points on the straps under 16 um
+pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - bump pitch a rail
+     - 2.5 W/mm2
+     - 3 W/mm2
+     - note
+   * - 50 um
+     - 2.0%
+     - 2.4%
+     - over the 2.0% share
+   * - 44.8 um (7 straps)
+     - 1.6%
+     - 2.0%
+     - no margin
+   * - 38.4 um (6 straps)
+     - 1.2%
+     - 1.4%
+     - chosen
+
+The bump map therefore places each rail's bumps 38.4 um apart in both
+directions, six M9 strap pitches, on a lattice centred on the die. The VSS
+lattice is offset by half a pitch in both directions, so the bumps form a
+checkerboard 27 um apart. Each bump feeds every strap of its net under its
+16 um pad, which is three straps at the 6.4 um pitch, at its centre and 6 um
+above and below. At the six-slice die of 479.52 x 239.76 um this gives 65
+VDD and 72 VSS bumps, with up to nine feed points each. ``make top-bumps`` writes
+the feed points from the straps of the built grid, in the form that the
+sign-off power sources take.
+
+Figures that rest on the slice's abstract, such as the top's placed timing,
+are estimates until the slice is routed and its views are written again.

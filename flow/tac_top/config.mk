@@ -1,0 +1,72 @@
+export DESIGN_NAME     = tac_top
+export DESIGN_NICKNAME = tac_top
+export PLATFORM        = asap7
+
+TOP_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# DESIGN
+# VERILOG_FILES, SDC_FILE and the slice views (SLICE_LEF, SLICE_SLOW_LIB,
+# SLICE_FAST_LIB) come from the project Makefile.
+export SYNTH_BLACKBOXES = tac_slice
+export ADDITIONAL_LEFS  = $(SLICE_LEF)
+export ADDITIONAL_LIBS  = $(SLICE_SLOW_LIB)
+
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
+
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/setup.tcl
+export SKIP_REPORT_METRICS   = 1
+
+# SYNTHESIS
+# slang reads the immediate assertions of the RTL, which Yosys's own parser
+# does not.
+export SYNTH_HDL_FRONTEND = slang
+# Hierarchy is kept so that every cell carries its unit's instance name, which
+# the floorplan uses to fence the units.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+
+# FLOORPLAN
+# Widths around the slices in um. The slice outline comes from its LEF, and the
+# die follows from both, as derived in the floorplan note.
+export TOP_WEST_COLUMN = 12
+export TOP_EAST_COLUMN = 16
+export TOP_CHANNEL     = 12
+export TOP_SPINE       = 20
+export TOP_MARGIN      = 5
+export TOP_CORE_MARGIN = 1.08
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# PLACEMENT
+# The flow's own port buffers would join no unit region, so ports.tcl buffers
+# the ports instead and puts the west and east buffers in their columns.
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/ports.tcl
+export PRE_RESIZE_TCL       = $(TOP_FLOW)/repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/repeaters.tcl
+export DONT_BUFFER_PORTS    = 1
+export PLACE_DENSITY        = 0.55
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5 M7
+
+# Buffers that timing-driven placement adds join no region either and were
+# left at the region edges, so placement is driven by wire length alone and
+# the repeaters come with the design repair after it.
+export GPL_TIMING_DRIVEN = 0
+
+# CLOCK TREE
+export MIN_CLK_ROUTING_LAYER = M4
+export HOLD_SLACK_MARGIN     = 10
+
+# ROUTING
+# M8 and M9 carry only the supply.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
