@@ -101,3 +101,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan registers are swapped in after the floorplan and chained after global placement"
+
+# STAGE-COUNT ASSERTIONS
+# Each patch adds one register stage that the ports alone would show only as
+# a shifted total; the RTL assertions on the internal stage counts must fire.
+[[fault]]
+patch = "tests/faults/slice_extra_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/top_extra_stage.patch"
+fails = "bench"
