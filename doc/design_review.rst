@@ -6,7 +6,7 @@ in it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show with a failing
 case. A second review of the plan, by reading alone, added cases C1 to C5.
 Each row gives the failing case, its severity, the fix now in the
-specification, and the testbench run (``+test=NAME``) or script that covers
+specification, and the testbench run (``+case=NAME``) or script that covers
 it.
 
 .. list-table::
@@ -22,7 +22,7 @@ it.
      - Clock gates keyed to the port valids freeze beats in flight: a single pass-through beat stops in stage 1 until the next beat, and after a one-product group the last beats stay in the pipeline, so the drain reads stale sums.
      - serious
      - Each data stage is gated by the valid entering it, valid and control flops are ungated, the reset is ORed into every gate enable, and the gate's test enable is ``scan_en``.
-     - ``passthrough`` (isolated one-cycle beats, latency 2), ``groups`` (one-product group followed by idle cycles)
+     - ``groups`` (isolated one-cycle pass-through beats at latency 2, a one-product group followed by idle cycles), ``clk_reset`` (``rst_n`` while the stream is idle)
    * - R2
      - The overrun rule "a group ends while the other bank drains" fires in every back-to-back group of three, so full rate cannot be reached; with a free coefficient order the true margin is zero.
      - serious
@@ -42,7 +42,7 @@ it.
      - A limb entry spans three ring words and the drain read the table live, so a write during a drain mixed an old constant with a new modulus.
      - serious
      - Words staged in the ring node, the entry committed in one ``clk`` cycle, constants latched at drain start, a commit takes effect from the next drain.
-     - ``ring`` (commit one cycle before, at and after a drain start; a write to the active limb during a drain)
+     - ``limbs`` (commits swept from four cycles before to 44 after a drain start; a write to the active limb during a drain)
    * - R6
      - A ``clk`` reset alone cleared the configuration and the credit count while the crossbar held beats, leaving a surplus or a stall.
      - serious
@@ -82,7 +82,7 @@ it.
      - With ``ks_ready`` low and the queue full, the next drain's request has no entry and is lost.
      - serious
      - A drain reserves a request entry before its first read and waits while none is free.
-     - ``groups`` (queue full with ``ks_ready`` low, every request delivered)
+     - ``queue`` (queue full with ``ks_ready`` low, every request delivered)
    * - C4
      - A drain lagging 127 cycles reads its last entry at the same edge as the accumulating read of the group two later, on the same one-port SRAM.
      - serious
@@ -92,4 +92,4 @@ it.
      - Asynchronous reset assertion reaches a counter's bits in different cycles, so a credit count that must survive a ``clk`` reset can take a wrong value.
      - serious
      - Two stages without asynchronous reset follow each reset synchronizer, so both edges of every internal reset are synchronous.
-     - ``resets`` (both resets at minimum length from random starts), crossings check at sign-off
+     - ``reset_sweep`` (each reset and both together at minimum length, in each cycle of a crossing and from random starts), sign-off ``crossings``
