@@ -37,7 +37,23 @@ rtl_tree = $(if $(filter-out $(1),$(2)),$(call rtl_tree,$(sort $(1) $(2)),$(call
 FORCE:
 
 help:
-	@echo "slice-synth slice-floorplan slice-place slice-timing slice-check slice-image ci-slice-place"
+	@echo "grade slice-synth slice-floorplan slice-place slice-cts slice-route slice-final"
+	@echo "slice-timing slice-check slice-image ci-slice-place"
+
+# GRADE
+# The grade set-up is derived from the installed kit. Its stamp holds the
+# hash of the script and the kit's location, so the set-up is written again
+# only when one of them changes, and every SDC that sources it follows.
+GRADE_SETUP = $(ROOT)/build/grade/grade_setup.tcl
+
+.PHONY: grade
+$(ROOT)/build/grade/stamp: FORCE
+	$(call stage_stamp,/dev/null,,$(ROOT)/flow/common/grade.tcl,$(FLOW_HOME))
+
+$(GRADE_SETUP): $(ROOT)/build/grade/stamp
+	tclsh $(ROOT)/flow/common/grade.tcl
+
+grade: $(GRADE_SETUP)
 
 # TAC_SLICE
 SLICE_CONFIG  = $(ROOT)/flow/tac_slice/config.mk
@@ -64,8 +80,8 @@ SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) TAC_R
 slice_run = bash -c 'source $(SLICE_OBJECTS)/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
                      cd $(ROOT) && TAC_ROOT=$(ROOT) $(OPENROAD) $(1)'
 
-.PHONY: slice-synth slice-floorplan slice-place-gp slice-place slice-vars \
-        slice-timing slice-check slice-image ci-slice-place
+.PHONY: slice-synth slice-floorplan slice-place-gp slice-place slice-cts slice-grt slice-route slice-final \
+        slice-vars slice-timing slice-clock slice-check slice-image ci-slice-place
 
 # stamps
 $(SLICE_STAMPS)/synth: $(SLICE_SDC_ALL) FORCE
@@ -78,6 +94,15 @@ $(SLICE_STAMPS)/floorplan: $(SLICE_STAMPS)/synth FORCE
 
 $(SLICE_STAMPS)/place: $(SLICE_STAMPS)/floorplan FORCE
 	$(call stage_stamp,$(SLICE_CONFIG),PLACEMENT,$< $(ROOT)/flow/common/scan_stitch.tcl)
+
+$(SLICE_STAMPS)/cts: $(SLICE_STAMPS)/place FORCE
+	$(call stage_stamp,$(SLICE_CONFIG),CLOCK TREE,$< $(SLICE_FLOW)/clock_sinks.tcl $(SLICE_FLOW)/clock.tcl)
+
+$(SLICE_STAMPS)/route: $(SLICE_STAMPS)/cts FORCE
+	$(call stage_stamp,$(SLICE_CONFIG),ROUTING,$< $(wildcard $(SLICE_FLOW)/route.tcl))
+
+$(SLICE_STAMPS)/final: $(SLICE_STAMPS)/route FORCE
+	$(call stage_stamp,$(SLICE_CONFIG),FINISHING,$<)
 
 # stages
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth
@@ -97,10 +122,29 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 $(SLICE_RESULTS)/3_6_place_repair_timing.odb: $(SLICE_RESULTS)/3_place.odb
 	$(SLICE_ORFS) do-3_6_place_repair_timing
 
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_ORFS) do-cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/route $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_ORFS) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_STAMPS)/final $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_ORFS) do-finish
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_ORFS) do-gds
+
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place-gp: $(SLICE_RESULTS)/3_3_place_gp.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_RESULTS)/6_final.gds
 
 slice-vars:
 	@$(SLICE_ORFS) vars >/dev/null
@@ -112,6 +156,10 @@ slice-timing: $(SLICE_RESULTS)/3_6_place_repair_timing.odb slice-vars
 	    $(call slice_run,$(ROOT)/flow/common/placed_timing.tcl) > $(SLICE_REPORTS)/timing_$$stage.rpt; \
 	done
 
+slice-clock: slice-cts slice-vars
+	TIMING_ODB=$(SLICE_RESULTS)/4_cts.odb TIMING_SDC=$(ROOT)/constraints/tac_slice_func.sdc \
+	  $(call slice_run,$(ROOT)/flow/common/clock_timing.tcl) > $(SLICE_REPORTS)/timing_4_cts.rpt
+
 slice-check: slice-place slice-vars
 	CHECK_ODB=$(SLICE_RESULTS)/3_place.odb $(call slice_run,$(ROOT)/scripts/check_floorplan.tcl)
 
@@ -120,7 +168,7 @@ slice-image: slice-place
 	  $(OPENROAD) $(ROOT)/flow/common/save_image.tcl
 
 # ci
-ci-slice-place: slice-place-gp slice-vars
+ci-slice-place: grade slice-place-gp slice-vars
 	CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb $(call slice_run,$(ROOT)/flow/common/check_place.tcl)
 	CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb $(call slice_run,$(ROOT)/scripts/check_floorplan.tcl)
 
@@ -197,6 +245,10 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/place $(TOP_RESULTS)/2_floorplan.
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Timing repair on the placed design, ahead of the clock tree.
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-3_6_place_repair_timing
+
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place-gp: $(TOP_RESULTS)/3_3_place_gp.odb
@@ -206,18 +258,115 @@ top-vars:
 	@$(TOP_ORFS) vars >/dev/null
 
 # reports
-top-timing: top-place top-vars
-	TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=$(ROOT)/constraints/tac_top_func.sdc \
-	  $(call top_run,$(ROOT)/flow/common/placed_timing.tcl) > $(TOP_REPORTS)/timing_3_place.rpt
+top-timing: $(TOP_RESULTS)/3_6_place_repair_timing.odb top-vars
+	for stage in 3_place 3_6_place_repair_timing; do \
+	  TIMING_ODB=$(TOP_RESULTS)/$$stage.odb TIMING_SDC=$(ROOT)/constraints/tac_top_func.sdc \
+	    $(call top_run,$(ROOT)/flow/common/placed_timing.tcl) > $(TOP_REPORTS)/timing_$$stage.rpt; \
+	done
 
-top-image: top-place
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE=$(TOP_WORK)/placement.png \
+top-image: $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb IMAGE=$(TOP_WORK)/placement.png \
 	  openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(ROOT)/flow/common/save_image.tcl
-
-# ci
-ci-top-place: top-place-gp top-vars
-	CHECK_ODB=$(TOP_RESULTS)/3_3_place_gp.odb $(call top_run,$(ROOT)/flow/common/check_place.tcl)
 
 top-bumps: top-floorplan
 	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_FILE=$(TOP_WORK)/bumps.toml \
 	  openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(TOP_FLOW)/bumps.tcl
+
+# ci
+ci-top-place: top-place-gp top-vars
+	CHECK_ODB=$(TOP_RESULTS)/3_3_place_gp.odb $(call top_run,$(ROOT)/flow/common/check_place.tcl)
+	CHECK_ODB=$(TOP_RESULTS)/3_3_place_gp.odb $(call top_run,$(ROOT)/scripts/check_top_floorplan.tcl)
+
+# OWN CHECKS
+CHECK_WORK     = $(ROOT)/build/checks
+CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 1
+
+# The newest stage database of a level, from placement on.
+latest_odb = $(firstword $(shell ls -t $(addprefix $(1)/,3_place.odb 3_6_place_repair_timing.odb 4_cts.odb \
+               5_1_grt.odb 5_route.odb 6_final.odb) 2>/dev/null))
+
+.PHONY: xcheck scan-slice scan-top slvt-slice slvt-top top-check
+
+# reset
+XCHECK_RTL ?= $(ROOT)/rtl
+
+xcheck:
+	@mkdir -p $(CHECK_WORK)/xcheck
+	iverilog -g2012 -o $(CHECK_WORK)/xcheck/tac_x_tb.vvp -s tac_x_tb $(ROOT)/tb/tac_x_tb.v \
+	  $(wildcard $(XCHECK_RTL)/*.v $(XCHECK_RTL)/macro/*.v)
+	cd $(CHECK_WORK)/xcheck && timeout 900 vvp -n tac_x_tb.vvp | tee xcheck.log
+	grep -q '^xcheck: pass' $(CHECK_WORK)/xcheck/xcheck.log
+
+# scan shift
+# The cell models come from the kit's Liberty, which has no function for the
+# clock gate, so its model is the one in rtl/macro.
+SCAN_CELL_LIBS  = $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+SCAN_SLICE_ODB ?= $(call latest_odb,$(SLICE_RESULTS))
+SCAN_TOP_ODB   ?= $(call latest_odb,$(TOP_RESULTS))
+
+$(CHECK_WORK)/scan/cells.v:
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(@D)/cells.log \
+	  -p '$(foreach lib,$(SCAN_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+define scan_shift
+	@test -f "$(1)" || { echo "scan: FAIL, no database '$(1)'"; exit 1; }
+	rm -rf $(3) && mkdir -p $(3)
+	SCAN_ODB=$(1) SCAN_CHAINS=$(2) SCAN_DIR=$(3) $(CHECK_OPENROAD) $(ROOT)/scripts/scan_netlist.tcl > $(3)/netlist.log
+	iverilog -g2012 -o $(3)/scan.vvp -I $(3) -s tac_scan_tb $(ROOT)/tb/tac_scan_tb.v $(3)/netlist.v $(3)/stubs.v \
+	  $(CHECK_WORK)/scan/cells.v $(ROOT)/rtl/macro/ICGx1_ASAP7_75t_R.v $(ROOT)/rtl/macro/fakeregfile_128x64.v
+	cd $(3) && timeout 3600 vvp -n scan.vvp | tee scan.log
+	grep -q '^scan: pass' $(3)/scan.log
+endef
+
+scan-slice: $(CHECK_WORK)/scan/cells.v
+	$(call scan_shift,$(SCAN_SLICE_ODB),$(SLICE_REPORTS)/scan_chains.rpt,$(CHECK_WORK)/scan/tac_slice)
+
+scan-top: $(CHECK_WORK)/scan/cells.v
+	$(call scan_shift,$(SCAN_TOP_ODB),$(TOP_REPORTS)/scan_chains.rpt,$(CHECK_WORK)/scan/tac_top)
+
+# SLVT share
+SLVT_LIMIT     ?= 35
+SLVT_SLICE_ODB ?= $(call latest_odb,$(SLICE_RESULTS))
+SLVT_TOP_ODB   ?= $(call latest_odb,$(TOP_RESULTS))
+
+slvt-slice:
+	SLVT_ODB=$(SLVT_SLICE_ODB) SLVT_LIMIT=$(SLVT_LIMIT) $(CHECK_OPENROAD) $(ROOT)/scripts/check_slvt.tcl
+
+slvt-top:
+	SLVT_ODB=$(SLVT_TOP_ODB) SLVT_LIMIT=$(SLVT_LIMIT) $(CHECK_OPENROAD) $(ROOT)/scripts/check_slvt.tcl
+
+# top floorplan
+TOP_CHECK_ODB ?= $(call latest_odb,$(TOP_RESULTS))
+
+top-check: top-vars
+	CHECK_ODB=$(TOP_CHECK_ODB) bash -c 'source $(TOP_OBJECTS)/vars.sh && cd $(ROOT) && \
+	  $(CHECK_OPENROAD) $(ROOT)/scripts/check_top_floorplan.tcl'
+
+# CI
+# Function checks of both levels, the slice flow through global placement
+# with its checks, and the early constraint check of each level: the slice on
+# its placed database, the top on its synthesized netlist. Each signoff run
+# has its own output folder, since a run empties it.
+CI_WORK = $(ROOT)/build/ci
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci: ci-function ci-flow
+
+ci-function: grade
+	@mkdir -p $(CI_WORK)
+	signoff run signoff/tac_top.toml --only lock,design,bench,mutants --out $(CI_WORK)/top_function
+	signoff run signoff/tac_slice.toml --only lock,design,bench,mutants --out $(CI_WORK)/slice_function
+
+ci-flow: ci-slice-place ci-early xcheck
+
+ci-early: ci-slice-place top-synth
+	signoff run signoff/tac_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(CI_WORK)/slice_early
+	signoff run signoff/tac_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_WORK)/top_early
+
+# CASES
+# The testbench's inputs and expected results are generated by the model.
+.PHONY: cases
+cases:
+	python3 model/make_cases.py

@@ -48,8 +48,28 @@ the SRAM rest on its typical-only model and are estimates.
      - --
      - 6,930 (51.8%)
 
+   * - top-p1
+     - 5a28ea2
+     - tac_top detailed placement, 479.52 x 239.76 um, slice views from the placed slice
+     - -53.2
+     - -1,073
+     - +8.3
+     - --
+     - --
+     - 27,995 top cells (18.3% outside the slices)
+   * - top-p1r
+     - 5a28ea2
+     - top-p1 plus timing repair after placement
+     - -1.7
+     - -1.7
+     - +17.4
+     - --
+     - --
+     -
+
 Records of the runs that decided something:
 
 - ``size_decision.rst``: first synthesis of both levels and the slice count.
 - ``slice_first_placement.rst``: the first placed slices and their worst paths.
 - ``bench_and_mutants.rst``: the testbench on the RTL, coverage and the mutant draws.
+- ``top_first_placement.rst``: the first placed top and its repeater and slice-view fixes.
