@@ -73,3 +73,4 @@ Records of the runs that decided something:
 - ``slice_first_placement.rst``: the first placed slices and their worst paths.
 - ``bench_and_mutants.rst``: the testbench on the RTL, coverage and the mutant draws.
 - ``top_first_placement.rst``: the first placed top and its repeater and slice-view fixes.
+- ``own_checks.rst``: each of the project's own checks failing on a damaged input.
