@@ -81,7 +81,7 @@ slice_run = bash -c 'source $(SLICE_OBJECTS)/vars.sh && export SCRIPTS_DIR=$(FLO
                      cd $(ROOT) && TAC_ROOT=$(ROOT) $(OPENROAD) $(1)'
 
 .PHONY: slice-synth slice-floorplan slice-place-gp slice-place slice-cts slice-grt slice-route slice-final \
-        slice-vars slice-timing slice-clock slice-check slice-image ci-slice-place
+        slice-vars slice-timing slice-clock slice-final-timing slice-check slice-image slice-routed-image ci-slice-place
 
 # stamps
 $(SLICE_STAMPS)/synth: $(SLICE_SDC_ALL) FORCE
@@ -160,11 +160,20 @@ slice-clock: slice-cts slice-vars
 	TIMING_ODB=$(SLICE_RESULTS)/4_cts.odb TIMING_SDC=$(ROOT)/constraints/tac_slice_func.sdc \
 	  $(call slice_run,$(ROOT)/flow/common/clock_timing.tcl) > $(SLICE_REPORTS)/timing_4_cts.rpt
 
+slice-final-timing: slice-final slice-vars
+	TIMING_ODB=$(SLICE_RESULTS)/6_final.odb TIMING_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  TIMING_SDC=$(ROOT)/constraints/tac_slice_func.sdc \
+	  $(call slice_run,$(ROOT)/flow/common/clock_timing.tcl) > $(SLICE_REPORTS)/timing_6_final.rpt
+
 slice-check: slice-place slice-vars
 	CHECK_ODB=$(SLICE_RESULTS)/3_place.odb $(call slice_run,$(ROOT)/scripts/check_floorplan.tcl)
 
 slice-image: slice-place
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(SLICE_RESULTS)/3_place.odb IMAGE=$(SLICE_WORK)/placement.png \
+	  $(OPENROAD) $(ROOT)/flow/common/save_image.tcl
+
+slice-routed-image: slice-final
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(SLICE_RESULTS)/6_final.odb IMAGE=$(SLICE_WORK)/routed.png \
 	  $(OPENROAD) $(ROOT)/flow/common/save_image.tcl
 
 # ci
@@ -190,7 +199,10 @@ TOP_RTL           ?= $(call top_tree,,$(ROOT)/rtl/tac_top.v)
 TOP_SDC           ?= $(ROOT)/constraints/tac_top.sdc
 TOP_SDC_ALL        = $(TOP_SDC) $(ROOT)/constraints/tac_top_interfaces.sdc $(ROOT)/build/grade/grade_setup.tcl
 SLICE_VIEWS       ?= $(TOP_WORK)/slice
-SLICE_VIEW_SOURCE ?= $(SLICE_RESULTS)/3_place.odb
+# The views come from the slice's latest database: routed, else with its
+# clock tree, else placed.
+SLICE_VIEW_SOURCE ?= $(lastword $(SLICE_RESULTS)/3_place.odb \
+                       $(wildcard $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/6_final.odb))
 SLICE_VIEW_FILES   = $(SLICE_VIEWS)/tac_slice.lef $(SLICE_VIEWS)/tac_slice_slow.lib $(SLICE_VIEWS)/tac_slice_fast.lib
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_CORES) TAC_ROOT=$(ROOT) \
@@ -198,19 +210,20 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_CORES) T
            VERILOG_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) DONT_USE_CELLS="$(DONT_USE)" \
            SLICE_LEF=$(abspath $(SLICE_VIEWS))/tac_slice.lef \
            SLICE_SLOW_LIB=$(abspath $(SLICE_VIEWS))/tac_slice_slow.lib \
-           SLICE_FAST_LIB=$(abspath $(SLICE_VIEWS))/tac_slice_fast.lib
+           SLICE_FAST_LIB=$(abspath $(SLICE_VIEWS))/tac_slice_fast.lib \
+           SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
 
 top_run = bash -c 'source $(TOP_OBJECTS)/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
                    cd $(ROOT) && TAC_ROOT=$(ROOT) openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(1)'
 
-.PHONY: top-slice-views top-synth top-floorplan top-place-gp top-place top-vars \
-        top-timing top-image top-bumps ci-top-place
+.PHONY: top-slice-views top-synth top-floorplan top-place-gp top-place top-cts top-grt top-route top-final \
+        top-vars top-timing top-clock top-image top-bumps ci-top-place
 
 # slice views
 $(TOP_WORK)/slice/tac_slice.lef: $(SLICE_VIEW_SOURCE) $(TOP_FLOW)/slice_views.tcl
 	@$(SLICE_ORFS) vars >/dev/null
 	@mkdir -p $(@D)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(@D) \
 	    bash -c 'source $(SLICE_OBJECTS)/vars.sh && cd $(@D) && \
 	      openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(TOP_FLOW)/slice_views.tcl' \
@@ -224,11 +237,21 @@ $(TOP_STAMPS)/synth: $(SLICE_VIEWS)/tac_slice.lef $(TOP_SDC_ALL) FORCE
 	$(call stage_stamp,$(TOP_CONFIG),DESIGN|SYNTHESIS,$(TOP_RTL) $(TOP_SDC_ALL) $(SLICE_VIEW_FILES),$(DONT_USE))
 
 $(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE
-	$(call stage_stamp,$(TOP_CONFIG),FLOORPLAN,$< $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl)
+	$(call stage_stamp,$(TOP_CONFIG),FLOORPLAN,$< $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
+	  $(TOP_FLOW)/scan_replace.tcl)
 
 $(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan FORCE
 	$(call stage_stamp,$(TOP_CONFIG),PLACEMENT,$< $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/repair.tcl \
-	  $(TOP_FLOW)/repeaters.tcl)
+	  $(TOP_FLOW)/repeaters.tcl $(TOP_FLOW)/scan_stitch.tcl)
+
+$(TOP_STAMPS)/cts: $(TOP_STAMPS)/place FORCE
+	$(call stage_stamp,$(TOP_CONFIG),CLOCK TREE,$< $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock.tcl)
+
+$(TOP_STAMPS)/route: $(TOP_STAMPS)/cts FORCE
+	$(call stage_stamp,$(TOP_CONFIG),ROUTING,$< $(wildcard $(TOP_FLOW)/route.tcl))
+
+$(TOP_STAMPS)/final: $(TOP_STAMPS)/route FORCE
+	$(call stage_stamp,$(TOP_CONFIG),FINISHING,$<)
 
 # stages
 # As in the slice, synthesis maps without SLVT, which only timing repair adds.
@@ -249,10 +272,30 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-3_6_place_repair_timing
 
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+
+# The slice GDS is merged into the top's, so the top waits for it.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
+	$(TOP_ORFS) do-gds
+
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place-gp: $(TOP_RESULTS)/3_3_place_gp.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 top-vars:
 	@$(TOP_ORFS) vars >/dev/null
@@ -263,6 +306,10 @@ top-timing: $(TOP_RESULTS)/3_6_place_repair_timing.odb top-vars
 	  TIMING_ODB=$(TOP_RESULTS)/$$stage.odb TIMING_SDC=$(ROOT)/constraints/tac_top_func.sdc \
 	    $(call top_run,$(ROOT)/flow/common/placed_timing.tcl) > $(TOP_REPORTS)/timing_$$stage.rpt; \
 	done
+
+top-clock: top-cts top-vars
+	TIMING_ODB=$(TOP_RESULTS)/4_cts.odb TIMING_SDC=$(ROOT)/constraints/tac_top_func.sdc \
+	  $(call top_run,$(TOP_FLOW)/clock_timing.tcl) > $(TOP_REPORTS)/timing_4_cts.rpt
 
 top-image: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb IMAGE=$(TOP_WORK)/placement.png \

@@ -32,8 +32,8 @@ export ADDER_MAP_FILE     =
 # Outline of the slice, the one place to change it. The width is a multiple
 # of 0.432 um (sites and M5 tracks) and the height of 2.16 um (rows and M4
 # tracks), so that the SRAMs and pins sit on both grids.
-export SLICE_WIDTH  = 120.528
-export SLICE_HEIGHT = 120.96
+export SLICE_WIDTH  = 142.56
+export SLICE_HEIGHT = 101.52
 export SLICE_MARGIN = 1.08
 export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA = $(SLICE_MARGIN) $(SLICE_MARGIN) \
@@ -60,7 +60,13 @@ export IO_PLACER_V                   = M5
 # CLOCK TREE
 # Timing is repaired in clock.tcl, after the SDC has been read again with the
 # tree built. The stage has no SDC_FILE of its own by then.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SLICE_FLOW)/clock_sinks.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW)/clock.tcl
 export CLOCK_SDC_FILE         = $(SDC_FILE)
+
+# ROUTING
+
+# FINISHING

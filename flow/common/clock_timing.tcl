@@ -1,0 +1,51 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+
+# SLOW CORNER
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(TIMING_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+if { [info exists ::env(TIMING_SPEF)] } {
+  read_spef $::env(TIMING_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+
+# TREE
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1
+
+# REGISTER ARRIVALS
+# Insertion delay at every register and SRAM clock pin, midway between early
+# and late, as the port budgets take it.
+set registers {}
+set srams {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+    lappend srams [format "  %s %.1f ps" [get_full_name $pin] $time]
+  } else {
+    lappend registers $time
+  }
+}
+set registers [lsort -real $registers]
+puts [format "register clock pins: %d, insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+  [llength $registers] [lindex $registers 0] [lindex $registers end] \
+  [expr ([tcl::mathop::+ {*}$registers]) / [llength $registers]] \
+  [expr [lindex $registers end] - [lindex $registers 0]]]
+puts "SRAM clock pins:"
+puts [join $srams \n]
+
+# SUMMARY
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -digits 1
