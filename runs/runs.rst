@@ -48,6 +48,24 @@ the SRAM rest on its typical-only model and are estimates.
      - --
      - 6,930 (51.8%)
 
+   * - slice-p3
+     - 6b193a6
+     - tac_slice detailed placement, 142.56 x 101.52 um (the six-slice outline)
+     - -41.7
+     - -429
+     - --
+     - --
+     - --
+     - 52.4%
+   * - slice-r1
+     - 6b193a6
+     - tac_slice routed, GDS, full sign-off (FAIL: 22 checks pass)
+     - -1.0
+     - -1.0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 6,022 cells + 1,685 SRAM (55.7%)
    * - top-p1
      - 5a28ea2
      - tac_top detailed placement, 479.52 x 239.76 um, slice views from the placed slice
@@ -73,4 +91,5 @@ Records of the runs that decided something:
 - ``slice_first_placement.rst``: the first placed slices and their worst paths.
 - ``bench_and_mutants.rst``: the testbench on the RTL, coverage and the mutant draws.
 - ``top_first_placement.rst``: the first placed top and its repeater and slice-view fixes.
+- ``slice_first_route.rst``: the first routed slice and its full sign-off run.
 - ``own_checks.rst``: each of the project's own checks failing on a damaged input.
