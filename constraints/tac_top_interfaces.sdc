@@ -40,7 +40,9 @@ set_output_delay -min 0 {*}$ring_outside [get_ports ring_out_*]
 # RESETS
 # Both resets are asserted asynchronously and, outside test mode, reach only the asynchronous stages of their
 # synchronizers, which retime the release. Their delay is bounded to one clk period, and removal is left to the
-# synchronizers.
+# synchronizers. The input delays only give each reset the clock of its own domain, and the bound holds the path.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -66,10 +68,12 @@ set_output_delay -max $scan_budget {*}$ring_outside [get_ports "scan_out\[$ring_
 set_output_delay -min 0 {*}$ring_outside [get_ports "scan_out\[$ring_chain\]"]
 
 # CLOCK CROSSINGS
-# clk and ring_clk are asynchronous. Every path between them ends on a two-stage synchronizer, or on data that the
-# handshake holds steady until its request has passed the synchronizer. The delay is bounded to one clk period, and
-# hold, which has no meaning between unrelated clocks, is not checked.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks ring_clk]
+# clk and ring_clk are asynchronous. Every path between their registers ends on a two-stage synchronizer, or on data
+# that the handshake holds steady until its request has passed the synchronizer. The delay is bounded to one clk
+# period, and hold, which has no meaning between unrelated clocks, is not checked. The bound starts at the
+# registers, because scan_en and test_mode, the only ports that reach both domains, are static test controls, whose
+# paths into the ring_clk domain are timed from clk as ordinary paths.
+set_max_delay -ignore_clock_latency 909 -from [all_registers -clock ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 909 -from [all_registers -clock clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -40,12 +40,17 @@ export TOP_SPINE       = 20
 export TOP_MARGIN      = 5
 export TOP_CORE_MARGIN = 1.08
 
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 
 # PLACEMENT
+# The chains are stitched ahead of the main global placement, so that their
+# ports get buffers with the others.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
 # The flow's own port buffers would join no unit region, so ports.tcl buffers
 # the ports instead and puts the west and east buffers in their columns.
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
@@ -63,10 +68,28 @@ export IO_PLACER_V          = M5 M7
 export GPL_TIMING_DRIVEN = 0
 
 # CLOCK TREE
-export MIN_CLK_ROUTING_LAYER = M4
-export HOLD_SLACK_MARGIN     = 10
+# clock_trunk.tcl builds the trunk from the clk pin to the column taps, with
+# a buffer at least every span (um), and the tree builder then buffers only
+# the nets below the taps. clock.tcl pads the register groups to one arrival
+# and repairs timing, after the SDC has been read again with the tree built.
+# The stage has no SDC_FILE of its own by then.
+export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_SPAN         = 80
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export TOP_CLOCK_PAD          = BUFx2_ASAP7_75t_R
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_SDC_FILE         = $(SDC_FILE)
+export MIN_CLK_ROUTING_LAYER  = M4
+export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
 # M8 and M9 carry only the supply.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISHING
+# The slice's GDS comes from the project Makefile. Its SRAMs have no layout.
+export ADDITIONAL_GDS  = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -29,6 +29,56 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# SCAN ENABLE TREE
+# scan_en reaches every flop and the slices. Design repair strings such a net
+# along one chain of some sixty repeaters (2.9 ns), so the net gets a tree
+# first. Its loads are grouped by location, a few dozen to a buffer at their
+# centre, and the buffers again, until the port drives one group.
+proc build_tree {net master fanout} {
+    set block [ord::get_db_block]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set level 0
+    while {[llength $loads] > $fanout} {
+        set groups [expr {int(ceil(double([llength $loads]) / $fanout))}]
+        set strips [expr {int(ceil(sqrt($groups)))}]
+        set located [lsort -integer -index 1 [lmap iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            list $iterm $x $y
+        }]]
+        set per_strip [expr {int(ceil(double([llength $located]) / $strips))}]
+        set next {}
+        set index 0
+        for {set first 0} {$first < [llength $located]} {incr first $per_strip} {
+            set strip [lsort -integer -index 2 [lrange $located $first [expr {$first + $per_strip - 1}]]]
+            for {set start 0} {$start < [llength $strip]} {incr start $fanout} {
+                set group [lrange $strip $start [expr {$start + $fanout - 1}]]
+                set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+                set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+                set name [$net getName]_tree_${level}_$index
+                set buffer [odb::dbInst_create $block $master ${name}_buffer]
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set branch [odb::dbNet_create $block $name]
+                [$buffer findITerm Y] connect $branch
+                foreach load $group {
+                    set iterm [lindex $load 0]
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+                [$buffer findITerm A] connect $net
+                lappend next [$buffer findITerm A]
+                incr index
+            }
+        }
+        set loads $next
+        incr level
+    }
+    utl::info FLW 941 "[$net getName]: tree of $level levels."
+}
+
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+build_tree [[$port_buffer getFirstOutput] getNet] [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] 24
+
 # LONG WIRES
 # The long nets of the top (the pass-through and operand buses, the results
 # and the drain fan-out) cross one or more slice widths of M6, and take

@@ -2,8 +2,15 @@
 # slow clock-to-output and hide hold misses at the top.
 set corner $::env(VIEW_CORNER)
 set dir $::env(VIEW_DIR)
+set stage [string index [file tail $::env(VIEW_SOURCE)] 0]
 
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+# The typical view serves sign-off's power and typical corner.
+if {$corner eq "typical"} {
+    set libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+    set libs $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib $libs {
     read_liberty $lib
 }
 read_db $::env(VIEW_SOURCE)
@@ -24,9 +31,14 @@ close $output
 read_sdc $dir/tac_slice_$corner.sdc
 source $::env(LAYER_PARASITICS_FILE)
 
-estimate_parasitics -placement
-# A database from the clock tree stage on (4_cts and later) has its tree.
-if {[string index [file tail $::env(VIEW_SOURCE)] 0] >= 4} {
+# A routed database is extracted, an earlier one estimated. From the clock
+# tree stage on (4_cts and later) the database has its tree.
+if {$stage >= 5} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+    estimate_parasitics -placement
+}
+if {$stage >= 4} {
     set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
@@ -37,7 +49,7 @@ write_timing_model -library_name tac_slice_$corner -cell_name tac_slice $dir/tac
 # gives its clock pin a clock tree path of well over a nanosecond, which the
 # top then takes off every output arc. Such a view keeps the ideal clock of
 # placement instead: the two clock tree path arcs are dropped.
-if {[string index [file tail $::env(VIEW_SOURCE)] 0] < 4} {
+if {$stage < 4} {
     set input [open $dir/tac_slice_$corner.lib]
     set lines [split [read $input] \n]
     close $input

@@ -1,0 +1,131 @@
+source $::env(TAC_ROOT)/flow/tac_top/clock_report.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_insertion
+
+# REGISTER GROUPS
+# The tree builder balances each net that it is given on its own, so the
+# registers behind a clock gate come 100 to 200 ps after those on the free
+# clock, and a scan chain that passes from one to the other needs hundreds of
+# hold buffers. A group is the registers behind one gate, with the gate's
+# clock pin as its root, or the free registers on one leaf net, which are
+# their own roots.
+set ::tree_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set ::tree_pins [sta::sta_to_db_pin $pin] $pin
+}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    foreach pin [get_pins -of_objects $cell] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getMTerm] getName] eq "CLK"} { dict set ::tree_pins $iterm $pin }
+    }
+}
+
+# The tree builder leaves dummy loads, buffers with their output open, to
+# balance its nets.
+proc registers_below {net} {
+    set found {}
+    if {$net eq "NULL"} { return $found }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            lappend found {*}[registers_below [[[$iterm getInst] getFirstOutput] getNet]]
+        } elseif {[dict exists $::tree_pins $iterm]} {
+            lappend found [dict get $::tree_pins $iterm]
+        }
+    }
+    return $found
+}
+
+proc find_groups {net} {
+    set free {}
+    if {$net eq "NULL"} return
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match ICG* $master]} {
+            set registers [registers_below [[[$iterm getInst] getFirstOutput] getNet]]
+            lappend ::tree_groups [list [list [dict get $::tree_pins $iterm]] $registers]
+        } elseif {[string match BUF* $master]} {
+            find_groups [[[$iterm getInst] getFirstOutput] getNet]
+        } elseif {[dict exists $::tree_pins $iterm]} {
+            lappend free [dict get $::tree_pins $iterm]
+        }
+    }
+    if {[llength $free]} { lappend ::tree_groups [list $free $free] }
+}
+
+proc late_mean {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# BALANCE
+# Each group is delayed to the latest group of its clock by buffers ahead of
+# its root. Free registers first get a tree buffer of their own, so that the
+# delay buffers drive one pin.
+set tree_buffer $::env(CTS_BUF_LIST)
+set pad_buffer $::env(TOP_CLOCK_PAD)
+set pads 0
+foreach {clock roots} {clk clock_\[rg\]*_\[0-9\]* ring_clk clock_ring} {
+    set ::tree_groups {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match $roots [$net getName]]} { find_groups $net }
+    }
+    set target 0
+    foreach group $::tree_groups {
+        set target [expr {max($target, [late_mean [lindex $group 1]])}]
+    }
+
+    foreach group $::tree_groups {
+        lassign $group root registers
+        set before [late_mean $registers]
+        set step 0
+        while {1} {
+            set late [late_mean $registers]
+            if {$step > 0 && $target - $late < $step / 2} break
+            if {$step == 0 && $target - $late < 10} break
+            set previous $late
+            if {[llength $root] > 1} {
+                set buffer [insert_buffer -buffer_cell $tree_buffer -net [get_nets -of_objects [lindex $root 0]] \
+                    -load_pins $root -buffer_name clock_pad -net_name clock_pad_net]
+            } else {
+                set buffer [insert_buffer -buffer_cell $pad_buffer -load_pins $root \
+                    -buffer_name clock_pad -net_name clock_pad_net]
+            }
+            set root [get_pins -of_objects $buffer -filter "direction == input"]
+            incr pads
+            set step [expr {[late_mean $registers] - $previous}]
+            if {$step <= 0} break
+        }
+    }
+    utl::info FLW 981 [format "%s: %d register groups padded to %.1f ps." $clock [llength $::tree_groups] $target]
+}
+utl::info FLW 982 "Clock pad buffers: $pads."
+estimate_parasitics -placement
+report_insertion
+
+# TIMING REPAIR
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree stands, so the SDC was read again above and
+# timing is repaired here rather than inside the tree step. The minimum input
+# delay of 0 from that mean leaves every input register short of hold by the
+# derates on a tree some 500 ps deep, so the kit's hold buffers (HB*), which
+# give the most delay for their area, are freed for the repair.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper
+
+# The input registers and their hold buffers crowd the 12 um west column, so
+# legalization may move a cell far along it.
+detailed_placement -max_displacement {40 120}
+estimate_parasitics -placement
+report_insertion
+report_worst_slack -max
+report_worst_slack -min
