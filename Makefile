@@ -96,7 +96,8 @@ $(SLICE_STAMPS)/place: $(SLICE_STAMPS)/floorplan FORCE
 	$(call stage_stamp,$(SLICE_CONFIG),PLACEMENT,$< $(ROOT)/flow/common/scan_stitch.tcl)
 
 $(SLICE_STAMPS)/cts: $(SLICE_STAMPS)/place FORCE
-	$(call stage_stamp,$(SLICE_CONFIG),CLOCK TREE,$< $(SLICE_FLOW)/clock_sinks.tcl $(SLICE_FLOW)/clock.tcl)
+	$(call stage_stamp,$(SLICE_CONFIG),CLOCK TREE,$< $(SLICE_FLOW)/clock_wires.tcl $(SLICE_FLOW)/clock_sinks.tcl \
+	  $(SLICE_FLOW)/clock.tcl)
 
 $(SLICE_STAMPS)/route: $(SLICE_STAMPS)/cts FORCE
 	$(call stage_stamp,$(SLICE_CONFIG),ROUTING,$< $(wildcard $(SLICE_FLOW)/route.tcl))
@@ -220,12 +221,22 @@ top_run = bash -c 'source $(TOP_OBJECTS)/vars.sh && export SCRIPTS_DIR=$(FLOW_HO
         top-vars top-timing top-clock top-image top-bumps ci-top-place
 
 # slice views
-$(TOP_WORK)/slice/tac_slice.lef: $(SLICE_VIEW_SOURCE) $(TOP_FLOW)/slice_views.tcl
-	@$(SLICE_ORFS) vars >/dev/null
+# The views follow the slice's database by its name, size and time, not as a
+# prerequisite, so that make never runs the slice's own stages from here. The
+# slice's flow environment is written under the top's folder.
+SLICE_VIEW_ENV = $(TOP_WORK)/slice_env/objects/asap7/tac_slice/base/vars.sh
+
+$(TOP_WORK)/slice/source: FORCE
 	@mkdir -p $(@D)
+	@test -f $(SLICE_VIEW_SOURCE) || { echo "no slice database $(SLICE_VIEW_SOURCE)"; exit 1; }
+	@ls -l --time-style=+%s $(SLICE_VIEW_SOURCE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "slice views: $(SLICE_VIEW_SOURCE) changed"; fi
+
+$(TOP_WORK)/slice/tac_slice.lef: $(TOP_WORK)/slice/source $(TOP_FLOW)/slice_views.tcl
+	@$(SLICE_ORFS) WORK_HOME=$(TOP_WORK)/slice_env vars >/dev/null
 	for corner in slow fast typical; do \
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(@D) \
-	    bash -c 'source $(SLICE_OBJECTS)/vars.sh && cd $(@D) && \
+	    bash -c 'source $(SLICE_VIEW_ENV) && cd $(@D) && \
 	      openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(TOP_FLOW)/slice_views.tcl' \
 	    > $(@D)/views_$$corner.log; \
 	done
@@ -245,7 +256,8 @@ $(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan FORCE
 	  $(TOP_FLOW)/repeaters.tcl $(TOP_FLOW)/scan_stitch.tcl)
 
 $(TOP_STAMPS)/cts: $(TOP_STAMPS)/place FORCE
-	$(call stage_stamp,$(TOP_CONFIG),CLOCK TREE,$< $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock.tcl)
+	$(call stage_stamp,$(TOP_CONFIG),CLOCK TREE,$< $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/clock.tcl \
+	  $(TOP_FLOW)/clock_report.tcl)
 
 $(TOP_STAMPS)/route: $(TOP_STAMPS)/cts FORCE
 	$(call stage_stamp,$(TOP_CONFIG),ROUTING,$< $(wildcard $(TOP_FLOW)/route.tcl))
@@ -285,7 +297,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
 
 # The slice GDS is merged into the top's, so the top waits for it.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	@test -f $(SLICE_RESULTS)/6_final.gds || { echo "no slice GDS $(SLICE_RESULTS)/6_final.gds"; exit 1; }
 	$(TOP_ORFS) do-gds
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -408,7 +421,11 @@ ci-function: grade
 
 ci-flow: ci-slice-place ci-early xcheck
 
-ci-early: ci-slice-place top-synth
+# The top's synthesis reads the slice's views, which come from its placed
+# database; the top never starts the slice's stages itself.
+ci-early: ci-slice-place
+	$(MAKE) --no-print-directory slice-place
+	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/tac_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(CI_WORK)/slice_early
 	signoff run signoff/tac_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_WORK)/top_early
 

@@ -231,17 +231,28 @@ Clocking
 
 ``clk`` enters at the north edge, at the centre of the channel nearest the
 die centre. At four columns that is the middle channel, whose centre is also
-the centre of the four column taps.
+the centre of the four column taps. At six slices it is the second channel,
+which lies between two of the three columns.
 
-- The trunk runs on M7 down that channel, across the north row, to the
-  spine (about one slice height).
-- Along the spine it branches on M6 as an H-tree: one branch point at the
-  channel, two half-trunks of one column pitch each way, then two arms of
-  half a column pitch to the four column taps. All paths from the pin to a
-  tap are equal by construction.
-- Each tap feeds the two slices of its column at their ``clk`` pins, which
-  both face the spine, and the top registers near it.
+- A root buffer stands by the pin in the north margin. The trunk runs on M7
+  down the channel, across the north row, to a branch buffer in the spine,
+  with a buffer at least every 80 um (one at six slices).
+- From the branch one arm runs along the spine on M6 to each column tap.
+  Every arm has as many buffers as the longest arm needs, spread evenly, so
+  the short arms are padded by buffer delay and every tap is the same number
+  of stages from the pin. At six slices the far arm is one and a half column
+  pitches long and takes three buffers, and so does each short arm.
+- Each tap drives the ``clk`` pins of the two slices of its column, which
+  both face the spine, and two roots for the top's own sinks nearest it: one
+  for the free registers and one for the clock gates. The tree builder
+  buffers only the nets below these roots and below the gates.
 - Inside a slice the tree runs on M4 and M5.
+
+The tree builder balances each of its nets on its own, so the registers
+behind a clock gate arrive 100 to 200 ps after the free ones. Once the tree
+stands, the registers are taken in groups (those behind one gate, or the
+free ones on one leaf net), and each group is delayed by buffers ahead of
+its root until it arrives with the latest group of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -263,14 +274,9 @@ the centre of the four column taps.
      - 100 ps
      -
 
-At six slices the clock comes down channel 1 (or 2), which lies between two
-of the three columns. The spine tree then has three taps: two arms of half a
-column pitch to the neighbouring columns and one of one and a half column
-pitches to the far column. The two short arms are padded with delay to match
-the long one, so the three taps stay within the skew budget.
-
-``ring_clk`` drives only the ring node and its bridge in the spine, and its
-pin stands on the north edge with the ring ports.
+``ring_clk`` drives only the ring node and its bridge in the spine. Its pin
+stands on the north edge with the ring ports, a root buffer stands by it, and
+one buffer straight below it in the spine feeds the tree of the ring node.
 
 Power grid
 ----------
