@@ -85,6 +85,16 @@ the SRAM rest on its typical-only model and are estimates.
      - --
      -
 
+   * - top-c1
+     - a4387ea
+     - tac_top clock tree, scan stitched, views from the routed slice; global route stopped with overflow
+     - -250
+     - --
+     - -15.7
+     - not judged
+     - --
+     -
+
 Records of the runs that decided something:
 
 - ``size_decision.rst``: first synthesis of both levels and the slice count.
@@ -92,4 +102,5 @@ Records of the runs that decided something:
 - ``bench_and_mutants.rst``: the testbench on the RTL, coverage and the mutant draws.
 - ``top_first_placement.rst``: the first placed top and its repeater and slice-view fixes.
 - ``slice_first_route.rst``: the first routed slice and its full sign-off run.
+- ``top_clock_tree.rst``: the top's scan chains and clock tree, and the input hold problem that stops it.
 - ``own_checks.rst``: each of the project's own checks failing on a damaged input.
