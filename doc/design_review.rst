@@ -71,8 +71,8 @@ it.
    * - C1
      - Output budgets counted from the ``clk`` port cannot be met behind 600 ps of insertion, and about 1,440 input bits would need hold padding.
      - serious
-     - Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``), so the insertion cancels; port registers are kept near the mean arrival by the clock tree.
-     - sign-off ``sdc`` and ``clocks`` (port registers near the mean), placed and routed timing
+     - Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``), so the insertion cancels for setup. Hold at the inputs is still open: with about 520 ps of tree, the derates leave each input register about 100 ps short at SS, and the west column has no room for the delay cells. A shallower branch for the port registers is the next step.
+     - sign-off ``sdc`` and ``clocks``; the top's clock-tree run, which shows the hold miss (open)
    * - C2
      - After a ``clk`` reset in mid-group the rest of the group looks like a new group, and a truncated sum is delivered without a flag.
      - serious
