@@ -7,6 +7,9 @@ foreach library $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(TIMING_ODB)
 source $::env(LAYER_PARASITICS_FILE)
+if { [info exists ::env(CLOCK_WIRES_TCL)] } {
+  source $::env(CLOCK_WIRES_TCL)
+}
 if { [info exists ::env(TIMING_SPEF)] } {
   read_spef $::env(TIMING_SPEF)
 } else {
@@ -40,6 +43,34 @@ puts [format "register clock pins: %d, insertion %.1f to %.1f ps, mean %.1f ps, 
   [expr [lindex $registers end] - [lindex $registers 0]]]
 puts "SRAM clock pins:"
 puts [join $srams \n]
+
+# CLOCK PIN SLEWS
+# Every input on a clock net: register and SRAM clock pins, clock gates and
+# tree buffers.
+set slews {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+  }
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over 0
+foreach entry $slews {
+  if { [lindex $entry 0] > $::grade(clock_transition) } {
+    incr over
+  }
+}
+puts [format "clock pin slews: %d pins, worst %.1f ps, %d over %s ps" \
+  [llength $slews] [lindex $slews 0 0] $over $::grade(clock_transition)]
+foreach entry [lrange $slews 0 9] {
+  puts [format "  %.1f ps %s" {*}$entry]
+}
 
 # SUMMARY
 report_tns

@@ -4,8 +4,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin gets a buffer of its own beside the SRAM, fed from the
-# net of the free clock tree whose arrival brings the pin nearest its target.
+# Each SRAM clock pin gets buffers of its own, fed from the net of the free
+# clock tree whose arrival brings the pin nearest its target.
 # A clock pin loads 25 fF, as much as fifty register clock pins, so it is not
 # hung on a leaf directly. The write clock is timed with the registers, so
 # that the write data meets the SRAM's setup and 50 ps hold. The read clock
@@ -60,7 +60,22 @@ proc source_net { tree iterm target stage reach } {
   return $best
 }
 
-# The buffer stage is first taken as 30 ps, then measured and the source
+# Each pin gets two buffers: a feed beside the driver of its source net, and
+# a buffer eight rows above the SRAM strip, which drives the pin. A single
+# buffer broke the clock transition limit either at its input, on a long
+# stub of the tree, or at the pin, whose load is too heavy for a long wire.
+# Placed beside the pin, the buffer landed at the end of a channel row by
+# the SRAM's halo, and that corner had the slice's worst drop on VSS.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set clearance [expr 8 * $row_height]
+
+proc place_feed { feed } {
+  lassign [[[[$feed findITerm A] getNet] getFirstOutput] getAvgXY] found x y
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+}
+
+# The two stages are first taken as 45 ps, then measured and the source
 # chosen again.
 set buffers {}
 foreach entry $::sram_clock_pins {
@@ -68,30 +83,141 @@ foreach entry $::sram_clock_pins {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set target [expr {$pin_name == "rclk" ? $register_arrival - 150 : $register_arrival}]
   set index [llength $buffers]
+  set feed [odb::dbInst_create $block $buffer_master sram_clock_feed_$index]
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
+  set link [odb::dbNet_create $block sram_clock_link_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
+  $link setSigType CLOCK
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [source_net $tree $iterm $target 30.0 $reach]
+  [$feed findITerm A] connect [source_net $tree $iterm $target 45.0 $reach]
+  [$feed findITerm Y] connect $link
+  [$buffer findITerm A] connect $link
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lappend buffers [list $buffer $iterm $target]
+  place_feed $feed
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  $buffer setLocation $pin_x [expr [[[$iterm getInst] getBBox] yMax] + $clearance]
+  $buffer setPlacementStatus PLACED
+  lappend buffers [list $feed $iterm $target]
 }
 detailed_placement
 estimate_parasitics -placement
 
 foreach entry $buffers {
-  lassign $entry buffer iterm target
-  set input [$buffer findITerm A]
+  lassign $entry feed iterm target
+  set input [$feed findITerm A]
   set stage [expr [arrival $iterm] - [arrival [[$input getNet] getFirstOutput]]]
   $input disconnect
   $input connect [source_net $tree $iterm $target $stage $reach]
+  place_feed $feed
   estimate_parasitics -placement
   utl::info FLW 932 [format "%s/%s from %s, target %.0f ps, %.0f ps." [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [[$input getNet] getName] $target [arrival $iterm]]
 }
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK NET SPLITTING
+# The tree builder hangs a dozen or more leaf buffers on one net, which then
+# spans much of a gated branch, and its routed wires missed the clock
+# transition limit. Every clock net whose slew exceeds 40 ps is split: its
+# buffer is cloned, and each copy drives the half of the loads on its side,
+# from their centre. The stage count stays, so the tree keeps its balance.
+# A buffer fed by a clock gate or the port is left alone, since the gate or
+# port would then drive two far-apart copies.
+proc split_clock_net { block net index } {
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr [llength $loads] / 2]
+
+  set clone [odb::dbInst_create $block [$driver getMaster] clock_split_$index]
+  set clone_net [odb::dbNet_create $block clock_split_$index]
+  $clone_net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] } {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    } elseif { [$iterm isOutputSignal] } {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect $clone_net
+    }
+  }
+  foreach load [lrange $loads $half end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $clone_net
+  }
+
+  foreach inst [list $driver $clone] group [list [lrange $loads 0 [expr $half - 1]] [lrange $loads $half end]] {
+    set x [expr [tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]]
+    set y [expr [tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc clock_pin_slew { iterm } {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+}
+
+proc buffer_driven { net } {
+  if { $net == "NULL" } {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return 0
+  }
+  return [get_property [get_cells [[$driver getInst] getName]] is_buffer]
+}
+
+set split_slew 40.0
+set splits 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || ![buffer_driven $net] } {
+      continue
+    }
+    set input "NULL"
+    foreach iterm [[[$net getFirstOutput] getInst] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input == "NULL" || ![buffer_driven $input] } {
+      continue
+    }
+    set worst 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set worst [expr max($worst, [clock_pin_slew $iterm])]
+        incr count
+      }
+    }
+    if { $worst > $split_slew && $count > 1 } {
+      lappend nets $net
+    }
+  }
+  if { [llength $nets] == 0 } {
+    break
+  }
+  foreach net $nets {
+    split_clock_net $block $net $splits
+    incr splits
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 933 "$splits clock nets split in $pass passes."
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival at the registers, which

@@ -1,3 +1,6 @@
+# CLOCK WIRES
+source $::env(CLOCK_WIRES_TCL)
+
 # SRAM CLOCK PINS
 # The tree builder puts macros on a tree of their own, which clocks them well
 # ahead of the registers. Their read and write clock pins leave the clock net

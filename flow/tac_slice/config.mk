@@ -59,9 +59,16 @@ export IO_PLACER_V                   = M5
 
 # CLOCK TREE
 # Timing is repaired in clock.tcl, after the SDC has been read again with the
-# tree built. The stage has no SDC_FILE of its own by then.
+# tree built. The stage has no SDC_FILE of its own by then. Leaf clusters are
+# kept small, since leaf nets route on M2 and M3 with detours. The setup
+# margin covers the fresh extraction at sign-off, and the hold margin the
+# 5 ps that flat timing at the top takes from the slice.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 10
+export CTS_CLUSTER_SIZE       = 10
+export CTS_CLUSTER_DIAMETER   = 20
+export CLOCK_WIRES_TCL        = $(SLICE_FLOW)/clock_wires.tcl
+export SETUP_SLACK_MARGIN     = 8
+export HOLD_SLACK_MARGIN      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLICE_FLOW)/clock_sinks.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW)/clock.tcl
