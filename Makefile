@@ -434,3 +434,38 @@ ci-early: ci-slice-place
 .PHONY: cases
 cases:
 	python3 model/make_cases.py
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, and the
+# project's own checks. A level that fails does not stop the others, and the
+# run fails at the end. Full runs write to build/signoff/NAME, where the top's
+# levels check finds the slice's verdict.
+.PHONY: signoff signoff-slice signoff-top signoff-checks views
+
+signoff:
+	$(MAKE) --no-print-directory -k signoff-slice signoff-top signoff-checks
+
+signoff-slice: grade
+	$(MAKE) --no-print-directory slice-final
+	signoff run signoff/tac_slice.toml
+
+signoff-top: grade
+	$(MAKE) --no-print-directory top-final
+	signoff run signoff/tac_top.toml
+
+signoff-checks:
+	$(MAKE) --no-print-directory -k slice-check scan-slice slvt-slice top-check scan-top slvt-top xcheck
+
+# HAND-OFF VIEWS
+# The slice's GDS, abstract, netlist, parasitics and constraints, and its
+# Liberty at each corner, written one corner a session from an SDC without
+# set_driving_cell (the top's slice views rule).
+VIEWS = $(ROOT)/build/views
+
+views: slice-final top-slice-views
+	@mkdir -p $(VIEWS)/tac_slice
+	cp $(SLICE_RESULTS)/6_final.gds $(VIEWS)/tac_slice/tac_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(VIEWS)/tac_slice/tac_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(VIEWS)/tac_slice/tac_slice.spef
+	cp $(TOP_WORK)/slice/tac_slice.lef $(TOP_WORK)/slice/tac_slice_*.lib $(VIEWS)/tac_slice/
+	cp $(ROOT)/constraints/tac_slice_*.sdc $(GRADE_SETUP) $(VIEWS)/tac_slice/
