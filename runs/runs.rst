@@ -66,6 +66,15 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - 6,022 cells + 1,685 SRAM (55.7%)
+   * - slice-r2
+     - 6c20c41
+     - tac_slice rebuilt from the clock tree with the measured clock-wire RC; routed, GDS, full sign-off (FAIL, netlist unreadable)
+     - +5.2
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 6,133 cells + 1,685 SRAM
    * - top-p1
      - 5a28ea2
      - tac_top detailed placement, 479.52 x 239.76 um, slice views from the placed slice
@@ -102,5 +111,6 @@ Records of the runs that decided something:
 - ``bench_and_mutants.rst``: the testbench on the RTL, coverage and the mutant draws.
 - ``top_first_placement.rst``: the first placed top and its repeater and slice-view fixes.
 - ``slice_first_route.rst``: the first routed slice and its full sign-off run.
+- ``slice_second_route.rst``: the slice rebuilt from its clock tree, and the naming fault that spoiled its sign-off.
 - ``top_clock_tree.rst``: the top's scan chains and clock tree, and the input hold problem that stops it.
 - ``own_checks.rst``: each of the project's own checks failing on a damaged input.

@@ -141,7 +141,7 @@ proc split_clock_net { block net index } {
   set half [expr [llength $loads] / 2]
 
   set clone [odb::dbInst_create $block [$driver getMaster] clock_split_$index]
-  set clone_net [odb::dbNet_create $block clock_split_$index]
+  set clone_net [odb::dbNet_create $block clock_split_net_$index]
   $clone_net setSigType CLOCK
   foreach iterm [$driver getITerms] {
     if { [$iterm isInputSignal] } {
