@@ -322,7 +322,7 @@ top-timing: $(TOP_RESULTS)/3_6_place_repair_timing.odb top-vars
 
 top-clock: top-cts top-vars
 	TIMING_ODB=$(TOP_RESULTS)/4_cts.odb TIMING_SDC=$(ROOT)/constraints/tac_top_func.sdc \
-	  $(call top_run,$(TOP_FLOW)/clock_timing.tcl) > $(TOP_REPORTS)/timing_4_cts.rpt
+	  $(call top_run,$(ROOT)/flow/common/clock_timing.tcl) > $(TOP_REPORTS)/timing_4_cts.rpt
 
 top-image: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb IMAGE=$(TOP_WORK)/placement.png \
@@ -374,7 +374,8 @@ define scan_shift
 	rm -rf $(3) && mkdir -p $(3)
 	SCAN_ODB=$(1) SCAN_CHAINS=$(2) SCAN_DIR=$(3) $(CHECK_OPENROAD) $(ROOT)/scripts/scan_netlist.tcl > $(3)/netlist.log
 	iverilog -g2012 -o $(3)/scan.vvp -I $(3) -s tac_scan_tb $(ROOT)/tb/tac_scan_tb.v $(3)/netlist.v $(3)/stubs.v \
-	  $(CHECK_WORK)/scan/cells.v $(ROOT)/rtl/macro/ICGx1_ASAP7_75t_R.v $(ROOT)/rtl/macro/fakeregfile_128x64.v
+	  $(CHECK_WORK)/scan/cells.v $(ROOT)/rtl/macro/ICGx1_ASAP7_75t_R.v $(ROOT)/rtl/macro/ICGx4_ASAP7_75t_R.v \
+	  $(ROOT)/rtl/macro/fakeregfile_128x64.v
 	cd $(3) && timeout 3600 vvp -n scan.vvp | tee scan.log
 	grep -q '^scan: pass' $(3)/scan.log
 endef
@@ -402,6 +403,33 @@ TOP_CHECK_ODB ?= $(call latest_odb,$(TOP_RESULTS))
 top-check: top-vars
 	CHECK_ODB=$(TOP_CHECK_ODB) bash -c 'source $(TOP_OBJECTS)/vars.sh && cd $(ROOT) && \
 	  $(CHECK_OPENROAD) $(ROOT)/scripts/check_top_floorplan.tcl'
+
+# clock tree
+# Clock pin slews in each corner and mode, judged at SS, and the layers of
+# the clock wires, on the final database of each level. Both checks run, and
+# the target fails if either does.
+CLOCK_SLICE_ODB  ?= $(SLICE_RESULTS)/6_final.odb
+CLOCK_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+CLOCK_TOP_ODB    ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_TOP_SPEF   ?= $(TOP_RESULTS)/6_final.spef
+
+.PHONY: clock-check-slice clock-check-top
+
+define clock_checks
+	@mkdir -p $(3)
+	status=0; \
+	CLOCK_ODB=$(1) CLOCK_SPEF=$(2) CLOCK_DIR=$(3) $(4) $(CHECK_OPENROAD) $(ROOT)/scripts/check_clock_transition.tcl \
+	  > $(3)/clock_transition.rpt || status=1; \
+	TRUNK_ODB=$(1) $(CHECK_OPENROAD) $(ROOT)/scripts/check_trunk_layers.tcl > $(3)/trunk_layers.rpt || status=1; \
+	for report in clock_transition trunk_layers; do echo "$(3)/$$report.rpt:"; tail -n 1 $(3)/$$report.rpt; done; \
+	exit $$status
+endef
+
+clock-check-slice:
+	$(call clock_checks,$(CLOCK_SLICE_ODB),$(CLOCK_SLICE_SPEF),$(CHECK_WORK)/clock/tac_slice)
+
+clock-check-top:
+	$(call clock_checks,$(CLOCK_TOP_ODB),$(CLOCK_TOP_SPEF),$(CHECK_WORK)/clock/tac_top,CLOCK_VIEWS=$(SLICE_VIEWS))
 
 # CI
 # Function checks of both levels, the slice flow through global placement
@@ -454,7 +482,8 @@ signoff-top: grade
 	signoff run signoff/tac_top.toml
 
 signoff-checks:
-	$(MAKE) --no-print-directory -k slice-check scan-slice slvt-slice top-check scan-top slvt-top xcheck
+	$(MAKE) --no-print-directory -k slice-check scan-slice slvt-slice clock-check-slice top-check scan-top slvt-top \
+	  clock-check-top xcheck
 
 # HAND-OFF VIEWS
 # The slice's GDS, abstract, netlist, parasitics and constraints, and its

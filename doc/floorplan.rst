@@ -254,6 +254,28 @@ stands, the registers are taken in groups (those behind one gate, or the
 free ones on one leaf net), and each group is delayed by buffers ahead of
 its root until it arrives with the latest group of its clock.
 
+West column
+~~~~~~~~~~~
+
+The input registers of the operand and pass-through buses stand in the west
+column, and their minimum input delay is 0 ps from the mean clock arrival.
+A register clocked at that mean, through about 500 ps of tree with 0.95 on
+the early path and 1.113 on the late one, misses hold by about 126 ps at SS
+(run top-c2). The delay cells that would mend it do not fit the 12 um column,
+so the column's registers are clocked ahead of the mean instead:
+
+- Each clock gate of the column is copied, and each copy (an ICGx4) drives at
+  most 16 registers directly, taken in order of height. The copies have the
+  gate's own inputs.
+- The copies are fed by a root in the column at the spine, driven from the
+  nearest tap, and one buffer for each 25 um of the column.
+- Their registers are not padded to the rest of the top.
+
+The column's registers then arrive about 100 ps ahead of the mean, which the
+sign-off configuration lists as a clock offset for pin timing. Paths out of
+the column run to the slices and the east column over long wires, so they
+keep their hold. Setup at the inputs gains the same 100 ps.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25

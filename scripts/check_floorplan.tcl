@@ -1,22 +1,7 @@
-set failures 0
-proc fail { message } {
-  global failures
-  puts "FAIL: $message"
-  incr failures
-}
-
-proc microns { value } {
-  return [format %.3f [expr double($value) / [[ord::get_db_block] getDbUnitsPerMicron]]]
-}
+source [file join [file dirname [info script]] floorplan_checks.tcl]
 
 # DATABASE
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-
-# The kit's fast and slow views of a few cells differ in their arcs.
-suppress_message STA 1111
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(CHECK_ODB)
+read_design_and_liberty
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set design [$block getName]
@@ -97,47 +82,7 @@ puts "keep-outs [microns $halo_x] x [microns $halo_y] um around [llength $macros
   cells [expr {$legal ? "checked" : "not legal yet, not checked"}]"
 
 # PIN EDGES AND LAYERS
-set die [$block getDieArea]
-set table [dict get $pin_edges $design]
-foreach term [$block getBTerms] {
-  if { [[$term getNet] getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set name [$term getName]
-  regsub {\[[0-9]+\]$} $name {} port
-  set edge ""
-  dict for {side ports} $table {
-    if { $port in $ports } {
-      set edge $side
-    }
-  }
-  if { $edge == "" } {
-    fail "$name has no edge in the pin table"
-    continue
-  }
-  set pins [$term getBPins]
-  if { [llength $pins] == 0 } {
-    fail "$name has no pin"
-    continue
-  }
-  foreach pin $pins {
-    foreach box [$pin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      set on_edge [dict get {
-        west {[$box xMin] == [$die xMin]}
-        east {[$box xMax] == [$die xMax]}
-        north {[$box yMax] == [$die yMax]}
-        south {[$box yMin] == [$die yMin]}
-      } $edge]
-      if { ![expr $on_edge] } {
-        fail "$name is not on the $edge edge ([microns [$box xMin]], [microns [$box yMin]])"
-      }
-      if { $layer != [dict get $edge_layers $edge] } {
-        fail "$name is on $layer, expected [dict get $edge_layers $edge]"
-      }
-    }
-  }
-}
+check_pin_edges $block [dict get $pin_edges $design] $edge_layers
 puts "pins checked against the $design edge table"
 
 # NETS THROUGH BUFFERS
@@ -285,19 +230,8 @@ if { $::env(MAX_ROUTING_LAYER) != $top_layer } {
   fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), expected $top_layer"
 }
 foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if { [$box isVia] } {
-        set via [expr {[$box getTechVia] != "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-        set layer [$via getTopLayer]
-      } else {
-        set layer [$box getTechLayer]
-      }
-      if { [$layer getRoutingLevel] > $top_level } {
-        fail "[$net getName] has a supply wire on [$layer getName]"
-        break
-      }
-    }
+  foreach layer [special_wires_above $net $top_level] {
+    fail "[$net getName] has a supply wire on [$layer getName]"
   }
 }
 foreach term [$block getBTerms] {

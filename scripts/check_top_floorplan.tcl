@@ -1,13 +1,4 @@
-set failures 0
-proc fail { message } {
-  global failures
-  puts "FAIL: $message"
-  incr failures
-}
-
-proc microns { value } {
-  return [format %.3f [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]]
-}
+source [file join [file dirname [info script]] floorplan_checks.tcl]
 
 # DATABASE
 read_db $::env(CHECK_ODB)
@@ -108,48 +99,7 @@ if { [dict size $columns] == 2 && [dict get $columns south] != [dict get $column
 }
 
 # PIN EDGES
-set pin_count 0
-foreach term [$block getBTerms] {
-  if { [[$term getNet] getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set name [$term getName]
-  regsub {\[[0-9]+\]$} $name {} port
-  set edge ""
-  dict for {side patterns} $pin_edges {
-    foreach pattern $patterns {
-      if { [string match $pattern $port] } {
-        set edge $side
-      }
-    }
-  }
-  if { $edge == "" } {
-    fail "$name has no edge in the pin table"
-    continue
-  }
-  set pins [$term getBPins]
-  if { [llength $pins] == 0 } {
-    fail "$name has no pin"
-    continue
-  }
-  foreach pin $pins {
-    foreach box [$pin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      set on_edge [dict get {
-        west  {[$box xMin] == [$die xMin]}
-        east  {[$box xMax] == [$die xMax]}
-        north {[$box yMax] == [$die yMax]}
-      } $edge]
-      if { ![expr $on_edge] } {
-        fail "$name is not on the $edge edge ([microns [$box xMin]], [microns [$box yMin]])"
-      }
-      if { $layer ni [dict get $edge_layers $edge] } {
-        fail "$name is on $layer, expected one of [dict get $edge_layers $edge]"
-      }
-    }
-  }
-  incr pin_count
-}
+set pin_count [check_pin_edges $block $pin_edges $edge_layers]
 puts "$pin_count pins checked against the edge table"
 
 # ROUTING LAYERS
@@ -192,19 +142,8 @@ foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if { [$box isVia] } {
-        set via [expr { [$box getTechVia] != "NULL" ? [$box getTechVia] : [$box getBlockVia] }]
-        set layer [$via getTopLayer]
-      } else {
-        set layer [$box getTechLayer]
-      }
-      if { [above $layer] } {
-        fail "[$net getName] has a special wire on [$layer getName]"
-        break
-      }
-    }
+  foreach layer [special_wires_above $net $signal_level] {
+    fail "[$net getName] has a special wire on [$layer getName]"
   }
 }
 

@@ -54,6 +54,11 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# WEST COLUMN
+[[timing.offset]]
+name = ["operand_in/beat*", "pass_through/west_data*", "pass_through/west_valid*"]
+reason = "the input registers of the operand and pass-through buses run about 100 ps ahead of the mean clock arrival, because their minimum input delay of 0 ps from that mean, behind a 500 ps tree with the long-life derates, otherwise misses hold by 126 ps at SS (floorplan note, section Clocking)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tac_top_func.sdc"]

@@ -1,18 +1,7 @@
-set failures 0
-proc fail { message } {
-  global failures
-  puts "FAIL: $message"
-  incr failures
-}
+source $::env(TAC_ROOT)/scripts/floorplan_checks.tcl
 
 # DATABASE
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-
-# The kit's fast and slow views of a few cells differ in their arcs.
-suppress_message STA 1111
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(CHECK_ODB)
+read_design_and_liberty
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

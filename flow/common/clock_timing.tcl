@@ -19,6 +19,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 
 # TREE
+# At the top, the insertion to the slices' registers adds the tree inside each
+# slice, which only the slice's Liberty view knows.
+if { [info exists ::env(SLICE_SLOW_LIB)] } {
+  source $::env(TAC_ROOT)/flow/tac_top/clock_report.tcl
+  report_insertion
+}
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_clock_latency -digits 1

@@ -120,9 +120,19 @@ estimate_parasitics -placement
 # CLOCK NET SPLITTING
 # The tree builder hangs a dozen or more leaf buffers on one net, which then
 # spans much of a gated branch, and its routed wires missed the clock
-# transition limit. Every clock net whose slew exceeds 40 ps is split: its
-# buffer is cloned, and each copy drives the half of the loads on its side,
-# from their centre. The stage count stays, so the tree keeps its balance.
+# transition limit. A clock net is split when its estimated slew exceeds
+# 40 ps, or when it is a leaf net (registers and gates only) with a load more
+# than 16 um (Manhattan) from its buffer: its buffer is cloned, and each copy
+# drives the half of the loads on its side, from their centre. The stage
+# count stays, so the tree keeps its balance.
+# The distance rule is there because the estimate misses routed leaf nets:
+# in run slice-r2 a leaf net of tensor.difference_clk, estimated under 40 ps
+# with its buffer 30 um from seven of its eight registers, routed at 4.1 kohm
+# and 19.8 fF and gave 118.6 ps at the registers at TT. Its wire took the
+# thin lower layers to reach the pins; a net of half the reach has about a
+# quarter of that RC. The rule leaves the upper levels alone: applied to them
+# in run slice-s3, it split 196 nets, and the tree, balanced on placement
+# estimates, came apart by 70 ps between branches at global routing.
 # A buffer fed by a clock gate or the port is left alone, since the gate or
 # port would then drive two far-apart copies.
 proc split_clock_net { block net index } {
@@ -179,8 +189,9 @@ proc buffer_driven { net } {
 }
 
 set split_slew 40.0
+set split_reach [expr 16 * $dbu]
 set splits 0
-for { set pass 0 } { $pass < 4 } { incr pass } {
+for { set pass 0 } { $pass < 6 } { incr pass } {
   set nets {}
   foreach net [$block getNets] {
     if { [$net getSigType] != "CLOCK" || ![buffer_driven $net] } {
@@ -197,13 +208,24 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
     }
     set worst 0.0
     set count 0
+    set span 0
+    set leaf 1
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } {
         set worst [expr max($worst, [clock_pin_slew $iterm])]
+        lassign [$iterm getAvgXY] found x y
+        set span [expr max($span, abs($x - $driver_x) + abs($y - $driver_y))]
+        if { [get_property [get_cells [[$iterm getInst] getName]] is_buffer] } {
+          set leaf 0
+        }
         incr count
       }
     }
-    if { $worst > $split_slew && $count > 1 } {
+    if { !$leaf } {
+      set span 0
+    }
+    if { ($worst > $split_slew || $span > $split_reach) && $count > 1 } {
       lappend nets $net
     }
   }

@@ -75,5 +75,6 @@ export POST_CTS_TCL           = $(SLICE_FLOW)/clock.tcl
 export CLOCK_SDC_FILE         = $(SDC_FILE)
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route.tcl
 
 # FINISHING

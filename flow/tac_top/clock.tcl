@@ -70,22 +70,39 @@ proc late_mean {pins} {
 # BALANCE
 # Each group is delayed to the latest group of its clock by buffers ahead of
 # its root. Free registers first get a tree buffer of their own, so that the
-# delay buffers drive one pin.
+# delay buffers drive one pin. The groups that lie wholly in the west column
+# take the input buses from the ports and run ahead of the rest, to meet the
+# hold of their inputs (see clock_trunk.tcl), so they are not padded. Padded
+# to the latest of them, they lost 40 ps of that lead in run top-c2.
+set ::column_edge [expr {$::top(west) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+proc in_west_column {pins} {
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        if {$x > $::column_edge} { return 0 }
+    }
+    return 1
+}
 set tree_buffer $::env(CTS_BUF_LIST)
 set pad_buffer $::env(TOP_CLOCK_PAD)
 set pads 0
-foreach {clock roots} {clk clock_\[rg\]*_\[0-9\]* ring_clk clock_ring} {
+foreach {clock roots} {clk clock_\[rgw\]*_\[0-9\]* ring_clk clock_ring} {
     set ::tree_groups {}
     foreach net [[ord::get_db_block] getNets] {
         if {[string match $roots [$net getName]]} { find_groups $net }
     }
     set target 0
+    set west_groups 0
     foreach group $::tree_groups {
+        if {[in_west_column [lindex $group 1]]} continue
         set target [expr {max($target, [late_mean [lindex $group 1]])}]
     }
 
     foreach group $::tree_groups {
         lassign $group root registers
+        if {[in_west_column $registers]} {
+            incr west_groups
+            continue
+        }
         set before [late_mean $registers]
         set step 0
         while {1} {
@@ -106,7 +123,8 @@ foreach {clock roots} {clk clock_\[rg\]*_\[0-9\]* ring_clk clock_ring} {
             if {$step <= 0} break
         }
     }
-    utl::info FLW 981 [format "%s: %d register groups padded to %.1f ps." $clock [llength $::tree_groups] $target]
+    utl::info FLW 981 [format "%s: %d register groups padded to %.1f ps, %d of the west column left as built." \
+        $clock [expr {[llength $::tree_groups] - $west_groups}] $target $west_groups]
 }
 utl::info FLW 982 "Clock pad buffers: $pads."
 estimate_parasitics -placement

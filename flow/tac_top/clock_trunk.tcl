@@ -105,6 +105,123 @@ foreach iterm $sinks {
     }
 }
 
+# WEST COLUMN GATES
+# The registers of the west column take the operand and pass-through buses
+# from the ports. Their minimum input delay is 0 ps from the mean clock
+# arrival, so a register clocked at that mean through some 500 ps of tree
+# misses hold by the derates on it: 126 ps at SS in run top-c2, on 1,232
+# inputs, whose delay cells then did not fit the column. These registers
+# therefore run ahead of the others, and clock.tcl does not pad them. Behind
+# one gate, 738 registers take four buffer levels, 188 ps at SS, so each gate
+# in the column is copied, and every copy drives at most TOP_WEST_GATE_SINKS
+# registers, taken in order of height, directly from their centre. The copies
+# are of the stronger TOP_WEST_GATE_CELL, and the tree builder leaves their
+# nets alone: with a tree below them, copies of 24 registers still took two
+# buffer levels in run top-c2, and without one an ICGx4 gave 82 ps at 24
+# registers, so a copy now drives at most 16. A copy has the gate's own
+# inputs, so it passes the same clock pulses.
+set column_edge [expr {round($::top(west) * $dbu)}]
+set most $::env(TOP_WEST_GATE_SINKS)
+set west_gate_master [[ord::get_db] findMaster $::env(TOP_WEST_GATE_CELL)]
+set copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set loads {}
+    set inside 1
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [centre $iterm] x y
+        if {$x > $column_edge} { set inside 0 }
+        lappend loads [list $iterm $x $y]
+    }
+    if {!$inside} continue
+    $inst swapMaster $west_gate_master
+    $output setSigType CLOCK
+    set loads [lsort -integer -index 2 $loads]
+    set count [expr {int(ceil(double([llength $loads]) / $most))}]
+    set size [expr {int(ceil(double([llength $loads]) / $count))}]
+    for {set part 0} {$part < $count} {incr part} {
+        set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        if {$part == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block $west_gate_master "[$inst getName]_copy_$part"]
+            set net [odb::dbNet_create $block "[$output getName]_copy_$part"]
+            $net setSigType CLOCK
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            [$gate findITerm GCLK] connect $net
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $net
+            }
+            incr copies
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+        $gate setPlacementStatus PLACED
+    }
+}
+utl::info FLW 973 "West column gates: $copies copies of $::env(TOP_WEST_GATE_CELL), each driving at most $most registers."
+
+# The tree builder put the forty gates of the column three and four buffer
+# levels below their root, 150 ps at SS, so the gates of the column get a
+# feed of their own: a root in the column at the spine, fed from the nearest
+# tap, and one buffer for each stretch of at most TOP_WEST_FEED_SPAN of the
+# column, which drives the clock pins of the gates in that stretch. A clock
+# pin of a gate loads 2 fF, so feeds of the trunk's span, with 27 gates each,
+# gave 97 ps at the gates in run top-c2. Neither these nets nor the gates' own
+# are given to the tree builder.
+set west_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    set clock_pin [$inst findITerm CLK]
+    if {$output eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[lsearch -exact [lmap column [array names gate_root] {set gate_root($column)}] [$clock_pin getNet]] < 0} continue
+    set inside 1
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [lindex [centre $iterm] 0] > $column_edge} { set inside 0 }
+    }
+    if {$inside} { lappend west_gates [list $clock_pin {*}[centre $clock_pin]] }
+}
+if {[llength $west_gates]} {
+    set nearest 0
+    for {set column 1} {$column < [llength $tap_x]} {incr column} {
+        if {[lindex $tap_x $column] < [lindex $tap_x $nearest]} { set nearest $column }
+    }
+    set west_gates [lsort -integer -index 2 $west_gates]
+    set feed_x [expr {[tcl::mathop::+ {*}[lmap gate $west_gates {lindex $gate 1}]] / [llength $west_gates]}]
+    set low [lindex $west_gates 0 2]
+    set high [lindex $west_gates end 2]
+    set feed_span [expr {round($::env(TOP_WEST_FEED_SPAN) * $dbu)}]
+    set feeds [expr {max(1, int(ceil(double($high - $low) / $feed_span)))}]
+    set west_root [add_buffer $master clock_west_$nearest $feed_x $spine_y $tap($nearest)]
+    for {set feed 0} {$feed < $feeds} {incr feed} {
+        set bottom [expr {$low + $feed * ($high - $low) / $feeds}]
+        set top [expr {$low + ($feed + 1) * ($high - $low) / $feeds}]
+        set group {}
+        foreach gate $west_gates {
+            set y [lindex $gate 2]
+            if {$y >= $bottom && ($y < $top || ($feed == $feeds - 1 && $y <= $top))} { lappend group $gate }
+        }
+        if {![llength $group]} continue
+        set feed_y [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 2}]] / [llength $group]}]
+        set net [add_buffer $master clock_feed_${nearest}_$feed $feed_x $feed_y $west_root]
+        foreach gate $group {
+            [lindex $gate 0] disconnect
+            [lindex $gate 0] connect $net
+        }
+    }
+    utl::info FLW 974 [format "West column gates: %d gates on %d feeds from tap %d." [llength $west_gates] $feeds $nearest]
+}
+
 # RING CLOCK
 # ring_clk gets a root by its pin and one buffer straight below it in the
 # spine, from which the tree builder reaches the ring node.

@@ -33,7 +33,7 @@ export ADDER_MAP_FILE          =
 # FLOORPLAN
 # Widths around the slices in um. The slice outline comes from its LEF, and the
 # die follows from both, as derived in the floorplan note.
-export TOP_WEST_COLUMN = 12
+export TOP_WEST_COLUMN = 20
 export TOP_EAST_COLUMN = 16
 export TOP_CHANNEL     = 12
 export TOP_SPINE       = 20
@@ -77,6 +77,12 @@ export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_SPAN         = 80
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export TOP_CLOCK_PAD          = BUFx2_ASAP7_75t_R
+# Each clock gate of the west column is copied, as this cell, so that no copy
+# drives more than this many registers, and the copies are fed by a buffer for
+# each stretch of the column of this length in um (clock_trunk.tcl).
+export TOP_WEST_GATE_SINKS    = 16
+export TOP_WEST_GATE_CELL     = ICGx4_ASAP7_75t_R
+export TOP_WEST_FEED_SPAN     = 25
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

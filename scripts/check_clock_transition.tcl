@@ -1,0 +1,310 @@
+# The mode constraints name their files from the project root, so the
+# session moves there, and paths given from the caller's folder are made absolute.
+set script [file normalize [info script]]
+foreach name {CLOCK_ODB CLOCK_DIR CLOCK_VIEWS CLOCK_SPEF CLOCK_SPEF_SS CLOCK_SPEF_TT CLOCK_SPEF_FF} {
+  if { [info exists ::env($name)] } {
+    set ::env($name) [file normalize $::env($name)]
+  }
+}
+cd [file dirname [file dirname $script]]
+
+set corners {SS slow TT typical FF fast}
+set modes {func func_aged shift}
+set judged SS
+
+proc stop {message} {
+  puts "clock_transition: FAIL, $message"
+  exit 1
+}
+
+# SESSIONS
+# Each corner and mode is timed in an openroad session of its own, which this
+# script starts again with CLOCK_CORNER and CLOCK_MODE set. The summary below
+# is written from the sessions' logs.
+if { ![info exists ::env(CLOCK_CORNER)] } {
+  foreach name {CLOCK_ODB CLOCK_DIR FLOW_HOME} {
+    if { ![info exists ::env($name)] } {
+      stop "$name is not set"
+    }
+  }
+  if { ![file exists $::env(CLOCK_ODB)] } {
+    stop "no database $::env(CLOCK_ODB)"
+  }
+  file mkdir $::env(CLOCK_DIR)
+  puts "Clock transition of $::env(CLOCK_ODB)"
+
+  # Sign-off extracts each corner on its own, and the flow writes one SPEF.
+  # CLOCK_SPEF_SS, _TT and _FF name a corner's own, CLOCK_SPEF serves the rest.
+  set notes {}
+  dict for {corner role} $corners {
+    if { [info exists ::env(CLOCK_SPEF_$corner)] } {
+      dict set spef $corner $::env(CLOCK_SPEF_$corner)
+    } elseif { [info exists ::env(CLOCK_SPEF)] } {
+      dict set spef $corner $::env(CLOCK_SPEF)
+      lappend notes $corner
+    } else {
+      stop "no SPEF for $corner (CLOCK_SPEF_$corner or CLOCK_SPEF)"
+    }
+  }
+  if { [llength $notes] } {
+    puts "note: [join $notes {, }] read the one SPEF $::env(CLOCK_SPEF), not an extraction of their own"
+  }
+
+  set rows {}
+  set failures {}
+  set over_judged {}
+  foreach {corner role} $corners {
+    foreach mode $modes {
+      set log [file join $::env(CLOCK_DIR) ${corner}_$mode.log]
+      set ::env(CLOCK_CORNER) $corner
+      set ::env(CLOCK_MODE) $mode
+      set ::env(CLOCK_SPEF_FILE) [dict get $spef $corner]
+      set status [catch {exec openroad -exit -no_init -no_splash -threads [thread_count] $script >& $log}]
+
+      set text [read [set file [open $log]]]
+      close $file
+      if { ![regexp -line "^$corner $mode: (\\d+) clock pins on (\\d+) nets, worst (\\S+) ps, (\\d+) over (\\S+) ps$" \
+              $text line pins nets worst over limit] || $status } {
+        if { ![regexp -line {^clock_transition: FAIL, (.*)$} $text -> reason] } {
+          set reason "see $log"
+        }
+        lappend failures "$corner $mode: $reason"
+        lappend rows [list $corner $mode - - - -]
+        continue
+      }
+      lappend rows [list $corner $mode $pins $nets $worst $over]
+      if { $corner eq $judged } {
+        dict set over_judged $mode $over
+        set judged_limit $limit
+        set worst_lines($mode) [lrange [regexp -all -inline -line {^  [0-9.]+ ps .*$} $text] 0 4]
+      }
+    }
+  }
+  unset ::env(CLOCK_CORNER) ::env(CLOCK_MODE) ::env(CLOCK_SPEF_FILE)
+
+  # SUMMARY
+  set limit_text [expr { [info exists judged_limit] ? "$judged_limit ps" : "from the grade" }]
+  puts "Limit $limit_text at $judged in every mode. TT and FF are reported, not judged."
+  puts [format "%-6s %-10s %8s %6s %9s %6s" corner mode pins nets "worst ps" over]
+  foreach row $rows {
+    puts [format "%-6s %-10s %8s %6s %9s %6s" {*}$row]
+  }
+  foreach mode $modes {
+    if { [info exists worst_lines($mode)] } {
+      puts "worst pins at $judged $mode:"
+      puts [join $worst_lines($mode) \n]
+    }
+  }
+  puts "session logs in $::env(CLOCK_DIR)"
+
+  set verdict {}
+  if { [llength $failures] } {
+    puts "sessions that did not run:"
+    foreach failure $failures {
+      puts "  $failure"
+    }
+    lappend verdict "[llength $failures] of [llength $rows] sessions did not run"
+  }
+  set over_total 0
+  dict for {mode over} $over_judged {
+    incr over_total $over
+  }
+  if { $over_total } {
+    lappend verdict "pins over $judged_limit ps at $judged:\
+      [join [lmap {mode over} $over_judged {expr {"$mode $over"}}] {, }]"
+  }
+  if { [llength $verdict] } {
+    puts "clock_transition: FAIL, [join $verdict {; }]"
+    exit 1
+  }
+  puts "clock_transition: pass"
+  exit 0
+}
+
+# ONE CORNER AND MODE
+set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
+set spef $::env(CLOCK_SPEF_FILE)
+puts "$corner $mode: $::env(CLOCK_ODB) with $spef"
+
+# LIBERTY
+# The kit's cells in three thresholds, and the SRAM, whose only view is
+# typical. The kit has two SIMPLE RVT views at FF. The flow reads the earlier,
+# so the first of each family is taken.
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+suppress_message STA 1212
+foreach threshold {RVT LVT SLVT} {
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    set files [lsort [glob -nocomplain $kit/asap7sc7p5t_${family}_${threshold}_${corner}_nldm_2*.lib*]]
+    if { ![llength $files] } {
+      stop "no $family $threshold Liberty at $corner in $kit"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+read_liberty $kit/fakeregfile_128x64.lib
+if { abs([sta::unit_scale time] / 1e-12 - 1) > 1e-6 } {
+  stop "the Liberty time unit is not 1 ps"
+}
+
+# A hard macro of the level, such as the slice in the top, is read from its
+# view of the corner in CLOCK_VIEWS (NAME_slow.lib, NAME_typical.lib,
+# NAME_fast.lib).
+set view [dict get $corners $corner]
+if { [info exists ::env(CLOCK_VIEWS)] } {
+  foreach file [lsort [glob -nocomplain [file join $::env(CLOCK_VIEWS) *_$view.lib]]] {
+    read_liberty $file
+  }
+}
+
+# DATABASE
+read_db $::env(CLOCK_ODB)
+set block [ord::get_db_block]
+set design [$block getName]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] isBlock] && ![llength [get_lib_cells -quiet */$master]] } {
+    stop "no Liberty view of $master at $corner"
+  }
+}
+
+# PARASITICS
+if { ![file exists $spef] } {
+  stop "no SPEF $spef"
+}
+suppress_message STA 1652
+read_spef $spef
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set section ""
+set unannotated {}
+foreach line [split $annotation \n] {
+  if { [regexp {^Found \d+ unannotated drivers} $line] } {
+    set section full
+  } elseif { [regexp {^Found \d+ partially unannotated drivers} $line] } {
+    set section partial
+  } elseif { $section ne "" && [regexp {^ (\S.*)$} $line -> driver] } {
+    dict set unannotated $driver $section
+  }
+}
+if { $section ne "partial" } {
+  stop "no annotation report after reading $spef"
+}
+
+# CONSTRAINTS
+# The grade's derates take the corner's role as sign-off names it. The tree
+# is built, so the port budgets count from its mean arrival.
+set ::SIGNOFF_ROLE $view
+set ::clock_tree_built 1
+set sdc constraints/${design}_$mode.sdc
+if { ![file exists $sdc] } {
+  stop "no constraints $sdc"
+}
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+if { ![info exists ::grade(clock_transition)] } {
+  stop "$sdc set no clock transition limit"
+}
+set limit $::grade(clock_transition)
+
+# CLOCK NETS
+# A net of the clock network is driven through the tree from a clock source
+# in this mode, or is marked as a clock net in the database.
+proc sta_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set nets {}
+set marked_only 0
+foreach net [$block getNets] {
+  set driver ""
+  set clocked 0
+  set iterm [$net getFirstOutput]
+  if { $iterm ne "NULL" } {
+    set driver [sta_pin $iterm]
+    set clocked [expr { [llength $driver] && [llength [get_property $driver clocks]] }]
+  } else {
+    foreach term [$net getBTerms] {
+      if { [$term getIoType] eq "INPUT" } {
+        set driver [sta::get_port_pin [get_ports [$term getName]]]
+        set clocked [sta::is_clock $driver]
+      }
+    }
+  }
+  if { !$clocked && [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  if { !$clocked } {
+    incr marked_only
+  }
+  lappend nets [list $net $driver]
+}
+
+# PINS
+# Every input on a clock net: register and SRAM clock pins, clock gates, tree
+# buffers and the clock pins of hard macros.
+set slews {}
+set unloaded {}
+set no_clock 0
+set kinds {}
+foreach entry $nets {
+  lassign $entry net driver
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    if { ![llength $pin] } {
+      stop "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not in the timing graph"
+    }
+    if { ![llength [get_property $pin clocks]] } {
+      incr no_clock
+    }
+    set cell [get_cells -of_objects $pin]
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      dict incr kinds macro
+    } elseif { [get_property $pin is_register_clock] } {
+      dict incr kinds register
+    } elseif { [get_property $cell is_buffer] || [get_property $cell is_inverter] } {
+      dict incr kinds "buffer or inverter"
+    } else {
+      dict incr kinds "clock gate or other"
+    }
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin] [[$iterm getInst] getMaster] [$net getName]]
+    incr loads
+  }
+  if { $loads && $driver ne "" && [dict exists $unannotated [get_full_name $driver]] } {
+    lappend unloaded "[$net getName] ([dict get $unannotated [get_full_name $driver]])"
+  }
+}
+if { ![llength $slews] } {
+  stop "no clock pins found in $design"
+}
+if { [llength $unloaded] } {
+  puts "clock nets that $spef leaves without parasitics, or only in part:"
+  foreach name $unloaded {
+    puts "  $name"
+  }
+  stop "$spef does not load [llength $unloaded] clock nets"
+}
+
+# SLEWS
+set slews [lsort -real -decreasing -index 0 $slews]
+set over 0
+foreach entry $slews {
+  if { [lindex $entry 0] > $limit } {
+    incr over
+  }
+}
+puts [format "%s %s: %d clock pins on %d nets, worst %.1f ps, %d over %s ps" \
+  $corner $mode [llength $slews] [llength $nets] [lindex $slews 0 0] $over $limit]
+puts "  pins: [join [lmap {kind count} $kinds {expr {"$count $kind"}}] {, }]"
+puts "  $marked_only nets are marked as clock nets but carry no clock, $no_clock pins carry no clock"
+set shown [expr { max($over, 10) }]
+foreach entry [lrange $slews 0 [expr { $shown - 1 }]] {
+  lassign $entry slew pin master net
+  puts [format "  %.1f ps %s (%s) on %s" $slew $pin [$master getName] $net]
+}
+exit 0
