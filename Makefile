@@ -102,7 +102,10 @@ $(SLICE_STAMPS)/cts: $(SLICE_STAMPS)/place FORCE
 $(SLICE_STAMPS)/route: $(SLICE_STAMPS)/cts FORCE
 	$(call stage_stamp,$(SLICE_CONFIG),ROUTING,$< $(wildcard $(SLICE_FLOW)/route.tcl))
 
-$(SLICE_STAMPS)/final: $(SLICE_STAMPS)/route FORCE
+$(SLICE_STAMPS)/eco: $(SLICE_STAMPS)/route FORCE
+	$(call stage_stamp,$(SLICE_CONFIG),ROUTING,$< $(SLICE_FLOW)/eco.tcl)
+
+$(SLICE_STAMPS)/final: $(SLICE_STAMPS)/eco FORCE
 	$(call stage_stamp,$(SLICE_CONFIG),FINISHING,$<)
 
 # stages
@@ -129,8 +132,13 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts $(SLICE_RESULTS)/3_place.odb
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/route $(SLICE_RESULTS)/4_cts.odb
 	$(SLICE_ORFS) do-5_1_grt
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
-	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell
+
+# The routed slice is repaired once more on extracted parasitics (eco.tcl).
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/eco $(SLICE_RESULTS)/5_3_fillcell.odb
+	@$(SLICE_ORFS) vars >/dev/null
+	$(call slice_run,$(SLICE_FLOW)/eco.tcl) > $(SLICE_WORK)/logs/asap7/tac_slice/base/5_4_eco.log
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_STAMPS)/final $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_ORFS) do-finish
@@ -232,12 +240,14 @@ $(TOP_WORK)/slice/source: FORCE
 	@ls -l --time-style=+%s $(SLICE_VIEW_SOURCE) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "slice views: $(SLICE_VIEW_SOURCE) changed"; fi
 
-$(TOP_WORK)/slice/tac_slice.lef: $(TOP_WORK)/slice/source $(TOP_FLOW)/slice_views.tcl
+# The north row is placed mirrored (MX), which a LEF allows only with
+# SYMMETRY X.
+$(TOP_WORK)/slice/tac_slice.lef: $(TOP_WORK)/slice/source $(ROOT)/flow/common/block_views.tcl
 	@$(SLICE_ORFS) WORK_HOME=$(TOP_WORK)/slice_env vars >/dev/null
 	for corner in slow fast typical; do \
-	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(@D) \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(@D) VIEW_SYMMETRY=X \
 	    bash -c 'source $(SLICE_VIEW_ENV) && cd $(@D) && \
-	      openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(TOP_FLOW)/slice_views.tcl' \
+	      openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(ROOT)/flow/common/block_views.tcl' \
 	    > $(@D)/views_$$corner.log; \
 	done
 
@@ -329,7 +339,7 @@ top-image: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	  openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(ROOT)/flow/common/save_image.tcl
 
 top-bumps: top-floorplan
-	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_FILE=$(TOP_WORK)/bumps.toml \
+	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_FILE=$(ROOT)/signoff/tac_top.bumps.toml \
 	  openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(TOP_FLOW)/bumps.tcl
 
 # ci
@@ -431,6 +441,25 @@ clock-check-slice:
 clock-check-top:
 	$(call clock_checks,$(CLOCK_TOP_ODB),$(CLOCK_TOP_SPEF),$(CHECK_WORK)/clock/tac_top,CLOCK_VIEWS=$(SLICE_VIEWS))
 
+# flat timing
+# The top with the slices' own gates and parasitics, linked as modules, in
+# every mode at SS, FF and TT, one sta session each. Slack is judged at SS
+# and FF. FLAT_SLICE_SPEF_SS, FLAT_TOP_SPEF_FF and the like name a corner's
+# own extraction.
+FLAT_SLICE_V    ?= $(SLICE_RESULTS)/6_final.v
+FLAT_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+FLAT_TOP_V      ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF   ?= $(TOP_RESULTS)/6_final.spef
+FLAT_JOBS       ?= 3
+
+.PHONY: flat-timing
+
+flat-timing: grade
+	@mkdir -p $(CHECK_WORK)/flat
+	FLAT_SLICE_V=$(FLAT_SLICE_V) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_TOP_V=$(FLAT_TOP_V) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_JOBS=$(FLAT_JOBS) FLAT_DIR=$(CHECK_WORK)/flat \
+	  sta -no_init -no_splash -exit $(ROOT)/scripts/flat_timing.tcl | tee $(CHECK_WORK)/flat/flat_timing.rpt
+
 # CI
 # Function checks of both levels, the slice flow through global placement
 # with its checks, and the early constraint check of each level: the slice on
@@ -483,18 +512,68 @@ signoff-top: grade
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k slice-check scan-slice slvt-slice clock-check-slice top-check scan-top slvt-top \
-	  clock-check-top xcheck
+	  clock-check-top flat-timing xcheck
 
 # HAND-OFF VIEWS
 # The slice's GDS, abstract, netlist, parasitics and constraints, and its
 # Liberty at each corner, written one corner a session from an SDC without
-# set_driving_cell (the top's slice views rule).
-VIEWS = $(ROOT)/build/views
+# set_driving_cell (the top's slice views rule). The top's views are written
+# the same way from its final database and the functional constraints, with
+# the slices' views of the same corner loaded.
+VIEWS         = $(ROOT)/build/views
+TOP_VIEW_WORK = $(TOP_WORK)/views
 
-views: slice-final top-slice-views
+.PHONY: views-check
+
+$(TOP_VIEW_WORK)/tac_top.lef: $(TOP_RESULTS)/6_final.odb $(SLICE_VIEWS)/tac_slice.lef $(ROOT)/flow/common/block_views.tcl \
+                              $(ROOT)/constraints/tac_top_func.sdc $(ROOT)/constraints/tac_top_interfaces.sdc $(GRADE_SETUP)
+	@$(TOP_ORFS) vars >/dev/null
+	@mkdir -p $(@D)
+	for corner in slow fast typical; do \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(@D) \
+	  VIEW_SDC=$(ROOT)/constraints/tac_top_func.sdc VIEW_TYPICAL_LIBS=$(abspath $(SLICE_VIEWS))/tac_slice_typical.lib \
+	    $(call top_run,$(ROOT)/flow/common/block_views.tcl) > $(@D)/views_$$corner.log; \
+	done
+
+views: slice-final top-slice-views top-final $(TOP_VIEW_WORK)/tac_top.lef
 	@mkdir -p $(VIEWS)/tac_slice
 	cp $(SLICE_RESULTS)/6_final.gds $(VIEWS)/tac_slice/tac_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(VIEWS)/tac_slice/tac_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(VIEWS)/tac_slice/tac_slice.spef
 	cp $(TOP_WORK)/slice/tac_slice.lef $(TOP_WORK)/slice/tac_slice_*.lib $(VIEWS)/tac_slice/
 	cp $(ROOT)/constraints/tac_slice_*.sdc $(GRADE_SETUP) $(VIEWS)/tac_slice/
+	@mkdir -p $(VIEWS)/tac_top
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/tac_top/tac_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/tac_top/tac_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/tac_top/tac_top.spef
+	cp $(TOP_VIEW_WORK)/tac_top.lef $(TOP_VIEW_WORK)/tac_top_*.lib $(VIEWS)/tac_top/
+	cp $(ROOT)/constraints/tac_top_*.sdc $(GRADE_SETUP) $(VIEWS)/tac_top/
+	$(MAKE) --no-print-directory views-check
+
+# checks
+# Every view of a level must be there and not empty. Each Liberty view is read
+# back and must time every bit of an input bus against the clock and every bit
+# of an output bus from it, and the abstract must have a pin for each port of
+# the database that it was written from and cover the level's macros.
+view_files = $(addprefix $(VIEWS)/$(1)/,$(1).gds $(1).lef $(1)_slow.lib $(1)_fast.lib $(1)_typical.lib $(1).v $(1).spef \
+               $(notdir $(wildcard $(ROOT)/constraints/$(1)_*.sdc) $(GRADE_SETUP)))
+
+define view_checks
+	@for file in $(call view_files,$(1)); do \
+	  test -s $$file || { echo "views: FAIL, $$file is missing or empty"; exit 1; }; \
+	done
+	for corner in slow fast typical; do \
+	  VIEW_LIB=$(VIEWS)/$(1)/$(1)_$$corner.lib VIEW_CELL=$(1) VIEW_INPUT=$(3) VIEW_OUTPUT=$(4) \
+	  VIEW_CHECK_DIR=$(CHECK_WORK)/views sta -no_init -no_splash -exit $(ROOT)/scripts/check_view_liberty.tcl \
+	    > $(CHECK_WORK)/views/$(1)_$$corner.rpt || { cat $(CHECK_WORK)/views/$(1)_$$corner.rpt; exit 1; }; \
+	  tail -n 3 $(CHECK_WORK)/views/$(1)_$$corner.rpt; \
+	done
+	VIEW_ODB=$(2) VIEW_LEF=$(VIEWS)/$(1)/$(1).lef $(CHECK_OPENROAD) $(ROOT)/scripts/check_view_lef.tcl \
+	  > $(CHECK_WORK)/views/$(1)_lef.rpt || { cat $(CHECK_WORK)/views/$(1)_lef.rpt; exit 1; }
+	tail -n 3 $(CHECK_WORK)/views/$(1)_lef.rpt
+endef
+
+views-check:
+	@mkdir -p $(CHECK_WORK)/views
+	$(call view_checks,tac_slice,$(SLICE_VIEW_SOURCE),acc_data,out_residue)
+	$(call view_checks,tac_top,$(TOP_RESULTS)/6_final.odb,op_data,res_data)

@@ -70,8 +70,8 @@ three slice widths must equal four slice heights plus 21.6 um.
      - 142.56 x 101.52 um
      - core 140.4 x 99.36 um, 13,950 um2, 52.4% at placement
    * - die at six slices
-     - 479.52 x 239.76 um
-     - exactly 2:1
+     - 487.73 x 244.08 um
+     - 2:1 within one grid step, with the 20.3 um west column below
    * - SRAM strip, three mirrored pairs along the south edge
      - 30.03 um
      - between the SRAMs of a pair, whose pins face each other
@@ -98,8 +98,8 @@ pins on the M4 tracks.
      - value
      - rule
    * - west column
-     - 12.096 um
-     - 12 um, rounded up
+     - 20.304 um
+     - 20 um, rounded up
    * - east column
      - 16.416 um
      - 16 um, rounded up
@@ -107,7 +107,7 @@ pins on the M4 tracks.
      - 11.664 um
      - 12 um at most, rounded down
    * - spine
-     - 21.6 um + 2.16 um
+     - 23.76 um + 2.16 um
      - 20 um at least, rounded up, plus the step for the north row
    * - margin at north and south
      - 6.48 um
@@ -115,6 +115,10 @@ pins on the M4 tracks.
    * - core margin
      - 1.08 um
      - four rows
+
+The west column was 12 um wide until run top-c2, where its input registers,
+their clock gates and their hold cells filled it to 87% and global routing
+overflowed beside it; it is now 20 um (see West column below).
 
 The die is then made 2:1. If the slices make it too tall, the two edge
 columns widen by the same amount. Otherwise the spine grows. The flow warns
@@ -132,9 +136,9 @@ outline that would fill the die with plain columns.
      - edge columns (um)
    * - six slices
      - 142.56 x 101.52
-     - 479.52 x 239.76
-     - 2.000
-     - 12.1 and 16.4
+     - 487.73 x 244.08
+     - 1.998
+     - 20.3 and 16.4
    * - six slices, square outline
      - 125.28 x 125.28
      - 574.56 x 287.28
@@ -395,7 +399,7 @@ directions, six M9 strap pitches, on a lattice centred on the die. The VSS
 lattice is offset by half a pitch in both directions, so the bumps form a
 checkerboard 27 um apart. Each bump feeds every strap of its net under its
 16 um pad, which is three straps at the 6.4 um pitch, at its centre and 6 um
-above and below. At the six-slice die of 479.52 x 239.76 um this gives 65
+above and below. At the six-slice die of 487.73 x 244.08 um this gives 65
 VDD and 72 VSS bumps, with up to nine feed points each. ``make top-bumps`` writes
 the feed points from the straps of the built grid, in the form that the
 sign-off power sources take.

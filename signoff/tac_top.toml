@@ -1,4 +1,4 @@
-include = "signoff/tac_top.limits.toml"
+include = ["signoff/tac_top.limits.toml", "signoff/tac_top.bumps.toml"]
 design = "designs/tac_top.json"
 
 [files]

@@ -34,6 +34,7 @@ proc nearest {candidates x} {
 }
 
 set output [open $::env(BUMPS_FILE) w]
+puts $output "# Written by flow/tac_top/bumps.tcl (make top-bumps) from the top's floorplan."
 puts $output "\[power\]"
 foreach name {VDD VSS} offset {0.0 0.5} {
     set points {}

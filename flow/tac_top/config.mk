@@ -91,9 +91,14 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
-# M8 and M9 carry only the supply.
+# M8 and M9 carry only the supply. The design and timing repair after global
+# routing is skipped: on the top's long buses it took a minute for every
+# thousand nets in run top-r1, which would have been 40 minutes for the
+# design repair alone. The routed top is repaired on extracted parasitics
+# instead.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
 # The slice's GDS comes from the project Makefile. Its SRAMs have no layout.
