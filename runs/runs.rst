@@ -104,6 +104,61 @@ the SRAM rest on its typical-only model and are estimates.
      - --
      -
 
+   * - top-c2
+     - a4387ea to e1457a4
+     - top-c1's placed top through its clock tree again, stopped before repair, in steps for the west column's clock
+     - --
+     - --
+     - -126.2, then -21.6 (before repair)
+     - --
+     - --
+     -
+   * - slice-s3
+     - e1457a4 (before)
+     - tac_slice from the clock tree, every level split by distance; stopped at global routing
+     - -258.9 at global routing
+     - -11,510
+     - -128.8
+     - 0
+     - --
+     -
+   * - slice-s4
+     - e1457a4
+     - tac_slice from the clock tree, leaf nets split by distance; routed, GDS, full sign-off (FAIL)
+     - +0.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,322 cells + 1,685 SRAM (57.8%)
+   * - slice-s4e
+     - 5f1c065 (before)
+     - slice-s4 plus the ECO stage, kept wires and rerouted in place; stopped at 745,000 violations, then with every net rerouted and no cell restriction
+     - -150.0
+     - --
+     - +8.4
+     - 0
+     - 0
+     -
+   * - slice-s4f
+     - 5f1c065
+     - slice-s4 plus the ECO stage (design repair on extracted parasitics, whole block rerouted); full sign-off (FAIL)
+     - -37.2
+     - -235
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 6,324 cells + 1,685 SRAM (57.8%)
+   * - top-r1
+     - 5f1c065
+     - tac_top from synthesis with the 20 um west column and the west clock; global route without overflow after 22 extra passes; detailed routing
+     - -52.6 after the tree
+     - --
+     - -6.0 after the tree
+     - 0
+     - --
+     -
+
 Records of the runs that decided something:
 
 - ``size_decision.rst``: first synthesis of both levels and the slice count.
@@ -114,3 +169,5 @@ Records of the runs that decided something:
 - ``slice_second_route.rst``: the slice rebuilt from its clock tree, and the naming fault that spoiled its sign-off.
 - ``top_clock_tree.rst``: the top's scan chains and clock tree, and the input hold problem that stops it.
 - ``own_checks.rst``: each of the project's own checks failing on a damaged input.
+- ``top_input_hold.rst``: the top's input hold, and the west column's clock that meets it.
+- ``slice_third_route.rst``: the slice's leaf clock nets, its third routed run and its ECO stage.

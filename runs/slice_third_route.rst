@@ -81,11 +81,58 @@ router took around the SRAM strip, for example a BUFx6f at (84.5, 1.9)
 driving eleven gates 22 um away. The one port register off the mean is
 ``beat_first[4]``, which a split left alone on its own leaf buffer.
 
-Both are mended on the routed database by a scripted ECO stage (``eco.tcl``,
-between routing and finishing): design repair on extracted parasitics, and
-registers on port paths more than 90% of the window from the mean moved to
-the leaf net of their own clock root that arrives nearest it. Its first
-attempt kept the other nets' wires and routed the changed ones in place; the
-router took up every net again over them and stood at 745,000 violations in
-its first pass, so it was stopped. The stage now routes the whole block again
-from the incremental guides.
+ECO stage
+---------
+
+Both misses are taken up on the routed database by a scripted stage
+(``eco.tcl``, between routing and finishing), which extracts the block,
+repeats the design repair on those parasitics and routes the changed nets
+again.
+
+- Run slice-s4e kept the other nets' wires and routed the changed ones in
+  place. The router took up every net again over the kept wires and stood at
+  745,000 violations in its first pass, so it was stopped. The stage now
+  removes every signal wire and routes the whole block from the incremental
+  guides.
+- Rerun so, slice-s4e read -150.0 ps of setup in sign-off. The session had
+  none of the flow's stage settings, so the repair put HB1xp67 delay cells on
+  long wires (137 ps a stage), and the stage had also moved 16 port
+  registers to other leaf nets by the arrivals of the old routes, which made
+  ``select_component[0]`` launch 60 ps late. The stage now sets the flow's
+  excluded cells, and the register move was taken out.
+- Run slice-s4f, with those two changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - slice-s4
+     - slice-s4f
+   * - setup slack, SS
+     - +0.9 ps
+     - -37.2 ps, 14 endpoints
+   * - hold slack, worst
+     - +8.2 ps
+     - +8.9 ps
+   * - data pins over 80 ps at SS
+     - 68, worst 151 ps
+     - 15, worst 126.9 ps
+   * - ``beat_first[4]`` from the mean
+     - 53.1 ps
+     - 53.3 ps
+   * - routing violations, DRC, LVS
+     - 0, clean, pass
+     - 0, clean, pass
+
+The design repair inserted 26 buffers on 29 nets. The reroute that follows
+it moves every wire, and the new routes cost setup on paths from the
+sequencer's registers into the accumulate logic:
+
+.. code-block:: text
+
+   setup/func/SS fail -0.037167 ns, beat_bank[8]$_SDFF_PP0_/QN to
+   accumulate[2].low_total[29]$_DFF_P_/D; 14 of 8617 endpoints miss
+
+The stage therefore ends with a setup repair by threshold-voltage swaps
+alone, on a second extraction, which keeps every cell's outline and wire.
+That version had not been signed off when this record was written.

@@ -263,7 +263,35 @@ if { ![info exists ::env(FLAT_CORNER)] } {
   }
   puts "session logs and worst paths in $::env(FLAT_DIR)"
 
+  # INSERTION AND SKEW
+  # Judged at SS on the late arrivals, derates included: at most 600 ps from
+  # the clk port to any register, and at most 100 ps between the slices.
   set verdict {}
+  set latest 0.0
+  set slice_skew ""
+  foreach row $clock_rows {
+    if { [lindex $row 0] ne "SS" } {
+      continue
+    }
+    if { [regexp {pins, +(\S+) to +(\S+) ps} $row -> first last] } {
+      set latest [expr { max($latest, $last) }]
+    }
+    regexp {skew across the slices' means (\S+) ps} $row -> slice_skew
+  }
+  if { "SS" in $run_corners } {
+    if { $latest == 0.0 || $slice_skew eq "" } {
+      lappend verdict "no clock insertion or skew across the slices read at SS"
+    } else {
+      puts [format "insertion at SS: latest register %.1f ps (at most 600); skew across the slices %.1f ps (at most 100)" \
+        $latest $slice_skew]
+      if { $latest > 600.0 } {
+        lappend verdict [format "a register %.1f ps from the clk port at SS" $latest]
+      }
+      if { $slice_skew > 100.0 } {
+        lappend verdict [format "%.1f ps of skew across the slices at SS" $slice_skew]
+      }
+    }
+  }
   if { [llength $failures] } {
     puts "sessions that did not run or did not pass their checks:"
     foreach failure $failures {
