@@ -151,13 +151,13 @@ the SRAM rest on its typical-only model and are estimates.
      - 6,324 cells + 1,685 SRAM (57.8%)
    * - top-r1
      - 5f1c065
-     - tac_top from synthesis with the 20 um west column and the west clock; global route without overflow after 22 extra passes; detailed routing
+     - tac_top from synthesis with the 20 um west column and the west clock; global route without overflow after 22 extra passes; detailed routing at 9 violations after 8 passes, not ended
      - -52.6 after the tree
      - --
      - -6.0 after the tree
      - 0
-     - --
-     -
+     - 9 (router)
+     - 40,935 top cells
 
 Records of the runs that decided something:
 
@@ -171,3 +171,4 @@ Records of the runs that decided something:
 - ``own_checks.rst``: each of the project's own checks failing on a damaged input.
 - ``top_input_hold.rst``: the top's input hold, and the west column's clock that meets it.
 - ``slice_third_route.rst``: the slice's leaf clock nets, its third routed run and its ECO stage.
+- ``top_first_route.rst``: the first top routed in full, with the wider west column.

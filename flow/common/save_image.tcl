@@ -9,4 +9,5 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.15 $::env(IMAGE)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.15}]
+save_image -resolution $resolution $::env(IMAGE)

@@ -1,0 +1,82 @@
+First routed top
+================
+
+Run top-r1 took ``tac_top`` from synthesis at commit 5f1c065
+(``make top-final TOP_CORES=8``), with the slice views of run slice-s4, the
+20 um west column and the west column's own clock.
+
+Floorplan and tree
+------------------
+
+The die is 487.73 x 244.08 um (1.998, within one grid step of 2:1). With the
+wider die, the channel nearest its centre is the first one, so the clock
+enters there and the trunk root stands at (169.64, 241.04) um.
+
+.. code-block:: text
+
+   [INFO FLW-0973] West column gates: 115 copies of ICGx4_ASAP7_75t_R, each driving at most 16 registers.
+   [INFO FLW-0974] West column gates: 118 gates on 8 feeds from tap 0.
+   [INFO FLW-0981] clk: 98 register groups padded to 560.6 ps, 120 of the west column left as built.
+   clk registers: 6151, insertion 292.3 to 621.8 ps, mean 507.7 ps
+   slices: clk pins 199.5 to 232.3 ps, skew across slices 32.8 ps, slice registers up to 483.0 ps
+   worst slack max -52.57
+   worst slack min -5.97
+
+Figures are at SS with the flow's derates and placement parasitics. The
+skew across the slices is within its 100 ps, but the latest register group
+came to 560.6 ps before padding, and the padding's 26 ps steps took some
+registers to 621.8 ps, over the 600 ps budget (top-c1, with the clock at
+the second channel, padded to 520.2 ps). Which groups set the higher target
+has not been read yet.
+
+Routing
+-------
+
+Global routing ran 22 of its 30 extra passes and ended without overflow:
+
+.. code-block:: text
+
+   M2   861971   357384   41.46%   0 / 0 / 0
+   M4   847555   283342   33.43%   0 / 0 / 0
+   M6  1277210   292246   22.88%   0 / 0 / 0
+   Total wirelength: 871433 um, routed nets: 42017
+
+The repair after global routing was stopped in a first attempt: its design
+repair went through a thousand nets a minute on the top's long buses, which
+would have taken some 40 minutes before timing repair started. It is skipped
+now (``SKIP_INCREMENTAL_REPAIR``), and the routed top is to be repaired on
+its extraction.
+
+Detailed routing, 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - minutes
+   * - 0
+     - 15,835
+     - 25
+   * - 1
+     - 3,436
+     - 40
+   * - 2
+     - 2,609
+     - 21
+   * - 3
+     - 241
+     - 13
+   * - 4 to 7
+     - 76, 20, 9, 9
+     - 20 together
+
+The last nine sit beside the west column's edge near (12.2, 195) um and in
+the spine near (260.5, 124.0) um (metal spacing and shorts on M2 and M3).
+The router's stubborn-tile passes that followed took about 50 minutes
+each, so the run had not ended when this record was written, and the top's
+sign-off, flat timing, clock checks and views have not run on it.
+
+Checks on the globally routed top (``5_1_grt.odb``): the floorplan and pin
+check passes, SLVT is 5.55% of the standard cells, and the scan shift
+simulation passes through all 17 chains (1,601 shifts).
