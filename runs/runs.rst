@@ -149,6 +149,15 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - 6,324 cells + 1,685 SRAM (57.8%)
+   * - slice-s4g
+     - b7b86f2
+     - slice-s4f plus a threshold-voltage setup repair after the reroute; full sign-off (FAIL: 264 nets open, DRC)
+     - +15.2
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 264 opens
+     -
    * - top-r1
      - 5f1c065
      - tac_top from synthesis with the 20 um west column and the west clock; global route without overflow after 22 extra passes; detailed routing at 9 violations after 8 passes, not ended

@@ -133,6 +133,21 @@ sequencer's registers into the accumulate logic:
    setup/func/SS fail -0.037167 ns, beat_bank[8]$_SDFF_PP0_/QN to
    accumulate[2].low_total[29]$_DFF_P_/D; 14 of 8617 endpoints miss
 
-The stage therefore ends with a setup repair by threshold-voltage swaps
-alone, on a second extraction, which keeps every cell's outline and wire.
-That version had not been signed off when this record was written.
+Run slice-s4g ended the stage with a setup repair by threshold-voltage
+swaps alone, on a second extraction, meant to keep every cell's outline and
+wire. Sign-off then read setup +15.2 ps and hold +8.9 ps, but the layout
+was broken: 264 nets open, 12,574 V1 enclosure and 772 M3 corner-spacing
+markers, and seven database wires missing from the GDS.
+
+.. code-block:: text
+
+   routing opens fail 264 of 47717 signal nets open: net25387 (_32221_/A on M1
+     at 39.123 37.665 um does not reach _32230_/A), ...
+   drc rule/V1.M2.EN.2 fail 12574 of 'enclosure of V1 by M2 on one side : 5nm'
+
+The global router was still attached to the session, and a swap calls back
+into it (a fresh session crashed in ``grt::GlobalRouter::addDirtyNet`` from
+``dbInst::swapMaster`` when tried on its own); the damage was not traced
+further. The step was taken out again, so the slice stands at slice-s4f,
+whose figures are recorded in ``runs/signoff.csv``. The setup miss and the
+slews left by the reroute are open.

@@ -73,17 +73,6 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
 
-# SETUP BY THRESHOLD VOLTAGE
-# The new routes cost setup (run slice-s4f: -37.2 ps on 14 endpoints in
-# sign-off). The block is extracted again and repaired by threshold-voltage
-# swaps alone, which keep every cell's outline and pins, so no wire moves.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-repair_timing -setup -sequence vt_swap -setup_margin 10 -skip_last_gasp -verbose
-
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
