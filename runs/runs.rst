@@ -160,13 +160,13 @@ the SRAM rest on its typical-only model and are estimates.
      -
    * - top-r1
      - 5f1c065
-     - tac_top from synthesis with the 20 um west column and the west clock; global route without overflow after 22 extra passes; detailed routing at 9 violations after 8 passes, not ended
-     - -52.6 after the tree
-     - --
-     - -6.0 after the tree
+     - tac_top from synthesis with the 20 um west column and the west clock; routed to GDS (global route without overflow after 22 extra passes); sign-off without DRC and LVS (FAIL, 22 checks pass)
+     - -461.9
+     - -54,370
+     - -60.3 (FF)
      - 0
-     - 9 (router)
-     - 40,935 top cells
+     - not run (router 0)
+     - 6,767 top cells (40,935)
 
 Records of the runs that decided something:
 
@@ -180,4 +180,4 @@ Records of the runs that decided something:
 - ``own_checks.rst``: each of the project's own checks failing on a damaged input.
 - ``top_input_hold.rst``: the top's input hold, and the west column's clock that meets it.
 - ``slice_third_route.rst``: the slice's leaf clock nets, its third routed run and its ECO stage.
-- ``top_first_route.rst``: the first top routed in full, with the wider west column.
+- ``top_first_route.rst``: the first top routed to GDS, with the wider west column, and its first sign-off run.

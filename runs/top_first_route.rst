@@ -71,12 +71,51 @@ Detailed routing, 8 threads:
      - 76, 20, 9, 9
      - 20 together
 
-The last nine sit beside the west column's edge near (12.2, 195) um and in
-the spine near (260.5, 124.0) um (metal spacing and shorts on M2 and M3).
-The router's stubborn-tile passes that followed took about 50 minutes
-each, so the run had not ended when this record was written, and the top's
-sign-off, flat timing, clock checks and views have not run on it.
+The last nine, beside the west column's edge near (12.2, 195) um and in
+the spine near (260.5, 124.0) um (metal spacing and shorts on M2 and M3),
+cleared in the first stubborn-tile pass: the router ended with no
+violation. Global routing, detailed routing and finishing took 195 minutes
+on 8 threads.
 
-Checks on the globally routed top (``5_1_grt.odb``): the floorplan and pin
-check passes, SLVT is 5.55% of the standard cells, and the scan shift
-simulation passes through all 17 chains (1,601 shifts).
+.. image:: top_routed_first.png
+
+Sign-off
+--------
+
+``signoff run signoff/tac_top.toml`` ran on the routed top with every group
+but DRC and LVS (about 7 minutes). Those two were left out because the top's
+GDS had merged the slice GDS of run slice-s4g, whose routing was broken.
+Sign-off read the slices through the views of run slice-s4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench, coverage, mutants, gate-level simulation, equivalence, RTL, crossings
+     - pass
+   * - routing (router violations, opens, layers), placement, grid, power
+     - pass; 467.3 mW at TT on the workload, 444.1 mW of it in the slices (estimate)
+   * - setup, SS
+     - -461.9 ps, 456 endpoints, worst ``pass_through/west_data[148]`` to ``pt_out_data[148]``
+   * - hold, SS and FF with aged clock cells
+     - -22.7 ps (``ks_ready``) and -60.3 ps (795 endpoints in the spine)
+   * - transition
+     - 5,743 pins over 80 ps at SS, worst 1.158 ns on the pass-through's repeaters
+   * - clocks
+     - tree and clock slew pass (44.0 ps at TT); 443 of 753 port registers over 45.5 ps from the mean
+   * - IR drop from the bump map
+     - 5.79% (VDD), 6.41% (VSS), limit 2.0%
+   * - structure
+     - the 26 reserved bits of ``ks_data`` were driven low but not listed; now listed, and the check passes
+   * - levels
+     - the slice's sign-off is FAIL
+
+The setup and transition misses are on the pass-through bus, which crosses
+the die west to east; without the repair after global routing its long nets
+were left with the repeaters of placement. The project's own checks on the
+routed top: the clock-transition report has 364 pins over 50 ps at SS (worst
+104.0 ps at the arm buffers' inputs), and the trunk-layer check fails on all
+13 trunk nets, which the flow routes on M4 to M7. The floorplan, SLVT (5.55%)
+and scan shift checks passed on the globally routed database. Flat timing has not run, since the slice's
+results were being rebuilt.

@@ -83,6 +83,12 @@ model = ["rtl/macro/fakeregfile_128x64.v"]
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 
+# RESERVED BITS
+[[allow]]
+what = "constant_output"
+names = ["ks_data[38]", "ks_data[39]", "ks_data[40]", "ks_data[41]", "ks_data[42]", "ks_data[43]", "ks_data[44]", "ks_data[45]", "ks_data[46]", "ks_data[47]", "ks_data[48]", "ks_data[49]", "ks_data[50]", "ks_data[51]", "ks_data[52]", "ks_data[53]", "ks_data[54]", "ks_data[55]", "ks_data[56]", "ks_data[57]", "ks_data[58]", "ks_data[59]", "ks_data[60]", "ks_data[61]", "ks_data[62]", "ks_data[63]"]
+reason = "bits 63:38 of a key-switch request are reserved and driven low (interface note, section Key-switch request)"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
