@@ -1,6 +1,7 @@
 # The mode constraints name their files from the project root, so the
 # session moves there, and paths given from the caller's folder are made absolute.
 set script [file normalize [info script]]
+source [file join [file dirname $script] parasitic_annotation.tcl]
 foreach name {CLOCK_ODB CLOCK_DIR CLOCK_VIEWS CLOCK_SPEF CLOCK_SPEF_SS CLOCK_SPEF_TT CLOCK_SPEF_FF} {
   if { [info exists ::env($name)] } {
     set ::env($name) [file normalize $::env($name)]
@@ -174,21 +175,7 @@ if { ![file exists $spef] } {
 }
 suppress_message STA 1652
 read_spef $spef
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set section ""
-set unannotated {}
-foreach line [split $annotation \n] {
-  if { [regexp {^Found \d+ unannotated drivers} $line] } {
-    set section full
-  } elseif { [regexp {^Found \d+ partially unannotated drivers} $line] } {
-    set section partial
-  } elseif { $section ne "" && [regexp {^ (\S.*)$} $line -> driver] } {
-    dict set unannotated $driver $section
-  }
-}
-if { $section ne "partial" } {
+if { [catch {unannotated_drivers} unannotated] } {
   stop "no annotation report after reading $spef"
 }
 
