@@ -158,6 +158,15 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 264 opens
      -
+   * - slice-s4h
+     - ac88f5d
+     - slice-s4f rebuilt from its routed database with the committed ECO stage; full sign-off OPEN (every miss listed), record check passes
+     - -37.2
+     - -235
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 6,324 cells + 1,685 SRAM (57.8%)
    * - top-r1
      - 5f1c065
      - tac_top from synthesis with the 20 um west column and the west clock; routed to GDS (global route without overflow after 22 extra passes); sign-off without DRC and LVS (FAIL, 22 checks pass)
@@ -165,7 +174,7 @@ the SRAM rest on its typical-only model and are estimates.
      - -54,370
      - -60.3 (FF)
      - 0
-     - not run (router 0)
+     - none beyond a stock block's (245 of 1,225 windows); LVS: 1,896 untapped wells, 4 shorts
      - 6,767 top cells (40,935)
 
 Records of the runs that decided something:

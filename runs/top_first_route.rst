@@ -119,3 +119,51 @@ routed top: the clock-transition report has 364 pins over 50 ps at SS (worst
 13 trunk nets, which the flow routes on M4 to M7. The floorplan, SLVT (5.55%)
 and scan shift checks passed on the globally routed database. Flat timing has not run, since the slice's
 results were being rebuilt.
+
+DRC, LVS and flat timing
+------------------------
+
+Once the slice was rebuilt to its run slice-s4f state (run slice-s4h, whose
+sign-off reproduced slice-s4f's figures and ended OPEN, every miss listed),
+the top's GDS was merged with it again and sign-off's DRC and LVS ran on it
+(15 minutes):
+
+- DRC: no marker beyond a stock block's on the 245 of 1,225 windows that
+  the deck ran on.
+- LVS (traced metal and vias, the slices by their pins): 1,896 n-wells reach
+  no tap, and 4 shorts where pass-through nets meet the inside of slices 1
+  to 4.
+
+Flat timing (``make flat-timing``, the top's netlist and SPEF with each
+slice's, 9 sessions of about 6 minutes, 3 at a time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup (ps)
+     - hold (ps)
+     - inside the slices, setup / hold (ps)
+   * - SS func
+     - -462.2 (805 endpoints)
+     - -60.9 (77)
+     - -456.6 / +23.9
+   * - FF func
+     - -91.8 (24)
+     - -47.7 (689)
+     - +15.7 / -2.7
+   * - FF func_aged
+     - -99.4 (26)
+     - -60.7 (1,060)
+     - +3.0 / -18.8
+
+The worst path into a slice is ``group_seq/acc_bank`` to
+``slice[0].slice_unit/beat_bank[2]``, a control register that fans out to
+every slice over the unrepaired top. Inside slice[2] hold is 18.8 ps short
+at FF with aged clock cells, where the slice alone keeps +8.9 ps. The latest
+register is 678.4 ps from the ``clk`` port at SS, over the 600 ps budget:
+the slices of the third column arrive about 80 ps after the others (register
+means 583.5 and 585.2 ps against 506.1 to 521.0 ps), and the skew across the
+slices is 79.0 ps, within its 100 ps. Flat, ``at_mean_arrival`` takes the
+slices' registers into the mean (491.9 ps at SS against the top's own
+504.5 ps).
