@@ -103,7 +103,7 @@ $(SLICE_STAMPS)/route: $(SLICE_STAMPS)/cts FORCE
 	$(call stage_stamp,$(SLICE_CONFIG),ROUTING,$< $(wildcard $(SLICE_FLOW)/route.tcl))
 
 $(SLICE_STAMPS)/eco: $(SLICE_STAMPS)/route FORCE
-	$(call stage_stamp,$(SLICE_CONFIG),ROUTING,$< $(SLICE_FLOW)/eco.tcl)
+	$(call stage_stamp,$(SLICE_CONFIG),ROUTING|ECO,$< $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_swap.tcl)
 
 $(SLICE_STAMPS)/final: $(SLICE_STAMPS)/eco FORCE
 	$(call stage_stamp,$(SLICE_CONFIG),FINISHING,$<)
@@ -135,10 +135,12 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/route $(SLICE_RESULTS)/4_cts.odb
 $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell
 
-# The routed slice is repaired once more on extracted parasitics (eco.tcl).
+# The routed slice is repaired once more on extracted parasitics (eco.tcl),
+# and the last setup misses by threshold-voltage swaps (eco_swap.tcl).
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/eco $(SLICE_RESULTS)/5_3_fillcell.odb
 	@$(SLICE_ORFS) vars >/dev/null
 	$(call slice_run,$(SLICE_FLOW)/eco.tcl) > $(SLICE_WORK)/logs/asap7/tac_slice/base/5_4_eco.log
+	$(call slice_run,$(SLICE_FLOW)/eco_swap.tcl) > $(SLICE_WORK)/logs/asap7/tac_slice/base/5_5_eco_swap.log
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_STAMPS)/final $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_ORFS) do-finish
@@ -259,7 +261,7 @@ $(TOP_STAMPS)/synth: $(SLICE_VIEWS)/tac_slice.lef $(TOP_SDC_ALL) FORCE
 
 $(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE
 	$(call stage_stamp,$(TOP_CONFIG),FLOORPLAN,$< $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
-	  $(TOP_FLOW)/scan_replace.tcl)
+	  $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/fastroute.tcl)
 
 $(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan FORCE
 	$(call stage_stamp,$(TOP_CONFIG),PLACEMENT,$< $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/repair.tcl \
@@ -460,6 +462,30 @@ flat-timing: grade
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_JOBS=$(FLAT_JOBS) FLAT_DIR=$(CHECK_WORK)/flat \
 	  sta -no_init -no_splash -exit $(ROOT)/scripts/flat_timing.tcl | tee $(CHECK_WORK)/flat/flat_timing.rpt
 
+# TOP IR DROP
+# The sign-off solver puts each slice's whole current on one node of the top
+# grid, so the top's drop is taken again with it spread over the slice's
+# supply vias. It reads both levels' sign-off runs for power, at the typical
+# corner's 0.7 V as sign-off does.
+IR_TOP_ODB          ?= $(TOP_RESULTS)/6_final.odb
+IR_TOP_POWER        ?= $(ROOT)/build/signoff/tac_top/power/instances.tsv
+IR_SLICE_REPORT     ?= $(ROOT)/build/signoff/tac_slice/report.json
+IR_TOP_LIMITS       ?= $(ROOT)/signoff/tac_top.limits.toml
+
+.PHONY: ir-top
+
+ir-top:
+	@mkdir -p $(CHECK_WORK)/ir
+	status=0; \
+	for net in VDD VSS; do \
+	  IR_NET=$$net IR_VOLTS=0.7 IR_ODB=$(IR_TOP_ODB) IR_LIMITS=$(IR_TOP_LIMITS) IR_POWER=$(IR_TOP_POWER) \
+	  IR_SLICE_REPORT=$(IR_SLICE_REPORT) IR_BUMPS=$(ROOT)/signoff/tac_top.bumps.toml \
+	  IR_OUT=$(CHECK_WORK)/ir PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(CHECK_OPENROAD) $(ROOT)/scripts/ir_spread.tcl > $(CHECK_WORK)/ir/$$net.log || status=1; \
+	  tail -n 2 $(CHECK_WORK)/ir/$$net.log; \
+	done; \
+	exit $$status
+
 # CI
 # Function checks of both levels, the slice flow through global placement
 # with its checks, and the early constraint check of each level: the slice on
@@ -512,7 +538,7 @@ signoff-top: grade
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k slice-check scan-slice slvt-slice clock-check-slice top-check scan-top slvt-top \
-	  clock-check-top flat-timing xcheck
+	  clock-check-top flat-timing ir-top xcheck
 
 # HAND-OFF VIEWS
 # The slice's GDS, abstract, netlist, parasitics and constraints, and its

@@ -207,6 +207,33 @@ every region, and the repeaters that repair adds belong to none.
      - ``ring_*``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - M5, M7
 
+Over a slice the top routes east-west on M6 alone, and the global router
+counts fewer than half of its tracks there. The operand bus crosses each row
+at the height of the slices' west pins (35 to 67 um up a slice), so the
+pass-through bus is kept out of that band. Its bits are shared among the four
+bands that the two rows leave above and below it, in proportion to their
+heights, and a bit enters and leaves at the same height:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``pt_in_data``, ``pt_out_data``
+     - row
+     - height (um, at six slices)
+   * - 511 to 382
+     - north, above the operand band
+     - 202.8 to 236.6
+   * - 381 to 256
+     - north, below it
+     - 137.1 to 169.8
+   * - 255 to 130
+     - south, above it
+     - 74.3 to 107.0
+   * - 129 to 0
+     - south, below it
+     - 7.5 to 41.3
+
 Each port has a buffer, which stands next to its pin. The buffers of the
 west and east ports join the column at their edge, and those of the north
 ports stand in the north margin.

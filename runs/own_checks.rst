@@ -39,3 +39,6 @@ repository.
    * - stage-count assertions (RTL)
      - the two extra-stage fault patches in ``tests/faults``
      - sign-off ``faults``: both fail the bench
+   * - ``make ir-top`` (``scripts/ir_spread.tcl``)
+     - routed top of run top-r1 with the bump map's VDD sources deleted; the same top with the limit raised to 5%
+     - ``no sources for VDD``, exit 1; with the limit raised, ``PASS, 3.12%``. With the slices' current left at one node (``IR_SPREAD=0``) it gives sign-off's own 5.79% on VDD to the tenth of a millivolt

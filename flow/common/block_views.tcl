@@ -84,15 +84,25 @@ if {$stage < 4} {
 }
 
 # The abstract is written without SYMMETRY, so VIEW_SYMMETRY adds one.
+# Its obstructions leave a strip of 0.139 um along the south edge open, where
+# the top's wires met the slice's layout in run top-r1 (four shorts), so
+# each obstruction is widened to the whole outline.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $dir/$design.lef
-    if {[info exists ::env(VIEW_SYMMETRY)]} {
-        set input [open $dir/$design.lef]
-        set text [read $input]
-        close $input
-        regsub -line {^(\s*)SIZE .*;$} $text "&\n\\1SYMMETRY $::env(VIEW_SYMMETRY) ;" text
-        set output [open $dir/$design.lef w]
-        puts -nonewline $output $text
-        close $output
+    set input [open $dir/$design.lef]
+    set text [read $input]
+    close $input
+    regexp -line {^\s*SIZE ([0-9.]+) BY ([0-9.]+) ;$} $text -> width height
+    set start [string first "  OBS" $text]
+    if {$start >= 0} {
+        set obstructions [string range $text $start end]
+        regsub -all -line {^(\s*)RECT .*;$} $obstructions "\\1RECT 0 0 $width $height ;" obstructions
+        set text [string replace $text $start end $obstructions]
     }
+    if {[info exists ::env(VIEW_SYMMETRY)]} {
+        regsub -line {^(\s*)SIZE .*;$} $text "&\n\\1SYMMETRY $::env(VIEW_SYMMETRY) ;" text
+    }
+    set output [open $dir/$design.lef w]
+    puts -nonewline $output $text
+    close $output
 }

@@ -77,4 +77,8 @@ export CLOCK_SDC_FILE         = $(SDC_FILE)
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route.tcl
 
+# ECO
+# Setup margin in ps of the repair on the routed block (eco.tcl)
+export ECO_SETUP_MARGIN = 40
+
 # FINISHING

@@ -32,6 +32,11 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
+# SETUP REPAIR
+# The full reroute below cost run slice-s4f 38 ps of setup against the routed
+# block (+0.9 to -37.2 ps at SS), so setup is repaired here with that margin.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
 detailed_placement
 
 # REROUTE
@@ -79,5 +84,10 @@ global_connect
 if { ![design_is_routed] } {
   error "ECO left nets unrouted."
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# The extraction drops the router's patches, so it follows the database and
+# only its parasitics are kept, for the swaps in eco_swap.tcl.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef

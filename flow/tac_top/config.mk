@@ -46,6 +46,10 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 
+# Routing layers and global routing resources, which the database keeps from
+# here on
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+
 # PLACEMENT
 # The chains are stitched ahead of the main global placement, so that their
 # ports get buffers with the others.
@@ -91,14 +95,12 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
-# M8 and M9 carry only the supply. The design and timing repair after global
-# routing is skipped: on the top's long buses it took a minute for every
-# thousand nets in run top-r1, which would have been 40 minutes for the
-# design repair alone. The routed top is repaired on extracted parasitics
-# instead.
+# M8 and M9 carry only the supply. In run top-r1 the repair after global
+# routing was skipped, since it took a minute for every thousand nets while
+# most of the buses went round the slices on M2 and M3. With the buses on M6
+# it runs again.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
 # The slice's GDS comes from the project Makefile. Its SRAMs have no layout.

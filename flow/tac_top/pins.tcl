@@ -2,16 +2,76 @@
 # Inputs of the operand and pass-through streams on the west edge, results,
 # requests and the pass-through output on the east edge, the rest (ring,
 # clocks, resets, test) on the north edge.
-set west [get_ports {op_* pt_in_*}]
-set east [get_ports {res_* ks_* pt_out_*}]
+set west [get_ports {op_* pt_in_valid}]
+set east [get_ports {res_* ks_* pt_out_valid}]
+set through [concat [get_ports pt_in_data*] [get_ports pt_out_data*]]
 set clock [get_ports clk]
 set north {}
 foreach port [get_ports *] {
-    if {$port ni $west && $port ni $east && $port ni $clock} { lappend north $port }
+    if {$port ni $west && $port ni $east && $port ni $through && $port ni $clock} { lappend north $port }
 }
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $north -region top:*
+
+# PASS-THROUGH BANDS
+# Over the slices the top routes east-west on M6 alone. The operand bus runs
+# at the height of the slices' west pins, so the pass-through bus is kept to
+# the heights of each row above and below them. In run top-r1, with both
+# buses in one band, the global router took most of them round the slices
+# through the margins and the spine on M2 and M3.
+set slice_master [[ord::get_db] findMaster tac_slice]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set operand_low {}
+set operand_high {}
+foreach mterm [$slice_master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box xMin] > 0} continue
+            set low [expr {double([$box yMin]) / $dbu}]
+            set high [expr {double([$box yMax]) / $dbu}]
+            if {$operand_low eq "" || $low < $operand_low} { set operand_low $low }
+            if {$operand_high eq "" || $high > $operand_high} { set operand_high $high }
+        }
+    }
+}
+set height $::top(slice_height)
+set south $::top(south_y)
+set north_row $::top(north_y)
+
+# bands from north to south; the north row is mirrored
+set bands [list \
+    [list [expr {$north_row + $height - $operand_low}] [expr {$north_row + $height}]] \
+    [list $north_row [expr {$north_row + $height - $operand_high}]] \
+    [list [expr {$south + $operand_high}] [expr {$south + $height}]] \
+    [list $south [expr {$south + $operand_low}]]]
+set total 0.0
+foreach band $bands {
+    set total [expr {$total + [lindex $band 1] - [lindex $band 0]}]
+}
+
+# Each band takes a share of the bits in proportion to its height, from the
+# top bit down, and both edges use the same band for a bit.
+set bits [llength [get_ports pt_in_data*]]
+set first [expr {$bits - 1}]
+foreach band $bands {
+    lassign $band low high
+    set count [expr {int(round($bits * ($high - $low) / $total))}]
+    set last [expr {max($first - $count + 1, 0)}]
+    if {$band eq [lindex $bands end]} { set last 0 }
+    set inputs {}
+    set outputs {}
+    for {set bit $first} {$bit >= $last} {incr bit -1} {
+        lappend inputs [get_ports "pt_in_data\[$bit\]"]
+        lappend outputs [get_ports "pt_out_data\[$bit\]"]
+    }
+    set region [format "%.3f-%.3f" [expr {$low + 1}] [expr {$high - 1}]]
+    set_io_pin_constraint -pin_names $inputs -region left:$region
+    set_io_pin_constraint -pin_names $outputs -region right:$region
+    utl::info FLW 960 "pt_*_data\[$first:$last\] between $region um"
+    set first [expr {$last - 1}]
+}
 
 # The clock enters at the north end of the channel nearest the die centre,
 # where its trunk comes down to the spine.

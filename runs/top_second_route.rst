@@ -1,0 +1,75 @@
+Top, second route (run top-r2)
+==============================
+
+Why the first routed top missed by 462 ps
+-----------------------------------------
+
+The worst setup path of run top-r1 ran from a west-column pass-through
+register to its east-column stage through 25 repeaters. Three of its wires
+were 146 to 154 um long and took 157, 257 and 433 ps::
+
+     1   45.4193    0.0159    0.0215    0.6487 v pass_through/wire15743/Y (BUFx6f_ASAP7_75t_SL)
+     1    1.2786    0.0279    0.2568    0.9054 v pass_through/wire15742/Y (BUFx6f_ASAP7_75t_L)
+     1   69.2359    0.0179    0.0317    1.0424 v pass_through/wire14857/Y (BUFx12f_ASAP7_75t_R)
+     1    1.2351    0.0554    0.4332    1.4756 v pass_through/wire14856/Y (BUFx6f_ASAP7_75t_SL)
+                                                       -0.4619   slack (VIOLATED)
+
+Read from the routed database, the wire of ``wire14857`` (172.4 to 318.3 um
+across, 77 um up) had 161.6 um of M2 and 150.7 um of M3 and none on M6. Its
+route guide went down channel 1 to the die's south margin, east under slice
+4 on M2, and back up channel 2. Over the whole top, 1,358 of the 2,296 nets
+that span more than 100 um ran mostly below M6, and a cut across slice 4
+found 2 to 7 wires on M6 in each 5 um of its height, where 78 tracks lie.
+
+A global route of the same placement without the repair passes showed why.
+Every gcell edge that overflowed (8,738 of them, overflow 9,805 on M6,
+24,392 on M2 and 25,761 on M4 before the extra passes) lay over a slice, at
+the height of the slices' west pins (36 to 76 um and 166 to 206 um), where
+the operand bus and most of the pass-through bus came in one band. Over a
+slice the router counted 4 tracks of M6 to a 0.57 um gcell, less than half
+of the 8.9 that the pitch gives, and the flow's 0.25 adjustment left 3. The
+extra passes then took the buses round the slices through the margins and
+the spine.
+
+Changes
+-------
+
+- The pass-through pins are kept out of the operand band: bits 511 to 382
+  and 381 to 256 above and below it in the north row, 255 to 130 and 129 to
+  0 in the south row, with ``pt_in`` and ``pt_out`` of a bit at one height
+  (``flow/tac_top/pins.tcl``).
+- M6 gets no adjustment in global routing (``flow/tac_top/fastroute.tcl``,
+  read at the floorplan, since the database keeps the routing layers from
+  there).
+- The repair after global routing runs again.
+- The slice's abstract left a 0.139 um strip along its south edge without
+  obstruction, where top wires met the slice's layout in run top-r1 (the
+  four LVS shorts, at 6.33 to 6.53 um in slice 4 and 236.37 to 236.48 um in
+  the mirrored slice 2). Every obstruction of a block's abstract now covers
+  its outline (``flow/common/block_views.tcl``).
+
+The same placement with the bands and the M6 setting, routed globally
+without extra passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, no extra passes
+     - overflow M2
+     - M4
+     - M6
+   * - top-r1 placement, stock settings
+     - 24,392
+     - 25,761
+     - 9,805
+   * - M6 without adjustment
+     - 5,019
+     - 7,760
+     - 5,759
+   * - and the pass-through bands (top-r2 placement)
+     - 3,529
+     - 6,788
+     - 2,283
+
+The rest lies over column 0 in the operand band, where the operands of the
+slices in columns 1 and 2 pass.
