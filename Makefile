@@ -200,7 +200,8 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/tac_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/tac_top/base
 TOP_OBJECTS = $(TOP_WORK)/objects/asap7/tac_top/base
 TOP_STAMPS  = $(TOP_WORK)/stamps
-TOP_CORES  ?= 4
+# Routing results follow the thread count; the recorded top runs used eight.
+TOP_CORES  ?= 8
 
 # The slice is a black box, known by its views, so the top's RTL tree stops at
 # it. The views are written from the slice's database, one corner a session.
@@ -487,10 +488,11 @@ ir-top:
 	exit $$status
 
 # CI
-# Function checks of both levels, the slice flow through global placement
-# with its checks, and the early constraint check of each level: the slice on
-# its placed database, the top on its synthesized netlist. Each signoff run
-# has its own output folder, since a run empties it.
+# Function checks of both levels (coverage too, since the RTL is frozen), the
+# slice flow through global placement with its checks, and the early
+# constraint check of each level: the slice on its placed database, the top
+# on its synthesized netlist. Each signoff run has its own output folder,
+# since a run empties it.
 CI_WORK = $(ROOT)/build/ci
 
 .PHONY: ci ci-function ci-flow ci-early
@@ -499,8 +501,8 @@ ci: ci-function ci-flow
 
 ci-function: grade
 	@mkdir -p $(CI_WORK)
-	signoff run signoff/tac_top.toml --only lock,design,bench,mutants --out $(CI_WORK)/top_function
-	signoff run signoff/tac_slice.toml --only lock,design,bench,mutants --out $(CI_WORK)/slice_function
+	signoff run signoff/tac_top.toml --only lock,design,bench,mutants,coverage --out $(CI_WORK)/top_function
+	signoff run signoff/tac_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_WORK)/slice_function
 
 ci-flow: ci-slice-place ci-early xcheck
 

@@ -2,15 +2,15 @@ name,figure,value
 tac_slice,bench_coefficients_per_cycle,6
 tac_slice,bench_cycles,6967
 tac_slice,bench_slices,6
-tac_slice,cell_area_um2,6323.91
+tac_slice,cell_area_um2,6325.29
 tac_slice,core_area_um2,13950.1
 tac_slice,die_area_um2,14472.7
 tac_slice,excepted_endpoints,0
 tac_slice,exceptions,3
-tac_slice,hold_slack_ns,0.008857
+tac_slice,hold_slack_ns,0.006487
 tac_slice,period_ns,0.909
-tac_slice,power_mw,74.0591
-tac_slice,setup_slack_ns,-0.037167
+tac_slice,power_mw,74.073
+tac_slice,setup_slack_ns,0.002293
 tac_slice,synth_cells,35189
 tac_slice,timed_endpoints,25944
-tac_slice,wire_length_um,212641
+tac_slice,wire_length_um,212794

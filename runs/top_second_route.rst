@@ -73,3 +73,35 @@ without extra passes:
 
 The rest lies over column 0 in the operand band, where the operands of the
 slices in columns 1 and 2 pass.
+
+Repair after global routing (run top-r2)
+----------------------------------------
+
+With the bands and the M6 setting, global routing ended without overflow
+after its extra passes in 3 min 38 s (run top-r1: 25 min), with 461,437
+gcell edges of demand on M6 against 292,246 in top-r1. The design repair
+that follows then found 2,666 nets over the slew limit on the global
+routes and mended them with 5,039 buffers, at about a thousand nets a
+minute (84 min in all). The timing repair after it started from
+-391.8 ps on 502 endpoints (``slice[3].slice_unit/acc_valid``,
+``scan_out[12]`` and the pass-through's east stage) and stopped after 110
+moves::
+
+    [ERROR GRT-0183] Net clknet_0_configuration\/table_entry\[14\].entry_clk: heap underflow during 3D maze routing.
+
+The repair after global routing is skipped again (as in top-r1), and run
+top-r2b routes the same placement and tree without it.
+
+Runs of repeaters at the channels
+---------------------------------
+
+Moving repeaters off the slices leaves runs of five to seven BUFx6f in each
+channel on the pass-through, each driving only the next. A trial on the
+top-r2 placement cut each run to its first repeater and sized that up to
+BUFx16f (7,531 repeaters removed, 2,492 sized up). With placement
+parasitics the pass-through's worst slack went from +219.6 to +236.0 ps,
+the operand paths into the slices from +538.7 to +530.9 ps, and the
+estimate then found 1,137 slew violations instead of 9. It was not kept.
+The pass-through loses most of its time later, between the placement
+estimate (+219.6 ps with ideal clocks) and the global routes (-391.8 ps
+after design repair, run top-r2).

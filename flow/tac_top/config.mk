@@ -95,12 +95,13 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
-# M8 and M9 carry only the supply. In run top-r1 the repair after global
-# routing was skipped, since it took a minute for every thousand nets while
-# most of the buses went round the slices on M2 and M3. With the buses on M6
-# it runs again.
+# M8 and M9 carry only the supply. The repair after global routing is
+# skipped. In run top-r2 its design repair took 84 minutes (5,039 buffers on
+# 2,666 nets), and its timing repair then stopped the flow with GRT-0183, a
+# heap underflow while rerouting a clock net of the configuration table.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
 # The slice's GDS comes from the project Makefile. Its SRAMs have no layout.
