@@ -176,6 +176,33 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - none beyond a stock block's (245 of 1,225 windows); LVS: 1,896 untapped wells, 4 shorts
      - 6,767 top cells (40,935)
+   * - slice-s5a
+     - c024e5e
+     - ECO stage on the routed database of slice-s4h with a 40 ps setup margin before the reroute, then threshold-voltage swaps in place (10 cells); sign-off timing and routing only
+     - +2.3 (-7.2 before the swaps)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 6,325 cells + 1,685 SRAM (57.9%)
+   * - slice-s5
+     - c024e5e
+     - slice-s5a rebuilt by ``make slice-final`` from the committed ECO stage, identical swaps; full sign-off OPEN, 24 checks pass, recorded
+     - +2.3
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 6,325 cells + 1,685 SRAM (57.9%)
+   * - top-r2
+     - c024e5e
+     - tac_top from synthesis with the pass-through bands and M6 without adjustment; global route without overflow (3 min 38 s); the repair after it stopped with GRT-0183
+     - -391.8 (global route, after design repair)
+     - -40,436
+     - --
+     - 0
+     - --
+     - --
 
 Records of the runs that decided something:
 
@@ -190,3 +217,6 @@ Records of the runs that decided something:
 - ``top_input_hold.rst``: the top's input hold, and the west column's clock that meets it.
 - ``slice_third_route.rst``: the slice's leaf clock nets, its third routed run and its ECO stage.
 - ``top_first_route.rst``: the first top routed to GDS, with the wider west column, and its first sign-off run.
+- ``slice_eco_setup.rst``: the slice ECO's setup margin and the threshold-voltage swaps that meet setup.
+- ``top_second_route.rst``: why the first top's buses went round the slices, the pass-through bands and the M6 setting, and the repair after global routing.
+- ``rtl_freeze.rst``: the RTL freeze and coverage at freeze.

@@ -105,3 +105,18 @@ estimate then found 1,137 slew violations instead of 9. It was not kept.
 The pass-through loses most of its time later, between the placement
 estimate (+219.6 ps with ideal clocks) and the global routes (-391.8 ps
 after design repair, run top-r2).
+
+IR drop on the new placement
+----------------------------
+
+Sign-off's IR drop puts each slice's whole current on one node of the top
+grid, so the project's ``make ir-top`` spreads it over the slice's 234
+supply vias (``scripts/ir_spread.tcl``). On run top-r1 it read 3.12% on VDD
+(channel cells) and 6.45% on VSS (a clock buffer on the spine's first row,
+whose rail at 109.08 um reaches no M5 strap, since the straps start at
+109.45 um). On the top-r2 placement and tree, with run top-r1's instance
+power (the 6,191 instances that top-r1 did not have took their cell's mean
+power), the unchanged grid read 1.22% on VDD and 0.83% on VSS. Two grid
+changes were tried on the same placement: a macro halo of 0.54 um for the
+top grid (to reach the spine's first rail) raised the channel's drop to
+3.75% and 3.81%; M5 straps at 2.7 um gave 1.59% on VDD. Neither was kept.

@@ -64,13 +64,21 @@ close $input
 set slice_watts [expr {$slice_mw * 1e-3}]
 
 set slices {}
+set missing {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[[$inst getMaster] isBlock]} {
         lappend slices $inst
         continue
     }
-    if {[dict exists $power $name]} { psm::set_inst_power $inst [sta::cmd_scene] [dict get $power $name] }
+    if {![dict exists $power $name]} {
+        lappend missing $name
+        continue
+    }
+    psm::set_inst_power $inst [sta::cmd_scene] [dict get $power $name]
+}
+if {[llength $missing]} {
+    error "[llength $missing] instances have no power in $::env(IR_POWER), such as [lrange $missing 0 2]"
 }
 
 # SLICE LOADS
