@@ -203,6 +203,15 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - --
      - --
+   * - top-r2b
+     - a21248f
+     - the top-r2 placement and tree without the repair after global routing; detailed routing not finished at the session's end (493 violations after iteration 5)
+     - --
+     - --
+     - --
+     - 0
+     - 493 (routing, unfinished)
+     - --
 
 Records of the runs that decided something:
 

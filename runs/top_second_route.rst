@@ -120,3 +120,41 @@ power), the unchanged grid read 1.22% on VDD and 0.83% on VSS. Two grid
 changes were tried on the same placement: a macro halo of 0.54 um for the
 top grid (to reach the spine's first rail) raised the channel's drop to
 3.75% and 3.81%; M5 straps at 2.7 um gave 1.59% on VDD. Neither was kept.
+
+Detailed routing (run top-r2b)
+------------------------------
+
+Run top-r2b routes the top-r2 placement and tree with the repair after
+global routing skipped (``make top-final`` with the committed settings; the
+global route is the same as top-r2's). Its detailed routing converges more
+slowly than top-r1's, whose buses ran round the slices:
+
+.. list-table::
+   :header-rows: 1
+
+   * - violations after iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - top-r1
+     - 15,835
+     - 3,436
+     - 2,609
+     - 241
+     - 76
+     - 20
+   * - top-r2b
+     - 19,853
+     - 6,440
+     - 5,568
+     - 1,449
+     - 702
+     - 493
+
+Each of its iterations took 15 to 45 minutes on eight threads. It had not
+finished when this record was written (3 h 5 min into detailed routing,
+sixth iteration), so top-r2b has no sign-off yet, and the sign-off figures of
+the top are still those of run top-r1.
