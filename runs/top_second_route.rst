@@ -92,6 +92,14 @@ moves::
 The repair after global routing is skipped again (as in top-r1), and run
 top-r2b routes the same placement and tree without it.
 
+The global-route estimate itself is pessimistic on these wires. On the
+top-r2 global routes one 146 um hop of the pass-through (``net15548``,
+straight on M6 in its guide) reads 53.4 fF and 235 ps of wire delay, twice
+the capacitance that the layer's figure gives for its length (0.176 fF/um).
+The extraction of run top-r1 gives, for a pass-through net with 119.9 um
+of M6 and 90 um of M3 to M5 (``net13969``), 45.3 fF and 3.77 kOhm, within
+18% and 1% of the layer figures (38.5 fF, 3.73 kOhm).
+
 Runs of repeaters at the channels
 ---------------------------------
 
