@@ -200,8 +200,9 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/tac_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/tac_top/base
 TOP_OBJECTS = $(TOP_WORK)/objects/asap7/tac_top/base
 TOP_STAMPS  = $(TOP_WORK)/stamps
-# Routing results follow the thread count; the recorded top runs used eight.
-TOP_CORES  ?= 8
+# Routing results follow the thread count. Runs up to top-r2b used eight,
+# top-r3 and later twelve.
+TOP_CORES  ?= 12
 
 # The slice is a black box, known by its views, so the top's RTL tree stops at
 # it. The views are written from the slice's database, one corner a session.
