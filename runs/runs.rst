@@ -212,6 +212,24 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 493 (routing, unfinished)
      - --
+   * - top-r3
+     - 7073af9
+     - tac_top from synthesis at placement density 0.40, twelve threads, on the slice-s5 views; routed without violations after nine passes (2 h 35 min), GDS; full sign-off FAIL only on a pending row left with nothing under it (then OPEN), recorded
+     - -210.3
+     - -8,330
+     - -53.8 (SS)
+     - 0
+     - 0
+     - 6,855 cells (top)
+   * - top-r3x
+     - 7073af9
+     - the repair after global routing on the top-r3 tree, with the tree's non-default rules taken off (three threads, 2 h 38 min); ended without GRT-0183; not routed further
+     - -113.3 (global route, after repair)
+     - -711
+     - -3.5
+     - 0
+     - --
+     - --
 
 Records of the runs that decided something:
 
@@ -229,3 +247,4 @@ Records of the runs that decided something:
 - ``slice_eco_setup.rst``: the slice ECO's setup margin and the threshold-voltage swaps that meet setup.
 - ``top_second_route.rst``: why the first top's buses went round the slices, the pass-through bands and the M6 setting, and the repair after global routing.
 - ``rtl_freeze.rst``: the RTL freeze and coverage at freeze.
+- ``top_third_route.rst``: the spine's density and the top's third route, its first full sign-off with DRC and LVS, and the repair after global routing without the tree's rules.

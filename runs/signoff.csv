@@ -14,3 +14,20 @@ tac_slice,setup_slack_ns,0.002293
 tac_slice,synth_cells,35189
 tac_slice,timed_endpoints,25944
 tac_slice,wire_length_um,212794
+tac_top,bench_coefficients_per_cycle,6
+tac_top,bench_cycles,6967
+tac_top,bench_slices,6
+tac_top,cell_area_um2,6854.6
+tac_top,core_area_um2,117469
+tac_top,die_area_um2,119045
+tac_top,excepted_endpoints,13268
+tac_top,exceptions,13
+tac_top,hold_slack_ns,-0.053791
+tac_top,max_delays_ns,0.909
+tac_top,period_ns,0.909
+tac_top,power_mw,466.423
+tac_top,setup_slack_ns,-0.210265
+tac_top,synth_cells,17760
+tac_top,throughput_per_slice,1
+tac_top,timed_endpoints,45292
+tac_top,wire_length_um,752206
