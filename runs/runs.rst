@@ -230,6 +230,24 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - --
      - --
+   * - top-r3c
+     - affdd8c
+     - the top-r3 placement with a design repair ahead of the tree stage's timing repair, to global route; not kept
+     - -252.5 (global route, functional constraints)
+     - --
+     - -26.7
+     - 0
+     - --
+     - --
+   * - top-r3d
+     - affdd8c
+     - the top-r3 global placement with the placement estimate on the mean of M2 to M6, to global route; not kept
+     - -325.1 (global route, functional constraints)
+     - --
+     - -37.1
+     - 0
+     - --
+     - --
 
 Records of the runs that decided something:
 

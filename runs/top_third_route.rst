@@ -5,10 +5,10 @@ Where run top-r2b's routing stalled
 -----------------------------------
 
 Run top-r2b's detailed routing still had 493 violations after six passes.
-Its report after the sixth pass put 353 of them in one 40 x 20 um window of
-the spine (x 240 to 280 um, y 110 to 130 um) and 99 more beside it, on M2 to
-M4 between nets of the configuration table, its entry clocks and the
-pass-through repeaters::
+Its report after the sixth pass put 353 of them in one 20 x 10 um window of
+the spine (x 260 to 280 um, y 120 to 130 um) and 123 more around it, 476 in
+40 x 20 um, on M2 to M4 between nets of the configuration table, its entry
+clocks and the pass-through repeaters::
 
     violation type: Short
         srcs: net:configuration/_02405_ net:clknet_0_configuration\/table_entry\[24\].entry_clk
@@ -92,7 +92,6 @@ Global routing ended without overflow in 4 min 22 s, with 829,878 um of wire
      - 1,922
      - 151
      - 82
-     - TBD
      - 24
    * - top-r3, time of the pass (min)
      - 23
@@ -135,10 +134,13 @@ It ran to its end without the fault:
      -
      - 7 buffers, -3.5 ps left (``ks_queue/read_pointer[3]``)
 
-The stage took 2 h 38 min, most of it in the design repair's incremental
-global routing, and its estimate of the long M6 hops is about twice what
-extraction gives (see the record of the second route). Its database was not
-routed further and the committed flow keeps skipping the repair.
+The stage took 2 h 38 min, 91 min of it in the design repair. On top-r3's
+own global routes the estimate reads -177.6 ps and 5,266 slew pins, close to
+sign-off on the extraction (-210.3 ps and 5,278 pins), so the repair answers
+real misses; one long M6 hop read twice its extracted capacitance in the
+record of the second route, but the estimate is not pessimistic over the
+whole top. Its database was not routed further, and the committed flow still
+skips the repair.
 
 Sign-off of run top-r3
 ----------------------
@@ -277,16 +279,63 @@ The project's own checks in the same ``make signoff``:
 view checks passed. Neither target has run from a clean checkout, which
 would take the slice and the top flow again (about four hours).
 
+Slew repair before global routing (runs top-r3c and top-r3d)
+------------------------------------------------------------
+
+Since placement, the repeaters have left the slices for the channels and the
+west column's gate copies have joined the enable and scan enable nets of
+their gates, and no later stage judges slews. Run top-r3c repeats the tree
+stage of top-r3 with a design repair ahead of its timing repair (2,158
+buffers on 1,352 nets), and routes it globally. Pins over 80 ps at SS, own
+report on each database, and worst slack with the functional constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slews, placement estimate
+     - slews, global-route estimate
+     - setup, global route
+     - hold, global route
+   * - top-r3
+     - 1,804 (worst 315.6 ps)
+     - 5,266 (worst 764.7 ps)
+     - -177.6 ps
+     - -57.3 ps
+   * - top-r3c
+     - 172 (worst 142.3 ps)
+     - 5,085 (worst 468.0 ps)
+     - -252.5 ps
+     - -26.7 ps
+   * - top-r3d
+     - --
+     - 3,920 (worst 500.4 ps)
+     - -325.1 ps
+     - -37.1 ps
+
+The global-route estimate of top-r3 comes within 12 pins of sign-off's
+count on the extraction (5,278), while the placement estimate, which takes
+M6 and M7 for every signal wire, sees a third of them. A repair on that
+estimate therefore mends little, and it cost setup here; it was not kept.
+
+Run top-r3d instead gives the placement estimate the mean of M2 to M6 (26.8
+ohm/um, against 25.1 for the layer use of top-r3's global routes and 11.9
+for M6 alone) from the design repair after global placement on. The repairs
+then added 10,457 and 3,378 buffers at placement (9,440 and 3,329 in
+top-r3), the tree stage's timing repair ran from -306.3 ps on 530 endpoints
+to -91.9 ps and left 4,065 hold buffers (127 in top-r3), and the global
+routes read fewer slews but 148 ps more setup miss. It was not kept either.
+The slews are left to a repair on global routes or on the extraction.
+
 Next
 ----
 
 - Carry the reset to the west column and to the slices so that it does not
   cross from the padded spine to the early west column in one cycle, and
   keep the tree stage's hold buffers off the pass-through's shared net.
-- Buffer the scan enable of the west column's gate copies when the tree
-  stage makes them.
 - Put the repair after global routing back with the tree's non-default rules
   taken off (run top-r3x), or repair on the extraction in an ECO stage as the
-  slice does; either costs about as much as one more detailed route.
+  slice does; either costs about as much as one more detailed route, and
+  either also reaches the scan enable of the west column's gate copies.
 - Balance the east column's clock to the port mean, and hold the trunk to M6
   and M7.

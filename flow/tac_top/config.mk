@@ -64,8 +64,8 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/repeaters.tcl
 export DONT_BUFFER_PORTS    = 1
 # Placement fills the spine's middle to the target, and the repair and the
 # clock pads then add half as much again. At 0.55 the configuration table
-# stood at 82% after the tree in run top-r2, and 353 of the 493 routing
-# violations left after six passes of run top-r2b lay in that 40 x 20 um.
+# stood at 82% after the tree in run top-r2, and 476 of the 493 routing
+# violations left after six passes of run top-r2b lay in 40 x 20 um there.
 export PLACE_DENSITY        = 0.40
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5 M7
