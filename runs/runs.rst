@@ -248,6 +248,69 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - --
      - --
+   * - top-x1
+     - af7e110, trial
+     - reset copies by region and slice, gate-copy enable trees, pass-through nets kept from hold repair; to global route
+     - -71.6 (global route, functional constraints)
+     - -3,397
+     - -48.9
+     - 0
+     - --
+     - --
+   * - top-x2
+     - af7e110, trial
+     - top-x1 with the reset copies placed in their columns and a 150 ps setup margin on hold repair; to global route; not kept
+     - -274.7 (global route, functional constraints)
+     - -3,770
+     - -101.6
+     - 0
+     - --
+     - --
+   * - top-x3
+     - af7e110, trial
+     - top-x2 with the kept nets in a first hold pass and a second pass over the rest; to global route; not kept
+     - -125.4 (global route, functional constraints)
+     - -3,276
+     - -62.9
+     - 0
+     - --
+     - --
+   * - top-x4
+     - af7e110, trial
+     - top-x2 with a scan chain buffer beside each register whose output runs far, plain hold repair; to global route
+     - -71.3 (global route, functional constraints)
+     - -1,297
+     - -43.5
+     - 0
+     - --
+     - --
+   * - top-x5
+     - af7e110, trial
+     - top-x4 with double width and spacing on M6 for 2,128 long nets; global routing overflowed and was stopped; not kept
+     - --
+     - --
+     - --
+     - overflow
+     - --
+     - --
+   * - top-x6
+     - af7e110, trial
+     - top-x4 with one repeater for each channel cluster of a long bus (6,479 buffers removed); to global route
+     - -48.2 (global route, functional constraints)
+     - -615
+     - -29.7
+     - 0
+     - --
+     - --
+   * - top-x6r
+     - af7e110, trial
+     - top-x6 repaired after global routing with the tree's non-default rules taken off (three threads, 2 h 21 min); not routed further
+     - -123.9 (global route, functional constraints)
+     - -732
+     - +8.5
+     - 0
+     - --
+     - --
 
 Records of the runs that decided something:
 
@@ -266,3 +329,4 @@ Records of the runs that decided something:
 - ``top_second_route.rst``: why the first top's buses went round the slices, the pass-through bands and the M6 setting, and the repair after global routing.
 - ``rtl_freeze.rst``: the RTL freeze and coverage at freeze.
 - ``top_third_route.rst``: the spine's density and the top's third route, its first full sign-off with DRC and LVS, and the repair after global routing without the tree's rules.
+- ``top_trials_global_route.rst``: trials at global routing on the reset, the gate copies, hold repair and the scan chains, and the long buses' repeaters, and what the port-skew figures imply.

@@ -2,18 +2,18 @@ name,figure,value
 tac_slice,bench_coefficients_per_cycle,6
 tac_slice,bench_cycles,6967
 tac_slice,bench_slices,6
-tac_slice,cell_area_um2,6325.29
+tac_slice,cell_area_um2,6306.16
 tac_slice,core_area_um2,13950.1
 tac_slice,die_area_um2,14472.7
 tac_slice,excepted_endpoints,0
 tac_slice,exceptions,3
-tac_slice,hold_slack_ns,0.006487
+tac_slice,hold_slack_ns,0.003727
 tac_slice,period_ns,0.909
-tac_slice,power_mw,74.073
-tac_slice,setup_slack_ns,0.002293
+tac_slice,power_mw,73.9812
+tac_slice,setup_slack_ns,0.004136
 tac_slice,synth_cells,35189
 tac_slice,timed_endpoints,25944
-tac_slice,wire_length_um,212794
+tac_slice,wire_length_um,213321
 tac_top,bench_coefficients_per_cycle,6
 tac_top,bench_cycles,6967
 tac_top,bench_slices,6
