@@ -22,6 +22,14 @@ runs shared the machine, so the times are long.
      - 28 min
    * - own checks (floorplan, scan, SLVT, clock, flat timing, IR, four-state reset)
      - about 25 min
+   * - ``make signoff`` in all
+     - 4 h 32 min
+   * - ``make views`` after it (views and their checks)
+     - 1 min 19 s
+
+``make views`` wrote the GDS, LEF, Liberty at the slow, fast and typical
+corners, netlist, SPEF and SDC of both levels into ``build/views``, and its
+view checks passed.
 
 Verdicts
 --------
@@ -35,8 +43,9 @@ slice's figures. The top's sign-off ended FAIL on its record only (setup
 -168.6 ps against the -210.3 ps recorded from run top-r3, beyond the 2%
 band); every other failing item lay under a pending row. Its pending rows
 were then brought to this run's figures, the IR-drop row split into the
-sign-off model's VDD part and the grid's own VSS fault, and the top signed
-off again on the same build folder with ``--record``.
+sign-off model's VDD part and the grid's own VSS fault, and ``signoff run`` with ``--record`` on
+the same build folder ended OPEN (ir, lvs, slack, clocks, electrical and
+levels open, 24 checks passed) and recorded the top's figures.
 
 Slice
 -----
