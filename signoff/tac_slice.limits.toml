@@ -26,3 +26,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Outline at RTL freeze: the slice's placed cell and SRAM area at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14600

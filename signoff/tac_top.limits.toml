@@ -72,3 +72,8 @@ top_supply_layer = "M9"
 figure = "throughput_per_slice"
 value = "bench_coefficients_per_cycle / bench_slices"
 min = 1.0
+
+# Outline at RTL freeze: six slices at 52% utilization, 12 um channels, the spine and the port columns, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 120000
