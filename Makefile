@@ -263,7 +263,7 @@ $(TOP_STAMPS)/synth: $(SLICE_VIEWS)/tac_slice.lef $(TOP_SDC_ALL) FORCE
 
 $(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE
 	$(call stage_stamp,$(TOP_CONFIG),FLOORPLAN,$< $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
-	  $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/fastroute.tcl)
+	  $(ROOT)/flow/common/scan_replace.tcl $(TOP_FLOW)/fastroute.tcl)
 
 $(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan FORCE
 	$(call stage_stamp,$(TOP_CONFIG),PLACEMENT,$< $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/repair.tcl \

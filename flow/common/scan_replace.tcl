@@ -8,35 +8,39 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # SI stays open until the chains are stitched.
 set swapped 0
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if { ![regsub {^DFFHQN} $master_name SDFH scan_name] } {
-    continue
-  }
-  set scan_master [$db findMaster $scan_name]
-  if { $scan_master == "NULL" } {
-    utl::error FLW 901 "No scan twin $scan_name for $master_name."
-  }
-
-  set name [$inst getName]
-  set nets {}
-  foreach pin {D CLK QN} {
-    set net [[$inst findITerm $pin] getNet]
-    if { $net != "NULL" } {
-      lappend nets $pin $net
+    set master_name [[$inst getMaster] getName]
+    if {![regsub {^DFFHQN} $master_name SDFH scan_name]} continue
+    set scan_master [$db findMaster $scan_name]
+    if {$scan_master eq "NULL"} {
+        utl::error FLW 901 "No scan twin $scan_name for $master_name."
     }
-  }
-  odb::dbInst_destroy $inst
 
-  set scan_inst [odb::dbInst_create $block $scan_master $name]
-  foreach {pin net} $nets {
-    [$scan_inst findITerm $pin] connect $net
-  }
-  [$scan_inst findITerm SE] connect $scan_enable
-  incr swapped
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} { lappend nets $pin $net }
+    }
+    odb::dbInst_destroy $inst
+
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $nets {
+        [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    incr swapped
 }
 
-set plain [llength [get_cells -quiet -filter "ref_name =~ DFF*"]]
-if { $plain > 0 } {
-  utl::error FLW 902 "$plain flops have no scan twin."
+# The asynchronous stages of the reset synchronizers have no scan twin and
+# stay out of the chains. Every other flop must have been swapped.
+set plain {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match DFF* $master_name]} continue
+    if {[string match DFFASRHQN* $master_name] && [string match *_reset_sync/release_stage* [$inst getName]]} continue
+    lappend plain [$inst getName]
+}
+if {[llength $plain]} {
+    utl::error FLW 902 "[llength $plain] flops have no scan twin, [lindex $plain 0] first."
 }
 utl::info FLW 903 "Scan flops: $swapped swapped, SE on [$scan_enable getName]."

@@ -2,7 +2,8 @@ export DESIGN_NAME     = tac_top
 export DESIGN_NICKNAME = tac_top
 export PLATFORM        = asap7
 
-TOP_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+TOP_FLOW    := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+COMMON_FLOW := $(abspath $(TOP_FLOW)/../common)
 
 # DESIGN
 # VERILOG_FILES, SDC_FILE and the slice views (SLICE_LEF, SLICE_SLOW_LIB,
@@ -40,7 +41,7 @@ export TOP_SPINE       = 20
 export TOP_MARGIN      = 5
 export TOP_CORE_MARGIN = 1.08
 
-export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_replace.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
