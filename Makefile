@@ -301,8 +301,12 @@ $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) do-cts
 
+# Timing is repaired once more on the global routes (route.tcl), setup and
+# hold, since the placement estimate missed hold by up to 66 ps in run clean-1.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-5_1_grt
+	@$(TOP_ORFS) vars >/dev/null
+	$(call top_run,$(TOP_FLOW)/route.tcl) > $(TOP_WORK)/logs/asap7/tac_top/base/5_1_grt_repair.log || { rm -f $@; exit 1; }
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

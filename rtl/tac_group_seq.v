@@ -1,5 +1,7 @@
 // Group sequencer: group framing, overrun checks, drain order and the credit count.
-module tac_group_seq (
+module tac_group_seq #(
+    parameter SLICES = 8
+) (
     input             clk,
     input             reset,
     input             config_reset,
@@ -20,19 +22,26 @@ module tac_group_seq (
     input             scale_mismatch,
     input             limb_mismatch,
 
-    output reg        acc_valid,
-    output reg        acc_first,
-    output reg        acc_bank,
-    output reg [6:0]  acc_index,
-    output reg        acc_read_kill,
-    output reg        acc_write_kill,
+    output reg                 acc_valid,
+    output reg                 acc_first,
+    output reg                 acc_bank,
+    output reg [6:0]           acc_index,
+
+    // one copy for each slice
+    output     [SLICES-1:0]    slice_acc_valid,
+    output     [SLICES-1:0]    slice_acc_first,
+    output     [SLICES-1:0]    slice_acc_bank,
+    output     [7*SLICES-1:0]  slice_acc_index,
+    output     [SLICES-1:0]    slice_read_kill,
+    output     [SLICES-1:0]    slice_write_kill,
+    output     [SLICES-1:0]    slice_drain_valid,
+    output     [SLICES-1:0]    slice_drain_bank,
+    output     [2*SLICES-1:0]  slice_drain_component,
+    output     [7*SLICES-1:0]  slice_drain_index,
+    output     [28*SLICES-1:0] slice_drain_q,
+    output     [37*SLICES-1:0] slice_drain_mu,
 
     output            drain_valid,
-    output reg        drain_bank,
-    output     [1:0]  drain_component,
-    output     [6:0]  drain_index,
-    output reg [27:0] drain_q,
-    output reg [36:0] drain_mu,
     output     [4:0]  limb_select,
     input      [27:0] limb_q,
     input      [36:0] limb_mu,
@@ -97,6 +106,8 @@ module tac_group_seq (
     end
 
     // ACCUMULATING CONTROL
+    wire next_acc_valid = member && !beat_extra && !beat_dropped;
+
     always @(posedge clk) begin
         if (reset) begin
             acc_valid <= 1'b0;
@@ -104,7 +115,7 @@ module tac_group_seq (
             acc_bank <= 1'b0;
             acc_index <= 7'd0;
         end else begin
-            acc_valid <= member && !beat_extra && !beat_dropped;
+            acc_valid <= next_acc_valid;
             acc_first <= beat_first;
             acc_bank <= beat_bank;
             acc_index <= beat_index;
@@ -155,15 +166,14 @@ module tac_group_seq (
 
     wire [1:0] open_bank = {open_now && beat_bank, open_now && !beat_bank};
 
+    wire next_read_kill = stage_valid[6] && !stage_first[6] && (dropped[read_bank] || drain_left[read_bank]);
+    wire next_write_kill = stage_valid[8] && (dropped[write_bank] || write_conflict);
+
     always @(posedge clk) begin
         if (reset) begin
             dropped <= 2'b00;
-            acc_read_kill <= 1'b0;
-            acc_write_kill <= 1'b0;
         end else begin
             dropped <= (dropped & ~open_bank) | overrun_event;
-            acc_read_kill <= stage_valid[6] && !stage_first[6] && (dropped[read_bank] || drain_left[read_bank]);
-            acc_write_kill <= stage_valid[8] && (dropped[write_bank] || write_conflict);
         end
     end
 
@@ -300,7 +310,6 @@ module tac_group_seq (
     wire [12*16-1:0] line_sideband;
 
     wire read_clk;
-    wire constant_clk;
 
     tac_clock_gate read_gate (
         .clk         (clk),
@@ -309,21 +318,8 @@ module tac_group_seq (
         .gated_clk   (read_clk)
     );
 
-    tac_clock_gate constant_gate (
-        .clk         (clk),
-        .enable      ((issue && drain_first) | reset),
-        .test_enable (scan_en),
-        .gated_clk   (constant_clk)
-    );
-
     always @(posedge read_clk) begin
-        drain_bank <= head_bank;
         read_sideband <= {head_request[24], head_request[5:0], read_index, read_component};
-    end
-
-    always @(posedge constant_clk) begin
-        drain_q <= limb_q;
-        drain_mu <= limb_mu;
     end
 
     always @(posedge clk) begin
@@ -365,13 +361,102 @@ module tac_group_seq (
     assign line_sideband[15:0] = read_sideband;
 
     assign drain_valid = line_valid[0];
-    assign drain_component = read_sideband[1:0];
-    assign drain_index = read_sideband[8:2];
     assign result_valid = line_valid[11];
     assign result_sideband = line_sideband[11*16 +: 16];
     assign request_publish = line_token[12];
     assign publish_overrun = line_overrun[12];
     assign publish_mismatch = line_mismatch[12];
+
+    // SLICE COPIES
+    // Every register that drives the slices stands once for each slice, next
+    // to it, and loads what the shared register would load in the same
+    // cycle. One register along the whole spine missed setup by up to 124 ps
+    // in trial top-x6r. The keep attribute stops synthesis from merging the
+    // copies.
+    genvar copy;
+    generate
+        for (copy = 0; copy < SLICES; copy = copy + 1) begin : slice_copy
+            reg        acc_valid_copy;
+            reg        acc_first_copy;
+            reg        acc_bank_copy;
+            reg [6:0]  acc_index_copy;
+            reg        read_kill_copy;
+            reg        write_kill_copy;
+            reg        drain_valid_copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset) begin
+                    acc_valid_copy <= 1'b0;
+                    acc_first_copy <= 1'b0;
+                    acc_bank_copy <= 1'b0;
+                    acc_index_copy <= 7'd0;
+                    read_kill_copy <= 1'b0;
+                    write_kill_copy <= 1'b0;
+                    drain_valid_copy <= 1'b0;
+                end else begin
+                    acc_valid_copy <= next_acc_valid;
+                    acc_first_copy <= beat_first;
+                    acc_bank_copy <= beat_bank;
+                    acc_index_copy <= beat_index;
+                    read_kill_copy <= next_read_kill;
+                    write_kill_copy <= next_write_kill;
+                    drain_valid_copy <= issue;
+                end
+            end
+
+            // drain read
+            wire       copy_read_clk;
+            reg        bank_copy;
+            reg [1:0]  component_copy;
+            reg [6:0]  index_copy;
+
+            tac_clock_gate copy_read_gate (
+                .clk         (clk),
+                .enable      (issue | reset),
+                .test_enable (scan_en),
+                .gated_clk   (copy_read_clk)
+            );
+
+            (* keep *)
+            always @(posedge copy_read_clk) begin
+                bank_copy <= head_bank;
+                component_copy <= read_component;
+                index_copy <= read_index;
+            end
+
+            // group constants
+            wire       copy_constant_clk;
+            reg [27:0] q_copy;
+            reg [36:0] mu_copy;
+
+            tac_clock_gate copy_constant_gate (
+                .clk         (clk),
+                .enable      ((issue && drain_first) | reset),
+                .test_enable (scan_en),
+                .gated_clk   (copy_constant_clk)
+            );
+
+            (* keep *)
+            always @(posedge copy_constant_clk) begin
+                q_copy <= limb_q;
+                mu_copy <= limb_mu;
+            end
+
+            assign slice_acc_valid[copy] = acc_valid_copy;
+            assign slice_acc_first[copy] = acc_first_copy;
+            assign slice_acc_bank[copy] = acc_bank_copy;
+            assign slice_acc_index[7*copy +: 7] = acc_index_copy;
+            assign slice_read_kill[copy] = read_kill_copy;
+            assign slice_write_kill[copy] = write_kill_copy;
+            assign slice_drain_valid[copy] = drain_valid_copy;
+            assign slice_drain_bank[copy] = bank_copy;
+            assign slice_drain_component[2*copy +: 2] = component_copy;
+            assign slice_drain_index[7*copy +: 7] = index_copy;
+            assign slice_drain_q[28*copy +: 28] = q_copy;
+            assign slice_drain_mu[37*copy +: 37] = mu_copy;
+        end
+    endgenerate
 
     // REQUEST CONTENTS
     // A request is written behind the key-switch queue's visible entries

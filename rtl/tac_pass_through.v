@@ -1,7 +1,8 @@
 // Two-stage pass-through of the NTT cluster bus to the key-switch engine.
 module tac_pass_through (
     input              clk,
-    input              reset,
+    input              reset_west,
+    input              reset_east,
     input              scan_en,
     input              pt_in_valid,
     input      [511:0] pt_in_data,
@@ -16,13 +17,13 @@ module tac_pass_through (
 
     tac_clock_gate west_gate (
         .clk         (clk),
-        .enable      (pt_in_valid | reset),
+        .enable      (pt_in_valid | reset_west),
         .test_enable (scan_en),
         .gated_clk   (west_clk)
     );
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset_west) begin
             west_valid <= 1'b0;
         end else begin
             west_valid <= pt_in_valid;
@@ -38,13 +39,13 @@ module tac_pass_through (
 
     tac_clock_gate east_gate (
         .clk         (clk),
-        .enable      (west_valid | reset),
+        .enable      (west_valid | reset_east),
         .test_enable (scan_en),
         .gated_clk   (east_clk)
     );
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset_east) begin
             pt_out_valid <= 1'b0;
         end else begin
             pt_out_valid <= west_valid;

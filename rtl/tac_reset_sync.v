@@ -1,9 +1,11 @@
 // Reset synchronizer with asynchronous assertion and synchronous release.
-module tac_reset_sync (
-    input  clk,
-    input  reset_n,
-    input  test_mode,
-    output reset
+module tac_reset_sync #(
+    parameter COPIES = 1
+) (
+    input               clk,
+    input               reset_n,
+    input               test_mode,
+    output [COPIES-1:0] reset
 );
 
     // ASYNCHRONOUS STAGES
@@ -20,12 +22,27 @@ module tac_reset_sync (
     // PLAIN STAGES
     // Two more flops without asynchronous reset, so that the logic sees a
     // reset whose assertion is synchronous as well as its release.
-    reg [1:0] hold_stage;
+    reg hold_stage;
 
     always @(posedge clk) begin
-        hold_stage <= {hold_stage[0], release_stage[1]};
+        hold_stage <= release_stage[1];
     end
 
-    assign reset = test_mode ? !reset_n : !hold_stage[1];
+    // The last stage stands once for each region that it serves, so that no
+    // single flop drives the reset across the die. The keep attribute stops
+    // synthesis from merging the copies.
+    genvar copy;
+    generate
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin : release_copy
+            reg stage;
+
+            (* keep *)
+            always @(posedge clk) begin
+                stage <= hold_stage;
+            end
+
+            assign reset[copy] = test_mode ? !reset_n : !stage;
+        end
+    endgenerate
 
 endmodule

@@ -41,15 +41,21 @@ module tac_top #(
     localparam OPERAND_BITS = 112 * SLICES;
 
     // RESETS
+    // The clk reset has a copy for the west column, the spine and the east
+    // column.
+    wire reset_west;
     wire reset;
+    wire reset_east;
     wire config_reset;
     wire ring_reset;
 
-    tac_reset_sync clk_reset_sync (
+    tac_reset_sync #(
+        .COPIES (3)
+    ) clk_reset_sync (
         .clk       (clk),
         .reset_n   (rst_n),
         .test_mode (test_mode),
-        .reset     (reset)
+        .reset     ({reset_east, reset, reset_west})
     );
 
     tac_reset_sync config_reset_sync (
@@ -66,14 +72,13 @@ module tac_top #(
         .reset     (ring_reset)
     );
 
-    // Two registers carry the clk reset to the slices.
-    reg [1:0] slice_reset_stage;
+    // Two registers carry the clk reset to the slices, the second once for
+    // each slice (in the slice loop below).
+    reg slice_reset_stage;
 
     always @(posedge clk) begin
-        slice_reset_stage <= {slice_reset_stage[0], reset};
+        slice_reset_stage <= reset;
     end
-
-    wire slice_reset = test_mode ? !rst_n : slice_reset_stage[1];
 
     // OPERAND INPUT
     wire                    beat_valid;
@@ -89,7 +94,7 @@ module tac_top #(
         .SLICES (SLICES)
     ) operand_in (
         .clk        (clk),
-        .reset      (reset),
+        .reset      (reset_west),
         .scan_en    (scan_en),
         .op_valid   (op_valid),
         .op_data    (op_data),
@@ -138,18 +143,23 @@ module tac_top #(
     );
 
     // GROUP SEQUENCER
-    wire        acc_valid;
-    wire        acc_first;
-    wire        acc_bank;
-    wire [6:0]  acc_index;
-    wire        acc_read_kill;
-    wire        acc_write_kill;
-    wire        drain_valid;
-    wire        drain_bank;
-    wire [1:0]  drain_component;
-    wire [6:0]  drain_index;
-    wire [27:0] drain_q;
-    wire [36:0] drain_mu;
+    wire                 acc_valid;
+    wire                 acc_first;
+    wire                 acc_bank;
+    wire [6:0]           acc_index;
+    wire [SLICES-1:0]    slice_acc_valid;
+    wire [SLICES-1:0]    slice_acc_first;
+    wire [SLICES-1:0]    slice_acc_bank;
+    wire [7*SLICES-1:0]  slice_acc_index;
+    wire [SLICES-1:0]    slice_read_kill;
+    wire [SLICES-1:0]    slice_write_kill;
+    wire [SLICES-1:0]    slice_drain_valid;
+    wire [SLICES-1:0]    slice_drain_bank;
+    wire [2*SLICES-1:0]  slice_drain_component;
+    wire [7*SLICES-1:0]  slice_drain_index;
+    wire [28*SLICES-1:0] slice_drain_q;
+    wire [37*SLICES-1:0] slice_drain_mu;
+    wire                 drain_valid;
     wire [4:0]  limb_select;
     wire [27:0] limb_q;
     wire [36:0] limb_mu;
@@ -166,7 +176,9 @@ module tac_top #(
     wire        publish_mismatch;
     wire        lost;
 
-    tac_group_seq group_seq (
+    tac_group_seq #(
+        .SLICES (SLICES)
+    ) group_seq (
         .clk              (clk),
         .reset            (reset),
         .config_reset     (config_reset),
@@ -188,14 +200,19 @@ module tac_top #(
         .acc_first        (acc_first),
         .acc_bank         (acc_bank),
         .acc_index        (acc_index),
-        .acc_read_kill    (acc_read_kill),
-        .acc_write_kill   (acc_write_kill),
+        .slice_acc_valid       (slice_acc_valid),
+        .slice_acc_first       (slice_acc_first),
+        .slice_acc_bank        (slice_acc_bank),
+        .slice_acc_index       (slice_acc_index),
+        .slice_read_kill       (slice_read_kill),
+        .slice_write_kill      (slice_write_kill),
+        .slice_drain_valid     (slice_drain_valid),
+        .slice_drain_bank      (slice_drain_bank),
+        .slice_drain_component (slice_drain_component),
+        .slice_drain_index     (slice_drain_index),
+        .slice_drain_q         (slice_drain_q),
+        .slice_drain_mu        (slice_drain_mu),
         .drain_valid      (drain_valid),
-        .drain_bank       (drain_bank),
-        .drain_component  (drain_component),
-        .drain_index      (drain_index),
-        .drain_q          (drain_q),
-        .drain_mu         (drain_mu),
         .limb_select      (limb_select),
         .limb_q           (limb_q),
         .limb_mu          (limb_mu),
@@ -220,22 +237,31 @@ module tac_top #(
     genvar s;
     generate
         for (s = 0; s < SLICES; s = s + 1) begin : slice
+            reg slice_reset_copy;
+
+            (* keep *)
+            always @(posedge clk) begin
+                slice_reset_copy <= slice_reset_stage;
+            end
+
+            wire slice_reset = test_mode ? !rst_n : slice_reset_copy;
+
             tac_slice slice_unit (
                 .clk             (clk),
                 .rst             (slice_reset),
-                .acc_valid       (acc_valid),
-                .acc_first       (acc_first),
-                .acc_bank        (acc_bank),
-                .acc_index       (acc_index),
+                .acc_valid       (slice_acc_valid[s]),
+                .acc_first       (slice_acc_first[s]),
+                .acc_bank        (slice_acc_bank[s]),
+                .acc_index       (slice_acc_index[7*s +: 7]),
                 .acc_data        (acc_data[112*s +: 112]),
-                .acc_read_kill   (acc_read_kill),
-                .acc_write_kill  (acc_write_kill),
-                .drain_valid     (drain_valid),
-                .drain_bank      (drain_bank),
-                .drain_component (drain_component),
-                .drain_index     (drain_index),
-                .drain_q         (drain_q),
-                .drain_mu        (drain_mu),
+                .acc_read_kill   (slice_read_kill[s]),
+                .acc_write_kill  (slice_write_kill[s]),
+                .drain_valid     (slice_drain_valid[s]),
+                .drain_bank      (slice_drain_bank[s]),
+                .drain_component (slice_drain_component[2*s +: 2]),
+                .drain_index     (slice_drain_index[7*s +: 7]),
+                .drain_q         (slice_drain_q[28*s +: 28]),
+                .drain_mu        (slice_drain_mu[37*s +: 37]),
                 .out_valid       (out_valid[s]),
                 .out_residue     (out_residue[28*s +: 28]),
                 .scan_en         (scan_en),
@@ -252,7 +278,7 @@ module tac_top #(
         .SLICES (SLICES)
     ) result_out (
         .clk             (clk),
-        .reset           (reset),
+        .reset           (reset_east),
         .scan_en         (scan_en),
         .out_residue     (out_residue),
         .result_valid    (result_valid),
@@ -266,7 +292,7 @@ module tac_top #(
     // KEY-SWITCH REQUEST QUEUE
     tac_ks_queue ks_queue (
         .clk             (clk),
-        .reset           (reset),
+        .reset           (reset_east),
         .scan_en         (scan_en),
         .request_write   (request_write),
         .request_data    (request_data),
@@ -280,7 +306,8 @@ module tac_top #(
     // PASS-THROUGH
     tac_pass_through pass_through (
         .clk          (clk),
-        .reset        (reset),
+        .reset_west   (reset_west),
+        .reset_east   (reset_east),
         .scan_en      (scan_en),
         .pt_in_valid  (pt_in_valid),
         .pt_in_data   (pt_in_data),
@@ -424,6 +451,9 @@ module tac_top #(
             assert (entry_valid && entry_index == acc_index && entry_operands == acc_data);
         end
         if (checks_on) begin
+            assert (slice_acc_valid == {SLICES{acc_valid}} && slice_acc_first == {SLICES{acc_first}});
+            assert (slice_acc_bank == {SLICES{acc_bank}} && slice_acc_index == {SLICES{acc_index}});
+            assert (slice_drain_valid == {SLICES{drain_valid}});
             assert (out_valid == {SLICES{read_history[10]}});
             assert (res_valid == read_history[11]);
         end

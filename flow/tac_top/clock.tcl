@@ -74,7 +74,7 @@ proc late_mean {pins} {
 # take the input buses from the ports and run ahead of the rest, to meet the
 # hold of their inputs (see clock_trunk.tcl), so they are not padded. Padded
 # to the latest of them, they lost 40 ps of that lead in run top-c2.
-set ::column_edge [expr {$::top(west) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set ::column_edge [expr {($::top(west) + $::env(TOP_WEST_EDGE_TOLERANCE)) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 proc in_west_column {pins} {
     foreach pin $pins {
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y

@@ -120,7 +120,9 @@ foreach iterm $sinks {
 # buffer levels in run top-c2, and without one an ICGx4 gave 82 ps at 24
 # registers, so a copy now drives at most 16. A copy has the gate's own
 # inputs, so it passes the same clock pulses.
-set column_edge [expr {round($::top(west) * $dbu)}]
+# A register that legalization left just past the column's edge still counts
+# as in the column, or its gate is not copied and its registers are padded.
+set column_edge [expr {round(($::top(west) + $::env(TOP_WEST_EDGE_TOLERANCE)) * $dbu)}]
 set most $::env(TOP_WEST_GATE_SINKS)
 set west_gate_master [[ord::get_db] findMaster $::env(TOP_WEST_GATE_CELL)]
 set copies 0
@@ -169,6 +171,64 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 973 "West column gates: $copies copies of $::env(TOP_WEST_GATE_CELL), each driving at most $most registers."
+
+# ENABLE TREES
+# The copies join the enable and scan enable nets of their gate, which
+# placement buffered for one gate, so those nets would run the column's length
+# unbuffered (763 ps of slew at the copies' scan enables in run top-r3). The
+# gates' pins on each such net get a buffer tree of their own.
+proc buffer_tree {net pins master fanout name} {
+    set block [ord::get_db_block]
+    set level 0
+    while {1} {
+        set placed [lsort -integer -index 2 [lmap pin $pins {list $pin {*}[lrange [$pin getAvgXY] 1 2]}]]
+        set count [expr {int(ceil(double([llength $placed]) / $fanout))}]
+        set size [expr {int(ceil(double([llength $placed]) / $count))}]
+        set inputs {}
+        for {set part 0} {$part < $count} {incr part} {
+            set group [lrange $placed [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+            set buffer [odb::dbInst_create $block $master ${name}_${level}_$part]
+            set output [odb::dbNet_create $block ${name}_${level}_${part}_net]
+            [$buffer findITerm Y] connect $output
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $output
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+            $buffer setPlacementStatus PLACED
+            set region [[[lindex $group 0 0] getInst] getGroup]
+            if {$region ne "NULL"} { $region addInst $buffer }
+            lappend inputs [$buffer findITerm A]
+        }
+        if {[llength $inputs] <= $fanout} break
+        set pins $inputs
+        incr level
+    }
+    foreach input $inputs {
+        $input connect $net
+    }
+    return [llength $inputs]
+}
+
+set tree_master [[ord::get_db] findMaster $::env(TOP_WEST_GATE_BUFFER)]
+set gate_pins {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $west_gate_master} continue
+    foreach pin {ENA SE} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict lappend gate_pins [$net getName] $iterm }
+    }
+}
+set trees 0
+dict for {name pins} $gate_pins {
+    if {[llength $pins] < 2} continue
+    buffer_tree [$block findNet $name] $pins $tree_master $::env(TOP_WEST_GATE_FANOUT) west_gate_tree_$trees
+    incr trees
+}
+utl::info FLW 975 "West column gates: $trees enable and scan enable nets given buffer trees of $::env(TOP_WEST_GATE_BUFFER)."
 
 # The tree builder put the forty gates of the column three and four buffer
 # levels below their root, 150 ps at SS, so the gates of the column get a

@@ -55,6 +55,10 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 # The chains are stitched ahead of the main global placement, so that their
 # ports get buffers with the others.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+# A flop whose output reaches further than the span (um) feeds the next flop
+# of its chain through a buffer of its own.
+export TOP_SCAN_BRANCH_SPAN   = 40
+export TOP_SCAN_BRANCH_BUFFER = BUFx2_ASAP7_75t_R
 
 # The flow's own port buffers would join no unit region, so ports.tcl buffers
 # the ports instead and puts the west and east buffers in their columns.
@@ -62,6 +66,8 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/ports.tcl
 export PRE_RESIZE_TCL       = $(TOP_FLOW)/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/repeaters.tcl
+# Buffers closer than this (um) along one net are merged into the first.
+export TOP_CLUSTER_SPAN     = 8
 export DONT_BUFFER_PORTS    = 1
 # Placement fills the spine's middle to the target, and the repair and the
 # clock pads then add half as much again. At 0.55 the configuration table
@@ -92,6 +98,11 @@ export TOP_CLOCK_PAD          = BUFx2_ASAP7_75t_R
 export TOP_WEST_GATE_SINKS    = 16
 export TOP_WEST_GATE_CELL     = ICGx4_ASAP7_75t_R
 export TOP_WEST_FEED_SPAN     = 25
+export TOP_WEST_EDGE_TOLERANCE = 3
+# The copies' enable and scan enable pins hang on buffer trees of this cell
+# and fanout.
+export TOP_WEST_GATE_BUFFER   = BUFx8_ASAP7_75t_L
+export TOP_WEST_GATE_FANOUT   = 8
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -100,10 +111,10 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
-# M8 and M9 carry only the supply. The repair after global routing is
-# skipped. In run top-r2 its design repair took 84 minutes (5,039 buffers on
-# 2,666 nets), and its timing repair then stopped the flow with GRT-0183, a
-# heap underflow while rerouting a clock net of the configuration table.
+# M8 and M9 carry only the supply. The flow's own repair after global
+# routing is skipped: its design repair took 84 minutes in run top-r2 (5,039
+# buffers on 2,666 nets) and 83 in trial top-x6r. Timing alone is repaired on
+# the global routes by route.tcl, which the Makefile runs after this stage.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1

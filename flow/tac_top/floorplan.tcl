@@ -87,9 +87,14 @@ foreach name {west east spine} {
 # Each cell goes to the region of the first pattern that its name matches, by
 # the RTL instance names of the units. The pass-through is split between the
 # columns by its stage names, and its unnamed glue (the gate enables and the
-# valid resets) goes with the stage that it drives. The rest of the top, its
-# reset synchronizers and glue, goes to the spine with the sequencer.
+# valid resets) goes with the stage that it drives. The clk reset's copies for
+# the columns stand in them, and its test-mode selects go with what they
+# drive. The rest of the top, its reset synchronizers and glue, goes to the
+# spine with the sequencer. Names carry escaped brackets in the database.
 set units {
+    clk_reset_sync/release_copy*\\\[0*  west
+    clk_reset_sync/release_copy*\\\[2*  east
+    clk_reset_sync/_*       driven
     operand_in/*            west
     pass_through/west_*     west
     pass_through/east_*     east

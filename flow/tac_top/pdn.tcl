@@ -28,8 +28,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
 # A slice's supply pins are its M5 straps. The top's M6 straps cross them.
+# The grid keeps two rows clear above and below a slice, not the rows' own
+# halo: with that, the top's M5 straps stopped 0.37 um short of the spine's
+# first VSS rail, which then drew its current along M2 from the columns
+# (9.67% on VSS in run clean-1).
 set halo_x $::env(MACRO_ROWS_HALO_X)
-set halo_y $::env(MACRO_ROWS_HALO_Y)
+set halo_y 0.54
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells tac_slice \
     -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid slices -layers {M5 M6}

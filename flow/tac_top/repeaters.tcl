@@ -46,3 +46,63 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 move_off_slices
+
+# CHANNEL CLUSTERS
+# Repair spaces a long bus's repeaters for the slice that it crosses, and the
+# move off the slices then stacks them one after another in the next channel.
+# Where a buffer's only load is another buffer within the cluster span, the
+# second goes and the first drives its loads, in rounds, so that each cluster
+# is one repeater. The clock nets and the port nets are left alone.
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc single_buffer_load {inst span} {
+    set output [[$inst getFirstOutput] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "SIGNAL" || [llength [$output getBTerms]]} { return "" }
+    set loads [input_loads $output]
+    if {[llength $loads] != 1} { return "" }
+    set next [[lindex $loads 0] getInst]
+    if {[$next isFixed] || [$next isDoNotTouch] || ![string match BUF* [[$next getMaster] getName]]} { return "" }
+    set next_output [[$next getFirstOutput] getNet]
+    if {$next_output eq "NULL" || [llength [$next_output getBTerms]]} { return "" }
+    lassign [$inst getLocation] x y
+    lassign [$next getLocation] next_x next_y
+    if {abs($x - $next_x) + abs($y - $next_y) > $span} { return "" }
+    return $next
+}
+
+set block [ord::get_db_block]
+set span [expr {round($::env(TOP_CLUSTER_SPAN) * [$block getDbUnitsPerMicron])}]
+set removed 0
+for {set round 0} {$round < 8} {incr round} {
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed] && ![$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    set gone 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set next [single_buffer_load $inst $span]
+        if {$next eq ""} continue
+        set output [[$inst getFirstOutput] getNet]
+        set next_output [[$next getFirstOutput] getNet]
+        set next_loads [input_loads $next_output]
+        odb::dbInst_destroy $next
+        foreach iterm $next_loads {
+            $iterm connect $output
+        }
+        odb::dbNet_destroy $next_output
+        incr gone
+    }
+    incr removed $gone
+    if {$gone == 0} break
+}
+puts "channel cluster buffers removed: $removed"

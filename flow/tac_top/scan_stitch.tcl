@@ -90,6 +90,39 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 }
 lappend chains $ring_chain [walk $domain(ring_clk)]
 
+# BRANCH BUFFERS
+# Where a flop's output runs far, the next flop of the chain gets a buffer of
+# its own beside it. Hold repair delays a path at its first driver with a
+# short load, so on a shared net its delay cells sat on the functional wire
+# (a 137 ps hold buffer on a pass-through path 191 ps short of setup in run
+# top-r3).
+set branch_master [[ord::get_db] findMaster $::env(TOP_SCAN_BRANCH_BUFFER)]
+set branch_span [expr {round($::env(TOP_SCAN_BRANCH_SPAN) * $dbu)}]
+set branches 0
+
+proc reach {inst net} {
+    lassign [$inst getLocation] x y
+    set far 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found load_x load_y
+        set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    return $far
+}
+
+proc scan_branch {inst net master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    if {[$inst getGroup] ne "NULL"} { [$inst getGroup] addInst $buffer }
+    return $branch
+}
+
 # STITCH
 # SDFH has only QN, so every stage inverts.
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -105,6 +138,10 @@ foreach {chain ordered} $chains {
     foreach inst $ordered {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
+        if {[reach $inst $previous] > $branch_span} {
+            set previous [scan_branch $inst $previous $branch_master scan_branch_$branches]
+            incr branches
+        }
         puts $report "  [$inst getName]"
     }
 
@@ -120,3 +157,4 @@ foreach {chain ordered} $chains {
     utl::info FLW 966 "Scan chain $chain: [llength $ordered] flops, last [[lindex $ordered end] getName]."
 }
 close $report
+utl::info FLW 967 "Scan branch buffers: $branches, for flops whose output runs more than $::env(TOP_SCAN_BRANCH_SPAN) um."

@@ -1,0 +1,42 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+
+# The port budgets count from the mean clock arrival, so the constraints are
+# read again with the tree in place, as in the tree stage.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# REPAIR AFTER GLOBAL ROUTING
+# The tree's non-default rules come off first. With them, an incremental
+# reroute of a clock net of the configuration table stopped the flow with
+# GRT-0183 in run top-r2. Detailed routing then takes the clock nets at the
+# default width and spacing.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+utl::info FLW 991 "Non-default rules cleared on $cleared nets."
+
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
