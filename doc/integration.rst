@@ -1,0 +1,484 @@
+Towhee-TAC integration notes
+============================
+
+The accelerator places four ``tac_top`` blocks, one for each cluster. Each
+block is a hard macro of 487.728 x 244.08 um that holds six hardened slices
+(``tac_slice``), two rows of three, with the top's own logic in the spine
+between the rows and in a column at the west and east edges. It takes the
+NTT cluster's operand stream and pass-through bus at the west edge, sends
+results, key-switch requests and the pass-through bus out at the east edge,
+and sits on the cluster's register ring at the north edge. At six slices it
+accepts six tensor coefficients per cycle on ``clk`` (1.1 GHz).
+
+These notes give what integration receives and what it must provide. The
+ports, fields, protocols and latencies are specified in the interface note,
+and the behaviour behind them in the design plan. Figures are from run
+clean-1, ``make signoff`` from a clean checkout of commit af7e110, and
+``make views`` after it. Figures that involve the SRAM rest on its
+typical-only model and are estimates.
+
+Views
+-----
+
+``make views`` writes the views of both levels into ``build/views``. How
+each is generated is described in the hand-off note. Integration reads the
+top's set. The slice's set (the same files under ``tac_slice``) is needed
+only to time or simulate the block flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - view
+     - contents
+   * - ``tac_top.gds``
+     - layout of the routed top with the slices' layout merged in. The SRAM (``fakeregfile_128x64``) has no layout in the kit and stays a black box of its LEF.
+   * - ``tac_top.lef``
+     - abstract: every signal pin, VDD and VSS on M9, and an obstruction of M1 to M9 over the whole die
+   * - ``tac_top_slow.lib``, ``tac_top_fast.lib``, ``tac_top_typical.lib``
+     - timing models at SS (0.63 V, 100 C), FF and TT, from the routed top and the slice's models with the functional constraints and a propagated clock. They carry no derate and no port driver.
+   * - ``tac_top.v``
+     - netlist of the routed top, with the slices as instances of ``tac_slice``
+   * - ``tac_top.spef``
+     - one extraction of the routed top, used at every corner
+   * - ``tac_top_func.sdc``, ``tac_top_func_aged.sdc``, ``tac_top_shift.sdc``
+     - constraints of the three modes. ``func`` is fresh at FF with the end-of-life derate at SS, ``func_aged`` adds aged clock cells at FF, and ``shift`` is scan shift at 100 MHz.
+   * - ``tac_top_interfaces.sdc``
+     - port electricals, port budgets, resets and clock crossings, sourced by every mode file
+   * - ``grade_setup.tcl``
+     - the long-life grade's derates, transition limits, trunk layers, port driver and load, derived from the installed kit at build time
+   * - ``clock_transition.rpt``, ``trunk_layers.rpt``
+     - the clock-pin transition at every corner and mode, judged at 50 ps at SS, and the layers of the clock trunk, from the routed database (``make clock-check-top``, in ``build/checks/clock/tac_top``)
+
+The mode files source the grade set-up and the interface file by their paths
+in this repository, so a user outside it must set those paths again.
+
+Pins and supplies
+-----------------
+
+Every port has one pin on the die edge. The widths are those of six slices.
+Positions are in um from the south-west corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 12 34
+
+   * - edge
+     - ports
+     - layers
+     - position
+   * - west
+     - ``op_valid``, ``op_data[703:0]``
+     - M4, M6
+     - y 31.5 to 209.4
+   * - west
+     - ``pt_in_valid``, ``pt_in_data[511:0]``
+     - M4, M6
+     - y 7.6 to 236.5, in four bands above and below the operand pins
+   * - east
+     - ``pt_out_valid``, ``pt_out_data[511:0]``
+     - M4, M6
+     - y 7.5 to 236.5, each bit in the band of its ``pt_in_data`` bit
+   * - east
+     - ``res_valid``, ``res_data[183:0]``, ``res_credit``
+     - M4, M6
+     - y 91.6 to 150.2
+   * - east
+     - ``ks_valid``, ``ks_data[63:0]``, ``ks_ready``
+     - M4, M6
+     - y 74.4 to 243.1
+   * - north
+     - ``clk``
+     - M5
+     - x 169.632, above the first channel between slice columns
+   * - north
+     - ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_out_valid``, ``ring_out_data[31:0]``
+     - M5, M7
+     - x 282.2 to 297.7
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``rst_n``, ``test_mode``
+     - M5, M7
+     - x 310.8 to 313.5
+   * - north
+     - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - M5, M7
+     - x 10.9 to 486.0
+   * - die
+     - VDD, VSS
+     - M9
+     - 76 straps each, 1.6 um wide, full height, alternating at 3.2 um
+
+The block routes signals on M2 to M7 and uses M8 and M9 for its supply only.
+The abstract obstructs every metal layer over the whole die, so no chip wire
+may cross the block.
+
+The supply enters at bumps on the M9 straps. Each rail's bumps stand
+38.4 um apart in both directions, and the VSS lattice is offset by half a
+pitch both ways, so the bumps form a checkerboard. Each 16 um pad feeds the
+three straps of its net beneath it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - rail
+     - bumps
+     - centres, x (um)
+     - centres, y (um)
+   * - VDD
+     - 65
+     - 12.28 + 38.4 i, i = 0 to 12
+     - 45.24 + 38.4 j, j = 0 to 4
+   * - VSS
+     - 72
+     - 34.68 + 38.4 i, i = 0 to 11
+     - 26.04 + 38.4 j, j = 0 to 5
+
+The feed points behind this map, three heights on each of three straps per
+bump, are written by ``make top-bumps`` into ``signoff/tac_top.bumps.toml``.
+The floorplan note derives the pitch from the IR-drop share of the top.
+
+Clocks
+------
+
+``clk`` enters at the north pin, and its trunk runs on M7 down the channel to
+a branch buffer in the spine and along three padded arms on M6 to a tap for
+each slice column. A tap drives the clock pins of the column's two slices
+and the top's own registers nearest it. Inside a slice the tree runs on M4
+and M5. ``ring_clk`` drives only the ring node and its bridge in the spine.
+The two clocks are asynchronous.
+
+Insertion from the ``clk`` pin at SS, in flat timing of the top with the
+slices' netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - registers
+     - range (ps)
+     - mean (ps)
+   * - slices of the first and second columns
+     - 421 to 563
+     - 500 to 515
+   * - slices of the third column
+     - 476 to 605
+     - 555 to 557
+   * - top
+     - 303 to 653
+     - 518
+
+The port budgets count from the mean clock arrival at the top's registers,
+not from the ``clk`` pin, so that the insertion cancels for setup. The
+chip's clock tree must therefore clock a neighbour's launching or capturing
+register at the same time as that mean. It is 466.1 ps after the ``clk`` pin at SS, 342.5 ps at TT, 279.9 ps at FF and
+286.9 ps at FF with aged clock cells, with sign-off's derates. For
+``ring_clk`` it is 246.9, 187.0 and 156.6 ps. The timing models give the
+same relation without derates, referred to the pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - ports, SS model
+     - setup (ps)
+     - hold (ps)
+     - clock to output at 10 fF (ps)
+   * - ``op_valid``, ``op_data``
+     - -173 to -23
+     - 135 to 215
+     -
+   * - ``pt_in_valid``, ``pt_in_data``
+     - -198 to -39
+     - 135 to 234
+     -
+   * - ``res_credit``
+     - -137 to -90
+     - 137 to 178
+     -
+   * - ``ks_ready``
+     - -109 to -94
+     - 246 to 253
+     -
+   * - ``pt_out_valid``, ``pt_out_data``
+     -
+     -
+     - 441 to 642
+   * - ``res_valid``, ``res_data``
+     -
+     -
+     - 449 to 491
+   * - ``ks_valid``, ``ks_data``
+     -
+     -
+     - 449 to 505
+   * - ``ring_in_*``, on ``ring_clk``
+     - -18 to 72
+     - 31 to 83
+     -
+   * - ``ring_out_*``, on ``ring_clk``
+     -
+     -
+     - 298 to 350
+
+At FF the input holds are 84 to 151 ps and the clock-to-output delays 249 to
+347 ps.
+
+The west column's input registers are clocked ahead of the mean on purpose.
+Their minimum input delay of 0 ps from the mean would otherwise miss hold
+behind the tree's late derate (by 126 ps at SS in run top-c2), and the column
+has no room for hold cells (floorplan note, section West column). In run
+clean-1 these registers clock 273 to 368 ps after the pin at SS, against the
+mean of 466 ps, and the east column's output registers 498 to 546 ps. The
+NTT cluster must then guarantee a minimum input delay of 0 ps from the mean
+arrival at every corner on ``op_*`` and ``pt_in_*``. With that, hold at the
+west inputs is met by 57.1 ps at SS and by 11.4 ps at FF with aged clock
+cells, so the cluster's own hold budget must not count on more. ``res_credit``
+is met by 2.6 ps there. ``ks_ready`` misses hold by 31.3 ps with a 0 ps
+minimum delay (see `Open at this release`_).
+
+Interfaces
+----------
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded
+with 10 fF in the constraints. Minimum delays are 0 ps. The budgets below
+are the delay outside the block, from the mean arrival, in every functional
+mode. Shift mode keeps them, because OpenSTA times a scan register's data
+input with ``scan_en`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 30
+
+   * - interface
+     - clock
+     - input (ps)
+     - output (ps)
+     - specified in the interface note
+   * - operand stream (``op_*``)
+     - ``clk``
+     - 365
+     -
+     - Operand beat
+   * - pass-through (``pt_in_*``, ``pt_out_*``)
+     - ``clk``
+     - 410
+     - 410
+     - Ports, Fixed latencies
+   * - result stream (``res_*``)
+     - ``clk``
+     - 455
+     - 455
+     - Result beat, Fixed latencies
+   * - key-switch requests (``ks_*``)
+     - ``clk``
+     - 500
+     - 500
+     - Key-switch request
+   * - register ring (``ring_*``)
+     - ``ring_clk``
+     - 2,000
+     - 2,000
+     - Register ring
+   * - test (``scan_en``, ``test_mode``, ``scan_*``), functional modes
+     - chain's clock
+     - 230
+     - 230
+     - Ports
+   * - test, shift mode
+     - chain's clock
+     - 2,500
+     - 2,500
+     - Ports
+
+Points to note for integration:
+
+- The operand stream has no backpressure. A product is 128 beats in
+  ascending coefficient index, and the compiler must schedule the idle
+  cycles that short groups need (the design plan, section Overrun).
+- The result stream is credit-based. Each result beat spends one credit,
+  and the crossbar returns one credit in each cycle that ``res_credit`` is
+  high. The credit count is zero after both resets and is loaded through
+  the ring register ``CREDIT``. Full rate needs at least 16 + *k* credits for
+  a crossbar that returns a credit *k* cycles after its beat (the design
+  plan, section Credits).
+- A key-switch request holds ``ks_valid`` and ``ks_data`` until
+  ``ks_ready`` takes it, and requests leave in group order. A full queue
+  holds up the next drain, which can lead to an overrun of a later group.
+- The ring node is node ``0x3C`` in the delivered netlist (parameter
+  ``RING_NODE``), so each block must sit on its own cluster's ring. Writes
+  to ``CREDIT``, ``RESCALE_THRESHOLD`` and ``LIMB_COMMIT`` take up to eight
+  ``ring_clk`` cycles to cross, and a second one in that time is answered
+  with ``retry``.
+- The pass-through takes exactly 2 cycles. An operand beat reaches its
+  partial sums in 10 cycles, which the ports show as 22 cycles from a
+  group's last operand beat to its first result beat when no drain is held
+  up (the interface note, section Fixed latencies).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring node and the
+configuration. Each is asserted asynchronously and released through a
+synchronizer in its own clock domain, followed by two more stages, and the
+logic uses the result as a synchronous reset. Each clock must therefore run
+while its reset is asserted, and ``clk`` must also run during ``ring_rst_n``,
+which clears the configuration in the ``clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - reset
+     - minimum length
+     - alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - clears the datapath, open groups, drains and the request queue. It keeps the configuration, the status counters, the ring node and the credit count, to which it adds back the credits of reads that it cancels.
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - clears the ring node, the limb table (to zero), the rescale threshold (to 0xFF) and the status counters. It keeps the datapath, its traffic and the credit count.
+
+The design plan, section Resets, gives the cycle in which the outputs fall
+and the first cycle in which a beat or a ring packet is taken again. No port
+takes a transfer while the logic behind it is in reset.
+
+At power-up:
+
+1. Run both clocks, and hold ``test_mode`` and ``scan_en`` low.
+2. Assert both resets together and hold each for at least its own minimum
+   length. The credit count is cleared only in a ``clk`` cycle in which
+   both internal resets are asserted, so the two must overlap.
+3. Release them in either order. ``test_mode`` must not change while either
+   reset is asserted or within four cycles after its release.
+4. Write the limb entries, ``RESCALE_THRESHOLD`` and ``CREDIT`` through the
+   ring, one crossing write at a time.
+5. Start the operand stream with a start-of-group mark.
+
+The testbench powers up with ``rst_n`` low for 12 ``clk`` cycles and
+``ring_rst_n`` low for 50 ns from the same instant.
+
+Power
+-----
+
+Power on the sustained workload at TT and 1.1 GHz, from sign-off in run
+clean-1, without glitch power (estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - level
+     - power (mW)
+     - of it SRAM (mW)
+   * - one slice
+     - 74.0
+     - 48.4
+   * - one block: six slices and the top's own 21.7 mW
+     - 465.6
+     - 290.6
+   * - four blocks
+     - 1,862
+     - 1,162
+
+The block draws about 3.9 W/mm2 over its die. The SRAM has only a typical
+Liberty view, which gives 8.1 mW for each macro on the workload against the
+2 mW for each SRAM that the specification assumes, so every figure that
+includes it is an estimate.
+
+The static IR-drop limit of 3% a rail is shared between the levels, since
+their drops add: 1.0% inside a slice, from its M5 pins, and 2.0% in the top
+grid, from the bumps to the slice pins and the top's rails. Any drop in the
+chip's grid above the bumps comes on top of the 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - static IR drop (run clean-1)
+     - limit
+     - VDD
+     - VSS
+   * - slice, sign-off
+     - 1.0%
+     - 0.47%
+     - 0.50%
+   * - top, sign-off (each slice's current on one node)
+     - 2.0%
+     - 5.79%
+     - 9.67%
+   * - top, ``make ir-top`` (slice current spread over its supply vias)
+     - 2.0%
+     - 2.07%
+     - 9.70%
+
+The VSS figure comes from the spine's first row, whose rail reaches no M5
+strap. It is a fault of the top's grid and is open.
+
+Test
+----
+
+The block has 17 scan chains, one pair of ports each. Chains are separate for
+each clock domain, so no lockup latch is needed. The six asynchronous stages
+of the reset synchronizers are not scanned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - ports
+     - chain
+     - flip-flops
+     - clock
+   * - ``scan_*[2s]``, ``scan_*[2s+1]``, s = 0 to 5
+     - the two chains of slice *s*
+     - 2,027 and 2,028
+     - ``clk``
+   * - ``scan_*[12]`` to ``scan_*[15]``
+     - the top's ``clk`` chains
+     - 1,536, 1,537, 1,537, 1,537
+     - ``clk``
+   * - ``scan_*[16]``
+     - the ring node's chain
+     - 300
+     - ``ring_clk``
+
+Every scan flip-flop passes its inverted output (QN) to the next, so a chain
+of odd length inverts: the first chain of each slice and the top's chains 13
+to 15. A tester must expect the data at ``scan_out`` inverted on those.
+
+In shift mode ``scan_en`` and ``test_mode`` are high, both resets are held
+high, and both clocks run at 100 MHz, so the longest chain loads in 2,028
+shifts (20.3 us). ``scan_en`` also enables every clock gate. ``test_mode``
+passes the reset ports straight to the internal resets, which then act in
+the cycle in which the port is low. A shift simulation through every chain
+of both levels passes on run clean-1 (``make scan-slice``, ``make
+scan-top``). The repository generates no test patterns.
+
+Open at this release
+--------------------
+
+The block is not signed off. Both levels' sign-off ends OPEN in run clean-1
+(commit af7e110), and these items are open:
+
+- setup at SS misses by 168.6 ps (the reset into the west column, the
+  pass-through, the drain control into the slices), and by 37.9 ps on
+  ``op_valid``, 17.0 ps on ``pt_in_valid`` and 6.2 ps on ``ks_ready``
+- hold misses by 33.9 ps at SS and 65.8 ps at FF with aged clock cells inside
+  the top, and on ``ks_ready`` by 31.3 ps, so the key-switch engine must
+  give it a minimum delay of at least 32 ps until this is repaired
+- 5,127 pins of the top and 35 of each slice over 80 ps at SS
+- clock transition over 50 ps at SS on 370 pins of the top and 38 of each
+  slice, 11 of the top's 13 trunk nets partly below M6, and 4 of the slice's
+  177 with less than 90% of their wire on M4 and M5
+- insertion 652.8 ps at SS for the latest register, against 600 ps
+- port skew of the east column against the mean (599 of 752 port registers
+  more than 45.5 ps from it)
+- IR drop of the top, 2.07% on VDD and 9.70% on VSS with the slice current
+  spread
+- LVS wells of the slices counted as untapped at the top (a fault of the
+  sign-off command's model of a hardened block, the slice's own LVS passes)
+
+The full list, with the cause of each, stands in the sign-off configuration's
+open items and in the README. These figures will change with the next
+clean-checkout run.
