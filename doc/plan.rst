@@ -361,3 +361,50 @@ The top's units are ``tac_operand_in`` (west column), ``tac_group_seq`` and
 ``tac_scale_tracker`` (spine), ``tac_result_out`` and ``tac_ks_queue`` (east
 column), ``tac_pass_through`` (one stage at each edge) and ``tac_ring_node``
 (spine, by the north edge).
+
+Size
+----
+
+The requirements' figure of about 256,000 placed instances is their estimate
+of logic at eight slices, 30,000 a slice and 16,000 for the top, and it
+counts none of the cells that physical design adds. At six slices we plan
+about 325,000 placed instances, counted as sign-off counts them (core and
+tie cells, without tap cells, fillers and decaps). Run clean-1 placed
+6 x 47,156 + 41,383 = 324,319, made up as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - kind
+     - a slice
+     - top
+     - block
+   * - logic from synthesis, with flip-flops and clock gates
+     - 33,676
+     - 17,743
+     - 219,799
+   * - design repair and long-wire repeaters
+     - 7,265
+     - 15,482
+     - 59,072
+   * - hold repair
+     - 4,650
+     - 4,158
+     - 32,058
+   * - clock tree
+     - 845
+     - 1,598
+     - 6,668
+   * - port buffers, scan-enable tree, tie cells, setup repair
+     - 720
+     - 2,402
+     - 6,722
+   * - placed
+     - 47,156
+     - 41,383
+     - 324,319
+
+The logic is 12% over the requirements' estimate at six slices (196,000),
+and physical design adds half as much again, mostly buffers for the 80 ps
+transition limit and for hold.
