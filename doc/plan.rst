@@ -265,6 +265,44 @@ neither short nor over once the crossbar has returned its credits. Groups that
 were open or waiting to drain are lost without requests; the testbench restarts
 the stream with a start mark.
 
+Reset tests
+~~~~~~~~~~~
+
+Each reset requirement is covered by the runs below. Testbench runs are
+named by their case (``+case=NAME``), and sign-off repeats every one of them
+on the synthesized and the final netlist from three random start states and
+from all ones. Every run checks every output against the reference model,
+through the resets too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requirement
+     - covered by
+   * - ``rst_n`` alone in mid-traffic
+     - ``clk_reset``: in mid-drain with credits outstanding and pass-through beats in flight, in mid-group, while idle, and in mid-drain in ``test_mode``. Full-rate traffic after it is checked against the crossbar's capacity, and a threshold written during the reset is read back.
+   * - ``ring_rst_n`` alone in mid-traffic
+     - ``ring_reset``: during back-to-back groups and their drains, with a ring read sent during the reset
+   * - an access in the first cycle after ``rst_n`` ends
+     - ``clk_reset``: a group's first beat and a pass-through beat in cycle *R* + 4
+   * - an access in the first cycle after ``ring_rst_n`` ends
+     - ``ring_reset``: a read packet in the first ``ring_clk`` cycle that the node takes
+   * - each reset alone at its minimum length
+     - ``clk_reset`` and ``ring_reset`` (eight cycles of the reset's own clock), ``reset_sweep``
+   * - both resets together at their minimum lengths
+     - ``reset_sweep``: 40 times around a ``CREDIT`` crossing and 3 times from random points in traffic, each followed by traffic or a read-back; the four-state reset check of the RTL (``make xcheck``), from an unknown state
+   * - from a random start state
+     - sign-off's gate-level runs of every case from random start states, whose power-on resets last 12 ``clk`` and 12.5 ``ring_clk`` cycles; the four-state reset check, with both resets at their minimum lengths from an unknown state, which checks only that no control output is unknown
+   * - in each cycle of a transfer between ``clk`` and ``ring_clk``
+     - ``reset_sweep``: ``rst_n`` alone in each of 40 ``clk`` cycles around a ``CREDIT`` write crossing, ``ring_rst_n`` alone in each of 11 ``ring_clk`` cycles of a ``RESCALE_THRESHOLD`` crossing, both in each of 40 ``clk`` cycles of a ``CREDIT`` crossing, each followed by a read-back of the register
+
+Two parts are not covered yet. No run starts from a random state with the
+power-on resets at exactly their minimum lengths and checks the outputs after
+them. The status snapshot that crosses from ``clk`` to ``ring_clk`` runs
+throughout the sweeps, but no run places a reset in each of its cycles by
+construction.
+
 Configuration
 -------------
 
