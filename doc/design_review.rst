@@ -92,4 +92,4 @@ it.
      - Asynchronous reset assertion reaches a counter's bits in different cycles, so a credit count that must survive a ``clk`` reset can take a wrong value.
      - serious
      - Two stages without asynchronous reset follow each reset synchronizer, so both edges of every internal reset are synchronous.
-     - ``reset_sweep`` (each reset and both together at minimum length, in each cycle of a crossing and from random starts), sign-off ``crossings``
+     - ``reset_sweep`` (each reset and both together at minimum length, in each cycle of a crossing and from random points in traffic), sign-off ``crossings``. The design plan, section Reset tests, maps every reset requirement to its run.

@@ -291,9 +291,9 @@ through the resets too.
    * - each reset alone at its minimum length
      - ``clk_reset`` and ``ring_reset`` (eight cycles of the reset's own clock), ``reset_sweep``
    * - both resets together at their minimum lengths
-     - ``reset_sweep``: 40 times around a ``CREDIT`` crossing and 3 times from random points in traffic, each followed by traffic or a read-back; the four-state reset check of the RTL (``make xcheck``), from an unknown state
+     - ``reset_sweep``: 40 times around a ``CREDIT`` crossing and 3 times from random points in traffic, each followed by traffic or a read-back. The four-state reset check of the RTL (``make xcheck``), from an unknown state.
    * - from a random start state
-     - sign-off's gate-level runs of every case from random start states, whose power-on resets last 12 ``clk`` and 12.5 ``ring_clk`` cycles; the four-state reset check, with both resets at their minimum lengths from an unknown state, which checks only that no control output is unknown
+     - sign-off's gate-level runs of every case from random start states, whose power-on resets last 12 ``clk`` and 12.5 ``ring_clk`` cycles. The four-state reset check, with both resets at their minimum lengths from an unknown state, which checks only that no control output is unknown.
    * - in each cycle of a transfer between ``clk`` and ``ring_clk``
      - ``reset_sweep``: ``rst_n`` alone in each of 40 ``clk`` cycles around a ``CREDIT`` write crossing, ``ring_rst_n`` alone in each of 11 ``ring_clk`` cycles of a ``RESCALE_THRESHOLD`` crossing, both in each of 40 ``clk`` cycles of a ``CREDIT`` crossing, each followed by a read-back of the register
 

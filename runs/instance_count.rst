@@ -98,7 +98,7 @@ Top
      - synthesis gave 11,226, 991 of them buffers at the units' boundaries
    * - flip-flops
      - 6,453
-     - synthesis; 6,447 swapped for scan flip-flops, 6 asynchronous synchronizer stages
+     - synthesis, 6,447 of them swapped for scan flip-flops at the floorplan and 6 asynchronous synchronizer stages left plain
    * - clock gates
      - 76
      - synthesis
