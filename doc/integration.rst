@@ -171,10 +171,11 @@ slices' netlists and parasitics:
 The port budgets count from the mean clock arrival at the top's registers,
 not from the ``clk`` pin, so that the insertion cancels for setup. The
 chip's clock tree must therefore clock a neighbour's launching or capturing
-register at the same time as that mean. It is 466.1 ps after the ``clk`` pin at SS, 342.5 ps at TT, 279.9 ps at FF and
-286.9 ps at FF with aged clock cells, with sign-off's derates. For
-``ring_clk`` it is 246.9, 187.0 and 156.6 ps. The timing models give the
-same relation without derates, referred to the pin:
+register at the same time as that mean. With sign-off's derates the mean
+is 466.1 ps after the ``clk`` pin at SS, 342.5 ps at TT, 279.9 ps at FF and
+286.9 ps at FF with aged clock cells. For ``ring_clk`` it is 246.9, 187.0
+and 156.6 ps. The timing models give the same relation without derates,
+referred to the pin:
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +390,8 @@ includes it is an estimate.
 The static IR-drop limit of 3% a rail is shared between the levels, since
 their drops add: 1.0% inside a slice, from its M5 pins, and 2.0% in the top
 grid, from the bumps to the slice pins and the top's rails. Any drop in the
-chip's grid above the bumps comes on top of the 3%.
+chip's grid above the bumps comes on top of the 3%. Sign-off's analysis takes
+the SRAM's 8.1 mW from its Liberty view, not the 2 mW of the specification.
 
 .. list-table::
    :header-rows: 1
