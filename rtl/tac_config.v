@@ -64,7 +64,12 @@ module tac_config (
         end
     endgenerate
 
-    wire [64:0] selected = limb_table[limb_select*65 +: 65];
+    // The read returns the entry as it will stand after this edge, this
+    // edge's commit or reset included, so that the sequencer can register it
+    // and still see a commit made in the cycle before a drain starts.
+    wire [64:0] stored = limb_table[limb_select*65 +: 65];
+    wire        written = commit && commit_limb == limb_select;
+    wire [64:0] selected = config_reset ? 65'd0 : written ? {commit_q, commit_mu} : stored;
 
     assign limb_q = selected[64:37];
     assign limb_mu = selected[36:0];

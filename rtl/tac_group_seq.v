@@ -241,7 +241,6 @@ module tac_group_seq #(
     wire [36:0] head_request = entry_request[head*37 +: 37];
 
     assign head_bank = entry_bank[head];
-    assign limb_select = head_request[10:6];
 
     // DRAIN ISSUE
     wire drain_first = read_component == 2'd0 && read_index == 7'd0;
@@ -296,6 +295,22 @@ module tac_group_seq #(
             entries_used <= entries_used + {4'd0, start} - {4'd0, take_spine};
             take_spine <= take_east;
         end
+    end
+
+    // HEAD CONSTANTS
+    // The limb table is read for the entry that heads the queue after this
+    // edge, so that a drain start loads its constants from a register near
+    // the table rather than through the table's read multiplexer. A group
+    // pushed into that slot at this edge is read again before it can drain.
+    wire [1:0] next_head = head + {1'b0, pop};
+    reg [27:0] head_q;
+    reg [36:0] head_mu;
+
+    assign limb_select = entry_request[next_head*37 + 6 +: 5];
+
+    always @(posedge clk) begin
+        head_q <= limb_q;
+        head_mu <= limb_mu;
     end
 
     // DRAIN READ REGISTER AND RESULT DELAY LINE
@@ -439,8 +454,8 @@ module tac_group_seq #(
 
             (* keep *)
             always @(posedge copy_constant_clk) begin
-                q_copy <= limb_q;
-                mu_copy <= limb_mu;
+                q_copy <= head_q;
+                mu_copy <= head_mu;
             end
 
             assign slice_acc_valid[copy] = acc_valid_copy;
