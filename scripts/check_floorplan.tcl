@@ -234,15 +234,7 @@ foreach net [$block getNets] {
     fail "[$net getName] has a supply wire on [$layer getName]"
   }
 }
-foreach term [$block getBTerms] {
-  foreach pin [$term getBPins] {
-    foreach box [$pin getBoxes] {
-      if { [[$box getTechLayer] getRoutingLevel] > $top_level } {
-        fail "[$term getName] has a pin on [[$box getTechLayer] getName]"
-      }
-    }
-  }
-}
+check_pin_layers $block $top_level 1
 puts "layers: nothing above $top_layer"
 
 if { $failures > 0 } {

@@ -147,18 +147,7 @@ foreach net [$block getNets] {
   }
 }
 
-foreach term [$block getBTerms] {
-  if { [[$term getNet] getSigType] in {POWER GROUND} } {
-    continue
-  }
-  foreach pin [$term getBPins] {
-    foreach box [$pin getBoxes] {
-      if { [above [$box getTechLayer]] } {
-        fail "[$term getName] has a pin on [[$box getTechLayer] getName]"
-      }
-    }
-  }
-}
+check_pin_layers $block $signal_level
 
 if { $routed > 0 } {
   puts "layers: $routed routed signal nets checked against $signal_top"

@@ -75,6 +75,25 @@ proc check_pin_edges { block pin_edges edge_layers } {
   return $count
 }
 
+# PIN LAYERS
+# No pin may lie above the given routing level. Supply ports are left out
+# unless asked for, since the top brings its supply in above its signals.
+proc check_pin_layers { block level { supply 0 } } {
+  foreach term [$block getBTerms] {
+    if { !$supply && [[$term getNet] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        if { [$layer getRoutingLevel] > $level } {
+          fail "[$term getName] has a pin on [$layer getName]"
+        }
+      }
+    }
+  }
+}
+
 # SPECIAL WIRES
 # Each special wire of the net that reaches above the routing level gives
 # the first such layer.
