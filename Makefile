@@ -88,8 +88,10 @@ $(SLICE_STAMPS)/synth: $(SLICE_SDC_ALL) FORCE
 	$(call stage_stamp,$(SLICE_CONFIG),DESIGN|SYNTHESIS,$(SLICE_RTL) $(SLICE_SDC_ALL) $(SLICE_FLOW)/setup.tcl,\
 	  $(DONT_USE) / $(SLICE_SYNTH_DONT_USE))
 
+# The flow's floorplan stage repairs setup with the clock tree's margins
+# (SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN), so its stamp holds that section too.
 $(SLICE_STAMPS)/floorplan: $(SLICE_STAMPS)/synth FORCE
-	$(call stage_stamp,$(SLICE_CONFIG),FLOORPLAN,$< $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/pdn.tcl \
+	$(call stage_stamp,$(SLICE_CONFIG),FLOORPLAN|CLOCK TREE,$< $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/pdn.tcl \
 	  $(ROOT)/flow/common/scan_replace.tcl)
 
 $(SLICE_STAMPS)/place: $(SLICE_STAMPS)/floorplan FORCE
@@ -261,8 +263,11 @@ top-slice-views: $(TOP_WORK)/slice/tac_slice.lef
 $(TOP_STAMPS)/synth: $(SLICE_VIEWS)/tac_slice.lef $(TOP_SDC_ALL) FORCE
 	$(call stage_stamp,$(TOP_CONFIG),DESIGN|SYNTHESIS,$(TOP_RTL) $(TOP_SDC_ALL) $(SLICE_VIEW_FILES),$(DONT_USE))
 
+# The floorplan stage sets the routing layers (fastroute.tcl) and repairs
+# setup with the clock tree's margins, so its stamp holds the clock tree and
+# routing sections too.
 $(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE
-	$(call stage_stamp,$(TOP_CONFIG),FLOORPLAN,$< $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
+	$(call stage_stamp,$(TOP_CONFIG),FLOORPLAN|CLOCK TREE|ROUTING,$< $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
 	  $(ROOT)/flow/common/scan_replace.tcl $(TOP_FLOW)/fastroute.tcl)
 
 $(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan FORCE
