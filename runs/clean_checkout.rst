@@ -85,9 +85,9 @@ The clean checkout does not reproduce run slice-s5. That run finished the
 flow at c024e5e in a build folder whose earlier stages had been made by
 earlier runs, each stage being redone only where its inputs' content had
 changed, so the stages up to its ECO stage came from runs whose thread
-counts and order are not on record. The differences are of the size that a
-different detailed route gives; which stage first differs has not been
-traced.
+counts and order are not on record. The first stage that differs is the
+floorplan, whose setup repair in that folder still ran with the clock tree's
+earlier margins. The record "Slice reproducibility" traces it.
 
 Top
 ---

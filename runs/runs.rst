@@ -330,3 +330,4 @@ Records of the runs that decided something:
 - ``rtl_freeze.rst``: the RTL freeze and coverage at freeze.
 - ``top_third_route.rst``: the spine's density and the top's third route, its first full sign-off with DRC and LVS, and the repair after global routing without the tree's rules.
 - ``top_trials_global_route.rst``: trials at global routing on the reset, the gate copies, hold repair and the scan chains, and the long buses' repeaters, and what the port-skew figures imply.
+- ``slice_reproducibility.rst``: why run clean-1 did not reproduce slice-s5, the first stage that differs and the floorplan stamp that missed the clock tree's margins.
