@@ -114,6 +114,12 @@ Ruled out
   the SDC is newer than it. ABC got ``-D 620`` there and ``-D 909`` in
   clean-1, but the speed script has no delay target, so the netlists are the
   same.
+- Scripts outside the stamps. Every project script that a stage sources is
+  hashed by that stage's stamp or an earlier one, among them
+  ``clock_wires.tcl`` (sourced by ``clock_sinks.tcl``), the grade set-up
+  (sourced by the SDCs and by the top's ``repair.tcl``) and the top's
+  ``clock_report.tcl``. The cell lists given on the command line are in the
+  synthesis stamp.
 - Tool versions. Both runs used the same installation, which predates the
   first slice run, and both logs name Yosys 0.69.
 
