@@ -60,3 +60,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan registers are swapped in after the floorplan and chained after global placement"
+
+# ENABLE CHECKS
+# The bench of the design stays at the top's ports. This one runs the same cases with checks on the slices'
+# clock gates and SRAM enables, which no output shows.
+[[extra_bench]]
+top = "tac_enable_tb"
+files = [
+  "rtl/tac_reset_sync.v",
+  "rtl/tac_sync.v",
+  "rtl/tac_config.v",
+  "rtl/tac_group_seq.v",
+  "rtl/tac_ks_queue.v",
+  "rtl/tac_operand_in.v",
+  "rtl/tac_pass_through.v",
+  "rtl/tac_result_out.v",
+  "rtl/tac_ring_bridge.v",
+  "rtl/tac_ring_node.v",
+  "rtl/tac_scale_tracker.v",
+  "rtl/tac_top.v",
+  "tb/tac_tb.sv",
+  "tb/tac_enable_tb.sv"
+]
+plusargs = [
+  "+case=workload",
+  "+case=groups",
+  "+case=queue",
+  "+case=overrun",
+  "+case=credits",
+  "+case=limbs",
+  "+case=clk_reset",
+  "+case=ring_reset",
+  "+case=reset_sweep"
+]
