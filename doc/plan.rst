@@ -298,6 +298,15 @@ moving when the stream goes idle. Valid and control registers run on the free
 clock. The synchronous reset is ORed into every gate enable, and each gate's
 test enable is ``scan_en``.
 
+A gated stage is clocked at the edges at which it takes a valid beat and at
+every edge of a reset. At all other edges its clock is stopped and its
+registers hold their contents. The data registers behind the gates have no
+reset of their own. The reset term clocks them during a reset, so that they
+hold defined values after it. A partial-sum SRAM is read only for an
+accumulating product after the first of its group whose read is not killed
+(edge 8), and for a drain read of its bank and component (edge *t* + 2). Its
+read enable is low at every other edge.
+
 Scan chains are separate for each clock domain: two in each slice, four
 ``clk`` chains and one ``ring_clk`` chain in the top, brought out in the order
 of the interface note. No chain ends on a synchronizer's first stage.
