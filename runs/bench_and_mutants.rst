@@ -58,7 +58,9 @@ Enable checks
 Run mut-1 (``signoff run signoff/tac_slice.toml --only bench,mutants`` at
 commit 3690a71, 2 min 52 s on three cores) gave the figures of run clean-1
 again: 27 of 30 mutants caught over all modules and 13 of 20 in control logic.
-The seven control survivors change no output of the slice:
+The seven control survivors change no output of the slice, because a gated
+stage is used only when the valid that also gates it is set, and an extra SRAM
+read is never used:
 
 .. list-table::
    :header-rows: 1
