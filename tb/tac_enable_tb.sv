@@ -88,10 +88,10 @@ module tac_slice_enable_check #(
 
   import tac_enable_pkg::*;
 
-  logic [9:2] accumulating = '0;    // bit k: a beat taken at edge k - 2 edges ago
+  logic [9:2] accumulating = '0;    // bit k: the beat that entered k - 2 edges ago
   logic [8:2] first = '0;
   logic read_killed = 1'b0;
-  logic [11:1] draining = '0;       // bit k: a drain read taken k edges ago
+  logic [11:1] draining = '0;       // bit k: the drain read that entered k edges ago
   bit synced = 1'b0;
 
   bit reset_edge = 1'b0;
@@ -110,7 +110,7 @@ module tac_slice_enable_check #(
   endtask
 
   always @(negedge clk) begin
-    // EDGE JUST PASSED
+    // edge just passed
     if (synced) begin
       if (reset_edge) begin
         if (gates[SLICE] == 0) fail("has no clock gate to check");
@@ -134,7 +134,7 @@ module tac_slice_enable_check #(
     reads[SLICE] = 0;
     writes[SLICE] = 0;
 
-    // NEXT EDGE
+    // next edge
     reset_edge = rst;
     busy_edge = acc_valid || (|accumulating[8:2]) || drain_valid || (|draining[10:1]);
     reads_due = (accumulating[7] && !first[7] && !read_killed ? 3 : 0) + (draining[1] ? 1 : 0);
