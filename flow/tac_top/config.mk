@@ -107,7 +107,10 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SDC_FILE         = $(SDC_FILE)
-export MIN_CLK_ROUTING_LAYER  = M4
+# The top's clock nets are routed on M6 and M7 only, the layers that the
+# tree's estimates take. On M4 and M5 the trunk and the gates' leaf nets came
+# out some 60 ps later than built and 370 clock pins over 50 ps in run clean-1.
+export MIN_CLK_ROUTING_LAYER  = M6
 export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
