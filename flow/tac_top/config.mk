@@ -107,10 +107,10 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SDC_FILE         = $(SDC_FILE)
-# The top's clock nets are routed on M6 and M7 only, the layers that the
-# tree's estimates take. On M4 and M5 the trunk and the gates' leaf nets came
-# out some 60 ps later than built and 370 clock pins over 50 ps in run clean-1.
-export MIN_CLK_ROUTING_LAYER  = M6
+# Clock nets are routed from M4 up. Held to M6 and M7 in trial top-k1, every
+# sink took a via stack from M1 and the latest register came 724 ps after clk
+# on the global routes (672 ps from M4).
+export MIN_CLK_ROUTING_LAYER  = M4
 export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
