@@ -1,15 +1,7 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(PLATFORM_TCL)
-
-# SLOW CORNER
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(TIMING_ODB)
+source [file join [file dirname [info script]] timing_setup.tcl]
 read_sdc $::env(TIMING_SDC)
 
 # PLACED ESTIMATE
-source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # SUMMARY
