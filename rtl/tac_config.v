@@ -15,9 +15,6 @@ module tac_config (
     input      [4:0]  limb_select,
     output     [27:0] limb_q,
     output     [36:0] limb_mu,
-    input      [4:0]  next_limb_select,
-    output     [27:0] next_limb_q,
-    output     [36:0] next_limb_mu,
 
     input             lost,
     input             publish,
@@ -67,20 +64,10 @@ module tac_config (
         end
     endgenerate
 
-    // Both reads return the entry as it will stand after this edge, this
-    // edge's commit or reset included, so that the sequencer can register it
-    // and still see a commit made in the cycle before a drain starts.
-    wire [64:0] stored = limb_table[limb_select*65 +: 65];
-    wire        written = commit && commit_limb == limb_select;
-    wire [64:0] selected = config_reset ? 65'd0 : written ? {commit_q, commit_mu} : stored;
-    wire [64:0] next_stored = limb_table[next_limb_select*65 +: 65];
-    wire        next_written = commit && commit_limb == next_limb_select;
-    wire [64:0] next_selected = config_reset ? 65'd0 : next_written ? {commit_q, commit_mu} : next_stored;
+    wire [64:0] selected = limb_table[limb_select*65 +: 65];
 
     assign limb_q = selected[64:37];
     assign limb_mu = selected[36:0];
-    assign next_limb_q = next_selected[64:37];
-    assign next_limb_mu = next_selected[36:0];
 
     // STATUS COUNTERS
     always @(posedge clk) begin

@@ -45,9 +45,6 @@ module tac_group_seq #(
     output     [4:0]  limb_select,
     input      [27:0] limb_q,
     input      [36:0] limb_mu,
-    output     [4:0]  next_limb_select,
-    input      [27:0] next_limb_q,
-    input      [36:0] next_limb_mu,
 
     output            result_valid,
     output     [15:0] result_sideband,
@@ -300,36 +297,21 @@ module tac_group_seq #(
         end
     end
 
-    // HEAD CONSTANTS
-    // The limb table is read a cycle ahead for the head entry and the one
-    // behind it, so that a drain start loads its constants from registers
-    // near the table rather than through the table's read multiplexer. After
-    // a pop the entry behind the old head leads. A group pushed at this edge
-    // is read again before it can drain, since it waits six cycles.
-    wire [1:0] second = head + 2'd1;
-    reg        popped;
-    reg [27:0] head_q;
-    reg [36:0] head_mu;
-    reg [27:0] second_q;
-    reg [36:0] second_mu;
-
-    assign limb_select = head_request[10:6];
-    assign next_limb_select = entry_request[second*37 + 6 +: 5];
+    // HEAD LIMB
+    // The limb table is read with a register that holds the head entry's
+    // limb, so that the head pointer's multiplexer stays out of the read that
+    // the constants' copies take at a drain start. The register follows the
+    // entry that heads the queue after this edge. A group pushed at this edge
+    // is read a cycle later, which is in time, since it waits six cycles
+    // before it may drain.
+    wire [1:0] next_head = head + {1'b0, pop};
+    reg  [4:0] head_limb;
 
     always @(posedge clk) begin
-        if (reset) begin
-            popped <= 1'b0;
-        end else begin
-            popped <= pop;
-        end
-        head_q <= limb_q;
-        head_mu <= limb_mu;
-        second_q <= next_limb_q;
-        second_mu <= next_limb_mu;
+        head_limb <= entry_request[next_head*37 + 6 +: 5];
     end
 
-    wire [27:0] start_q = popped ? second_q : head_q;
-    wire [36:0] start_mu = popped ? second_mu : head_mu;
+    assign limb_select = head_limb;
 
     // DRAIN READ REGISTER AND RESULT DELAY LINE
     // Stage k holds a read issued in cycle t during cycle t+1+k. Stage 11
@@ -472,8 +454,8 @@ module tac_group_seq #(
 
             (* keep *)
             always @(posedge copy_constant_clk) begin
-                q_copy <= start_q;
-                mu_copy <= start_mu;
+                q_copy <= limb_q;
+                mu_copy <= limb_mu;
             end
 
             assign slice_acc_valid[copy] = acc_valid_copy;

@@ -163,9 +163,6 @@ module tac_top #(
     wire [4:0]  limb_select;
     wire [27:0] limb_q;
     wire [36:0] limb_mu;
-    wire [4:0]  next_limb_select;
-    wire [27:0] next_limb_q;
-    wire [36:0] next_limb_mu;
     wire        result_valid;
     wire [15:0] result_sideband;
     wire        credit_east;
@@ -219,9 +216,6 @@ module tac_top #(
         .limb_select      (limb_select),
         .limb_q           (limb_q),
         .limb_mu          (limb_mu),
-        .next_limb_select (next_limb_select),
-        .next_limb_q      (next_limb_q),
-        .next_limb_mu     (next_limb_mu),
         .result_valid     (result_valid),
         .result_sideband  (result_sideband),
         .credit_east      (credit_east),
@@ -347,9 +341,6 @@ module tac_top #(
         .limb_select      (limb_select),
         .limb_q           (limb_q),
         .limb_mu          (limb_mu),
-        .next_limb_select (next_limb_select),
-        .next_limb_q      (next_limb_q),
-        .next_limb_mu     (next_limb_mu),
         .lost             (lost),
         .publish          (request_publish),
         .publish_overrun  (publish_overrun),
