@@ -39,3 +39,56 @@ Coverage at freeze, from ``signoff run --only coverage`` on both levels:
 From now on ``make ci`` runs sign-off's coverage check at both levels with
 the function checks. A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded here.
+
+Changes after freeze
+--------------------
+
+The top's sign-off in run clean-1 and the global-route trials that followed
+(``top_trials_global_route.rst``) named single registers that drive the whole
+die as the top's worst setup paths. Three changes to the top's RTL answer
+them. None changes a cycle at the ports, a stage count or the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - change
+     - reason
+     - checks
+   * - The clk reset synchronizer's last stage stands three times, for the
+       west column, the spine and the east column, and the second stage of
+       the slice reset once for each slice. The pass-through takes the
+       column copy of each of its stages. A keep attribute stops synthesis
+       from merging the copies.
+     - Run clean-1: the reset from the spine into the west column missed
+       setup by 168.6 ps, and the slice reset into the slices by 69.4 ps.
+     - bench, coverage 100%, mutants (commit c056615)
+   * - Every register of the sequencer that drives the slices (the
+       accumulating control, the drain read register, the drain valid and the
+       group's modulus and Barrett constant) stands once for each slice and
+       loads what the shared register would load, in the same cycle. The
+       shared ones that the sequencer itself reads stay.
+     - Trial top-x6r: acc_first, acc_index, line_valid and drain_mu,
+       each a single register along the spine, missed setup by up to
+       123.9 ps.
+     - bench, coverage 100%, mutants (commit c056615)
+   * - The limb table is read with a register that holds the head entry's
+       limb, loaded with the entry that heads the drain queue after each
+       edge, instead of through the head pointer's multiplexer. The table
+       is still read in the cycle in which a drain starts, so a commit
+       takes effect from the next drain to start, as before.
+     - Run top-s6b: with the constants copied six times, the read through
+       the head pointer's multiplexer left the copies 100 ps short at the
+       tree stage. A read one cycle ahead with the commit bypassed, tried in
+       runs top-s6b and top-s6c, needed a second read port whose select
+       lines spread over the spine (443 ps short) and was taken out again.
+     - bench, coverage 100%, mutants 28 of 30 and 19 of 20 (commit 4122f80)
+
+A newly pushed group can head the queue with a stale limb register for one
+cycle only, and it may not drain until six cycles after its push, so the
+register always holds the right limb when a drain starts. The bench's runs
+that commit a limb entry in the cycle before, at and after a drain start
+pass on every version above. The mutant draw of commit 4122f80 leaves a
+slice clock gate's test enable (7), one slice's reset copy stuck low (11, a
+new survivor that the copies bring) and the west column fan-out gate's enable
+held open (96).
