@@ -356,8 +356,8 @@ At power-up:
    ring, one crossing write at a time.
 5. Start the operand stream with a start-of-group mark.
 
-The testbench powers up with ``rst_n`` low for 12 ``clk`` cycles and
-``ring_rst_n`` low for 50 ns from the same instant.
+The testbench powers up with both resets low from the same instant for
+exactly their minimum lengths, eight ``clk`` and eight ``ring_clk`` cycles.
 
 Power
 -----

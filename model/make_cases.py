@@ -39,6 +39,7 @@ SET_CAPACITY = 3
 
 MODULI = [268369921, 268361729, 201326593, 134250497, 268435399, 134217757, 251658241, 150994945]
 CROSSING_SPACING = 60
+MINIMUM_RESET = 8
 LANDING_RING_CYCLES = 8
 
 
@@ -162,9 +163,11 @@ class Case:
     def reset(self, kind, fall, length):
         self.resets.append((kind, fall, length))
 
+    # Both resets from time zero at exactly their minimum lengths, so that every run from a random start state
+    # also tests the shortest power-on.
     def power_on(self):
-        self.reset(1, 0, 12 * CLK_PERIOD)
-        self.reset(2, 0, 500003)
+        self.reset(1, 0, MINIMUM_RESET * CLK_PERIOD)
+        self.reset(2, 0, MINIMUM_RESET * RING_PERIOD)
 
     def clk_reset(self, cycle, cycles=8, offset=13):
         fall = cycle * CLK_PERIOD + offset
