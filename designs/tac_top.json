@@ -64,7 +64,8 @@
       "+case=limbs",
       "+case=clk_reset",
       "+case=ring_reset",
-      "+case=reset_sweep"
+      "+case=reset_sweep",
+      "+case=crossings"
     ],
     "seconds": 6
   },

@@ -4,7 +4,7 @@ import random
 import sys
 
 import tac_model as model
-from tac_model import SLICES, BEATS, clk_cycle_at, ring_edge, RING_PERIOD, CLK_PERIOD
+from tac_model import SLICES, BEATS, clk_cycle_at, clk_edge, ring_edge, RING_PERIOD, CLK_PERIOD
 
 NODE = 0x3C
 
@@ -40,6 +40,7 @@ SET_CAPACITY = 3
 MODULI = [268369921, 268361729, 201326593, 134250497, 268435399, 134217757, 251658241, 150994945]
 CROSSING_SPACING = 60
 MINIMUM_RESET = 8
+CROSSING_REGISTERS = (REGISTER_CREDIT, REGISTER_THRESHOLD, REGISTER_LIMB_COMMIT)
 LANDING_RING_CYCLES = 8
 
 
@@ -68,6 +69,7 @@ class Case:
         self.threshold = 0xFF
         self.limbs = {}
         self.both_resets = []
+        self.handshakes = model.Handshakes()
         self.seeds = [self.random.getrandbits(24) for _ in range(3)]
 
     # OPERAND STREAM
@@ -162,6 +164,7 @@ class Case:
 
     def reset(self, kind, fall, length):
         self.resets.append((kind, fall, length))
+        self.handshakes.add_reset(kind, fall, length)
 
     # Both resets from time zero at exactly their minimum lengths, so that every run from a random start state
     # also tests the shortest power-on.
@@ -972,7 +975,119 @@ def reset_sweep():
     return case
 
 
-CASES = [workload, groups, queue_case, overrun, credits, limbs, clk_reset, ring_reset, reset_sweep]
+def crossings():
+    case = Case("crossings", "resets in each cycle of a status snapshot and of a configuration write crossing", 101)
+    case.power_on()
+    at = case.configure(100, credits=20, limbs=1, k=1)
+    handshakes = case.handshakes
+    checks = []
+    state = dict(credit=20, requests=1)
+
+    # one group with a level mismatch, so that the status counters are not zero
+    close = case.group(at, 2, 5, changes={1: dict(level=4)})
+    at = close + model.DRAIN_START + BEATS + 200
+
+    def launch_all():
+        case.schedule_ring()
+        for record in case.ring:
+            word = record["header"]
+            served = word >> 30 == 2 and (word >> 20) & 0xFF == NODE and not (word >> 29) & 1
+            if served and word & 0xFF in CROSSING_REGISTERS and not record["flags"] & MUST_RETRY:
+                handshakes.add_launch(record["ring_cycle"] + 2)
+        return case.ring[-1]["ring_cycle"] + 2
+
+    def read_back(cycle, register, value):
+        case.read(cycle, register, value)
+        checks.append((len(case.ring) - 1, register, value))
+
+    def place(kind, cycle):
+        fall = cycle * CLK_PERIOD + 13
+        if kind & 1:
+            case.reset(1, fall, MINIMUM_RESET * CLK_PERIOD)
+        if kind & 2:
+            case.reset(2, fall, MINIMUM_RESET * RING_PERIOD)
+        if kind == 3:
+            case.both_resets.append(cycle)
+        return clk_cycle_at(fall + MINIMUM_RESET * (RING_PERIOD if kind & 2 else CLK_PERIOD))
+
+    def after_ring_reset(kind, release):
+        """Read-backs after a reset that includes ring_rst_n; returns the next free cycle."""
+        # The status copy is refreshed within 16 ring_clk cycles of the node leaving its reset.
+        cycle = release + 100
+        state["requests"] = 0
+        if kind == 2:
+            read_back(cycle, REGISTER_CREDIT, state["credit"])
+            read_back(cycle + 10, REGISTER_REQUESTS, 0)
+            read_back(cycle + 20, REGISTER_THRESHOLD, 0xFF)
+            case.write(cycle + 30, REGISTER_CREDIT, 1)
+            state["credit"] += 1
+        else:
+            read_back(cycle, REGISTER_CREDIT, 0)
+            case.write(cycle + 30, REGISTER_CREDIT, 3)
+            state["credit"] = 3
+        read_back(cycle + 160, REGISTER_CREDIT, state["credit"])
+        return cycle + 180
+
+    def sweep(kind, window, trial):
+        """Places the reset in each clk cycle of one handshake, from three cycles before it to its end."""
+        nonlocal at
+        offset = -3
+        while True:
+            handshakes.run_until(clk_edge(at - 4))
+            first, last = window()
+            start, end = clk_cycle_at(ring_edge(first)), clk_cycle_at(ring_edge(last))
+            release = place(kind, start + offset)
+            at = trial(kind, max(release, end))
+            launch_all()
+            at = max(at, clk_cycle_at(ring_edge(case.ring[-1]["ring_cycle"] + 3)))
+            if start + offset >= end:
+                return
+            offset += 1
+
+    # resets in each cycle of a status snapshot
+    def snapshot_trial(kind, release):
+        if kind == 1:
+            read_back(release + 10, REGISTER_CREDIT, state["credit"])
+            read_back(release + 20, REGISTER_REQUESTS, state["requests"])
+            return release + 40
+        return after_ring_reset(kind, release)
+
+    for kind in (1, 2, 3):
+        sweep(kind, lambda: handshakes.next_snapshot(at), snapshot_trial)
+
+    # resets in each cycle of a write crossing: CREDIT for rst_n alone and both, RESCALE_THRESHOLD for ring_rst_n alone
+    pending = {}
+
+    def write_window():
+        register, value = {1: (REGISTER_CREDIT, 1), 2: (REGISTER_THRESHOLD, 0x40), 3: (REGISTER_CREDIT, 5)}[pending["kind"]]
+        case.write(at, register, value, effect=pending["kind"] == 1)
+        return handshakes.write_window(launch_all())
+
+    def write_trial(kind, release):
+        if kind == 1:
+            state["credit"] += 1
+            read_back(release + 30, REGISTER_CREDIT, state["credit"])
+            return release + 50
+        return after_ring_reset(kind, release)
+
+    for kind in (1, 2, 3):
+        pending["kind"] = kind
+        sweep(kind, write_window, write_trial)
+    end = at + 100
+    case.build(end)
+
+    # the read-backs, as the model has them
+    sim = case.sim
+    for number, register, value in checks:
+        cycle = case.ring[number]["data_cycle"]
+        if register == REGISTER_CREDIT:
+            assert sim.credit_history[cycle] == value, (cycle, sim.credit_history[cycle], value)
+        elif register == REGISTER_REQUESTS:
+            assert sim.counter_history[cycle]["requests"] == value, (cycle, value)
+    return case
+
+
+CASES = [workload, groups, queue_case, overrun, credits, limbs, clk_reset, ring_reset, reset_sweep, crossings]
 
 
 

@@ -1,4 +1,5 @@
 import bisect
+import copy
 from collections import deque
 
 SLICES = 6
@@ -35,6 +36,146 @@ def ring_cycle_at(time):
     if time < RING_FIRST_EDGE:
         return 0
     return (time - RING_FIRST_EDGE) // RING_PERIOD + 1
+
+
+# RING HANDSHAKES
+
+class Synchronizer:
+    """Reset synchronizer: two stages cleared while the port is low, then two plain stages."""
+
+    def __init__(self):
+        self.release = [0, 0]
+        self.hold = 0
+        self.stage = 0
+
+    def asserted(self):
+        return not self.stage
+
+    def edge(self, cleared, low):
+        # cleared: the port was low at some time since the last edge; low: it is low at this edge
+        if cleared:
+            self.release = [0, 0]
+        self.hold, self.stage = self.release[1], self.hold
+        self.release = [0, 0] if low else [1, self.release[0]]
+
+
+class Handshakes:
+    """The write and snapshot handshakes between ring_clk and clk, edge by edge at the bench's clocks.
+
+    The cases use it to find the cycles of one whole handshake, so that a reset can be placed in each of them.
+    """
+
+    def __init__(self):
+        self.ring_lows = []
+        self.launches = set()
+        self.time = 0
+        self.clk_next = 0
+        self.ring_next = 0
+        self.config = Synchronizer()
+        self.ring = Synchronizer()
+        self.snapshot_request = 0
+        self.snapshot_seen = [0, 0]
+        self.snapshot_sync = [0, 0]
+        self.snapshot_acknowledge = 0
+        self.write_request = 0
+        self.write_seen = [0, 0]
+        self.write_sync = [0, 0]
+        self.write_acknowledge = 0
+        self.snapshot_rises = []
+        self.write_idle = []
+
+    def add_reset(self, kind, fall, length):
+        # rst_n reaches neither end of the handshakes, so only ring_rst_n is kept
+        assert fall >= self.time, (fall, self.time)
+        if kind & 2:
+            self.ring_lows.append((fall, fall + length))
+
+    def add_launch(self, ring_cycle):
+        self.launches.add(ring_cycle)
+
+    def sync_edge(self, synchronizer, start, end):
+        cleared = any(fall <= end and rise > start for fall, rise in self.ring_lows)
+        low = any(fall <= end < rise for fall, rise in self.ring_lows)
+        synchronizer.edge(cleared, low)
+
+    def run_until(self, time):
+        while True:
+            clk_time = clk_edge(self.clk_next)
+            ring_time = ring_edge(self.ring_next)
+            if min(clk_time, ring_time) > time:
+                break
+            if clk_time < ring_time:
+                self.clk_step(clk_time)
+            else:
+                self.ring_step(ring_time)
+        self.time = time
+
+    def clk_step(self, time):
+        if self.config.asserted():
+            self.snapshot_sync = [0, 0]
+            self.snapshot_acknowledge = 0
+            self.write_sync = [0, 0]
+            self.write_acknowledge = 0
+        else:
+            seen = self.snapshot_sync[1]
+            if seen and not self.snapshot_acknowledge:
+                self.snapshot_acknowledge = 1
+            elif not seen:
+                self.snapshot_acknowledge = 0
+            self.snapshot_sync = [self.snapshot_request, self.snapshot_sync[0]]
+            seen = self.write_sync[1]
+            if seen and not self.write_acknowledge:
+                self.write_acknowledge = 1
+            elif not seen:
+                self.write_acknowledge = 0
+            self.write_sync = [self.write_request, self.write_sync[0]]
+        previous = clk_edge(self.clk_next - 1) if self.clk_next else 0
+        self.sync_edge(self.config, previous, time)
+        self.clk_next += 1
+
+    def ring_step(self, time):
+        m = self.ring_next
+        if self.ring.asserted():
+            self.snapshot_request = 0
+            self.snapshot_seen = [0, 0]
+            self.write_request = 0
+            self.write_seen = [0, 0]
+        else:
+            seen = self.snapshot_seen[1]
+            self.snapshot_seen = [self.snapshot_acknowledge, self.snapshot_seen[0]]
+            if not self.snapshot_request and not seen:
+                self.snapshot_request = 1
+                self.snapshot_rises.append(m)
+            elif self.snapshot_request and seen:
+                self.snapshot_request = 0
+            seen = self.write_seen[1]
+            self.write_seen = [self.write_acknowledge, self.write_seen[0]]
+            if m in self.launches:
+                self.write_request = 1
+            elif seen:
+                self.write_request = 0
+        if not (self.write_request or self.write_seen[1]):
+            self.write_idle.append(m)
+        previous = ring_edge(m - 1) if m else 0
+        self.sync_edge(self.ring, previous, time)
+        self.ring_next += 1
+
+    def ahead(self, time):
+        """A copy run on to the given time, for looking ahead without moving this one."""
+        future = copy.deepcopy(self)
+        future.run_until(time)
+        return future
+
+    def next_snapshot(self, cycle):
+        """Ring cycles of the first whole snapshot handshake that starts after clk cycle cycle."""
+        future = self.ahead(clk_edge(cycle + 200))
+        rises = [m for m in future.snapshot_rises if ring_edge(m) > clk_edge(cycle)]
+        return rises[0], rises[1]
+
+    def write_window(self, launch):
+        """Ring cycles from a write's request to the edge after which the ring end takes the next write."""
+        future = self.ahead(ring_edge(launch + 40))
+        return launch, next(m for m in future.write_idle if m > launch)
 
 
 # ARITHMETIC

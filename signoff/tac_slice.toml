@@ -91,5 +91,6 @@ plusargs = [
   "+case=limbs",
   "+case=clk_reset",
   "+case=ring_reset",
-  "+case=reset_sweep"
+  "+case=reset_sweep",
+  "+case=crossings"
 ]
