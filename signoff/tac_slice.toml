@@ -80,6 +80,7 @@ files = [
   "rtl/tac_scale_tracker.v",
   "rtl/tac_top.v",
   "tb/tac_tb.sv",
+  "tb/tac_slice_path.sv",
   "tb/tac_enable_tb.sv"
 ]
 plusargs = [

@@ -113,6 +113,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan registers are swapped in after the floorplan and chained after global placement"
 
+# GATE CHECKS
+# The design's bench stays at the ports. This one runs the same cases and times from the ports the clock gates of
+# the slices, the west column and the pass-through, which no output shows.
+[[extra_bench]]
+top = "tac_top_gate_tb"
+files = ["tb/tac_tb.sv", "tb/tac_slice_path.sv", "tb/tac_top_gate_tb.sv"]
+plusargs = [
+  "+case=workload",
+  "+case=groups",
+  "+case=queue",
+  "+case=overrun",
+  "+case=credits",
+  "+case=limbs",
+  "+case=clk_reset",
+  "+case=ring_reset",
+  "+case=reset_sweep",
+  "+case=crossings"
+]
+
 # STAGE-COUNT ASSERTIONS
 # Each patch adds one register stage that the ports alone would show only as
 # a shifted total; the RTL assertions on the internal stage counts must fire.

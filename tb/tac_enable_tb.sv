@@ -12,21 +12,6 @@ package tac_enable_pkg;
   int reads [SLICES];
   int writes [SLICES];
 
-  function automatic int slice_of(input string path);
-    for (int i = 0; i + 6 < path.len(); i++) begin
-      if (path.substr(i, i + 5) == "slice[") begin
-        int j = i + 6;
-        int number = 0;
-        while (j < path.len() && path.getc(j) inside {["0" : "9"]}) begin
-          number = 10 * number + int'(path.getc(j) - "0");
-          j++;
-        end
-        if (j > i + 6 && path.substr(j, j + 11) == "].slice_unit") return number;
-      end
-    end
-    return -1;
-  endfunction
-
 endpackage
 
 module tac_gate_probe (
@@ -34,6 +19,7 @@ module tac_gate_probe (
 );
 
   import tac_enable_pkg::*;
+  import tac_slice_path_pkg::*;
 
   int slice = -1;
 
@@ -53,6 +39,7 @@ module tac_array_probe (
 );
 
   import tac_enable_pkg::*;
+  import tac_slice_path_pkg::*;
 
   int slice = -1;
 
