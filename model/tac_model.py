@@ -110,6 +110,16 @@ class Handshakes:
                 self.ring_step(ring_time)
         self.time = time
 
+    @staticmethod
+    def acknowledge(sync, acknowledge, request):
+        # clk end of one handshake: raised once the synchronized request is seen, dropped once it is gone
+        seen = sync[1]
+        if seen and not acknowledge:
+            acknowledge = 1
+        elif not seen:
+            acknowledge = 0
+        return [request, sync[0]], acknowledge
+
     def clk_step(self, time):
         if self.config.asserted():
             self.snapshot_sync = [0, 0]
@@ -117,18 +127,10 @@ class Handshakes:
             self.write_sync = [0, 0]
             self.write_acknowledge = 0
         else:
-            seen = self.snapshot_sync[1]
-            if seen and not self.snapshot_acknowledge:
-                self.snapshot_acknowledge = 1
-            elif not seen:
-                self.snapshot_acknowledge = 0
-            self.snapshot_sync = [self.snapshot_request, self.snapshot_sync[0]]
-            seen = self.write_sync[1]
-            if seen and not self.write_acknowledge:
-                self.write_acknowledge = 1
-            elif not seen:
-                self.write_acknowledge = 0
-            self.write_sync = [self.write_request, self.write_sync[0]]
+            self.snapshot_sync, self.snapshot_acknowledge = self.acknowledge(
+                self.snapshot_sync, self.snapshot_acknowledge, self.snapshot_request)
+            self.write_sync, self.write_acknowledge = self.acknowledge(
+                self.write_sync, self.write_acknowledge, self.write_request)
         previous = clk_edge(self.clk_next - 1) if self.clk_next else 0
         self.sync_edge(self.config, previous, time)
         self.clk_next += 1
