@@ -983,6 +983,11 @@ def crossings():
     checks = []
     state = dict(credit=20, requests=1)
 
+    # rst_n while a drain reads at full rate, so that reads are in flight in every slice
+    close = case.group(at, 1, 4)
+    case.clk_reset(close + model.DRAIN_START + 150)
+    at = close + model.DRAIN_START + BEATS + 200
+
     # one group with a level mismatch, so that the status counters are not zero
     close = case.group(at, 2, 5, changes={1: dict(level=4)})
     at = close + model.DRAIN_START + BEATS + 200

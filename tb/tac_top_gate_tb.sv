@@ -101,9 +101,10 @@ module tac_top_gate_tb;
   endfunction
 
   // A beat in port cycle c keeps the slice busy at edges c + 2 to c + 10, and a drain read whose result leaves in
-  // cycle r at edges r - 12 to r - 2. One more edge is allowed on each side.
+  // cycle r at edges r - 12 to r - 2. One more edge is allowed on each side. Reads in flight when a reset falls
+  // leave no result beat, so the edges just before the slices' reset are not judged.
   function automatic bit slice_idle(input int edge_number);
-    if (was(slice_reset_at, edge_number)) return 1'b0;
+    for (int e = edge_number; e <= edge_number + 3; e++) if (was(slice_reset_at, e)) return 1'b0;
     for (int c = edge_number - 11; c <= edge_number - 1; c++) if (was(beat_at, c)) return 1'b0;
     for (int r = edge_number + 1; r <= edge_number + 13; r++) if (was(result_at, r)) return 1'b0;
     return 1'b1;
