@@ -250,11 +250,21 @@ taken is in cycle *R* + 4. The ring node's reset follows the same pattern in
 ``ring_clk`` cycles.
 
 The minimum length is eight cycles of the reset's own clock: eight ``clk``
-cycles for ``rst_n`` and eight ``ring_clk`` cycles for ``ring_rst_n``. Four
-cycles pass through the synchronizer and the two later stages, and the rest
-lets the two slice reset stages clear every slice pipeline before the first
-beat after the reset can reach the SRAMs. When both resets are asserted
-together, each must meet its own length.
+cycles for ``rst_n`` and eight ``ring_clk`` cycles for ``ring_rst_n``. When
+both resets are asserted together, each must meet its own length. The design
+itself needs less, and the eight cycles are margin:
+
+- ``rst_n``: the synchronizer stretches even a pulse shorter than a cycle to
+  at least three cycles of internal reset. Every valid register clears at the
+  first of them, in the top and two cycles later in the slices, and the first
+  beat after the reset reaches the slice input register only after the slices'
+  reset has ended.
+- ``ring_rst_n``: at least three ``ring_clk`` cycles. The ``clk`` end of the
+  ring handshakes leaves its configuration reset four ``clk`` cycles after the
+  port rises, and by then the ``ring_clk`` end must have dropped its requests,
+  which it does at the third ``ring_clk`` edge after the port falls. With a
+  shorter reset a stale write request can be taken after the configuration
+  reset. The four-state reset check bears out both bounds (run resets-3).
 
 A ``clk`` reset in mid-drain cancels the beats between the read and
 ``res_data``. The sequencer counts the reads that are issued and whose beats
@@ -281,7 +291,7 @@ through the resets too.
    * - requirement
      - covered by
    * - ``rst_n`` alone in mid-traffic
-     - ``clk_reset``: in mid-drain with credits outstanding and pass-through beats in flight, in mid-group, while idle, and in mid-drain in ``test_mode``. Full-rate traffic after it is checked against the crossbar's capacity, and a threshold written during the reset is read back.
+     - ``clk_reset``: in mid-drain with credits outstanding and pass-through beats in flight, in mid-group, while idle, and in mid-drain in ``test_mode``. Full-rate traffic after it is checked against the crossbar's capacity, and a threshold written during the reset is read back. ``crossings``: during a drain at full rate, with reads in flight in every slice.
    * - ``ring_rst_n`` alone in mid-traffic
      - ``ring_reset``: during back-to-back groups and their drains, with a ring read sent during the reset
    * - an access in the first cycle after ``rst_n`` ends
@@ -289,19 +299,21 @@ through the resets too.
    * - an access in the first cycle after ``ring_rst_n`` ends
      - ``ring_reset``: a read packet in the first ``ring_clk`` cycle that the node takes
    * - each reset alone at its minimum length
-     - ``clk_reset`` and ``ring_reset`` (eight cycles of the reset's own clock), ``reset_sweep``
+     - ``clk_reset`` and ``ring_reset`` (eight cycles of the reset's own clock), ``reset_sweep``, ``crossings``
    * - both resets together at their minimum lengths
-     - ``reset_sweep``: 40 times around a ``CREDIT`` crossing and 3 times from random points in traffic, each followed by traffic or a read-back. The four-state reset check of the RTL (``make xcheck``), from an unknown state.
+     - ``reset_sweep``: 40 times around a ``CREDIT`` crossing and 3 times from random points in traffic, each followed by traffic or a read-back. ``crossings``: in each cycle of a status snapshot and of a write crossing. The four-state reset check of the RTL (``make xcheck``), from an unknown state.
    * - from a random start state
-     - sign-off's gate-level runs of every case from random start states, whose power-on resets last 12 ``clk`` and 12.5 ``ring_clk`` cycles. The four-state reset check, with both resets at their minimum lengths from an unknown state, which checks only that no control output is unknown.
+     - sign-off's gate-level runs of every case from random start states, whose power-on resets last exactly the minimum lengths, eight ``clk`` and eight ``ring_clk`` cycles from the same instant. The four-state reset check, with both resets at their minimum lengths from an unknown state, which checks only that no control output is unknown.
    * - in each cycle of a transfer between ``clk`` and ``ring_clk``
-     - ``reset_sweep``: ``rst_n`` alone in each of 40 ``clk`` cycles around a ``CREDIT`` write crossing, ``ring_rst_n`` alone in each of 11 ``ring_clk`` cycles of a ``RESCALE_THRESHOLD`` crossing, both in each of 40 ``clk`` cycles of a ``CREDIT`` crossing, each followed by a read-back of the register
+     - ``crossings``: ``rst_n`` alone, ``ring_rst_n`` alone and both, in each ``clk`` cycle of one status snapshot handshake (``clk`` to ``ring_clk``) and of one configuration write crossing (``ring_clk`` to ``clk``), from three cycles before the handshake to its end. The case finds those cycles with the model of the two handshakes, and reads back the credit count, ``REQUESTS`` or ``RESCALE_THRESHOLD`` after each reset. ``reset_sweep``: ``rst_n`` alone in each of 40 ``clk`` cycles around a ``CREDIT`` write crossing, ``ring_rst_n`` alone in each of 11 ``ring_clk`` cycles of a ``RESCALE_THRESHOLD`` crossing, both in each of 40 ``clk`` cycles of a ``CREDIT`` crossing, each followed by a read-back of the register
 
-Two parts are not covered yet. No run starts from a random state with the
-power-on resets at exactly their minimum lengths and checks the outputs after
-them. The status snapshot that crosses from ``clk`` to ``ring_clk`` runs
-throughout the sweeps, but no run places a reset in each of its cycles by
-construction.
+A random start can leave the last stage of the ``clk`` reset synchronizer low
+and the stage before it high. The internal reset then pulses for one cycle at
+the first edge, before the power-on reset has passed the synchronizer, and
+the top's stage-count assertions, which arm at the first cycle of reset, judge
+the next cycle with random contents and fail. The outputs are not affected,
+since the testbench judges them only after the power-on reset, but a run from
+such a start fails.
 
 Configuration
 -------------

@@ -169,3 +169,208 @@ stays open. No bench at the ports can catch these mutants, and the proof that
 would set them aside does not finish on the slice. Sign-off runs the enable
 bench only in its coverage and mutant checks, so the enable checks were not run
 on the netlists.
+
+Reset runs and the top's gate checks
+------------------------------------
+
+Run resets-1 (``signoff run signoff/tac_top.toml --only
+lock,design,bench,coverage,mutants`` at commit d98abe8, 10 min 6 s on three
+cores) passed, with three survivors in the top's draw: 28 of 30 caught over
+all modules and 19 of 20 in control logic.
+
+Power-on at the minimum length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every case now powers up with both resets low from the same instant for
+exactly their minimum lengths, eight ``clk`` and eight ``ring_clk`` cycles,
+instead of 12 and 12.5. Sign-off's gate-level runs from random starts are
+meant to cover this, but they need the synthesized and final netlists, which
+were not built for these runs, so they have not been repeated at the new
+length. As a stand-in, run resets-2 ran every case on the RTL from eight
+random starts (Verilator's random initialization, seeds 1 to 8, with the
+bench of run resets-4). 60 of the 80 runs pass.
+
+The 20 failures are every case at seeds 1 and 6, at 1 or 2 ns, on the top's
+stage-count assertion::
+
+    [1000000] %Error: tac_top.v:457: Assertion failed in tac_tb.dut: 'assert' failed.
+
+In those starts the last stage of the ``clk`` reset synchronizer is 0 and the
+stage before it 1. The internal reset is then asserted for the first cycle
+alone, which arms the assertions, and drops for a cycle before the power-on
+reset arrives, while the slices' ``out_valid`` still hold random values. The
+same starts fail with the old power-on length, and no output is judged that
+early. The fix is in the RTL (arm the checks on more than one cycle of reset)
+and is not made here, so a gate-level run from such a start will fail too.
+The design plan notes the hazard (section Resets).
+
+Reset lengths
+~~~~~~~~~~~~~
+
+The plan's reason for the minimum length (four cycles of synchronizer, the
+rest for the slice reset stages to clear the slice pipelines) did not match
+the design, because every valid register clears at the first cycle of reset.
+Run resets-3 repeated the four-state reset check (``make xcheck``) on a
+scratch copy of its testbench with other lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` (``clk`` cycles)
+     - ``ring_rst_n`` (``ring_clk`` cycles)
+     - result
+   * - 8
+     - 8
+     - pass
+   * - 1, 2, 3
+     - 8
+     - pass
+   * - 4, 6
+     - 4, 6
+     - pass
+   * - 8
+     - 3
+     - pass
+   * - 8
+     - 1, 2
+     - ``res_valid`` unknown from cycle 733
+   * - 1, 2
+     - 1, 2
+     - ``res_valid`` unknown from cycle 728 and 733
+
+With ``ring_rst_n`` two ``ring_clk`` cycles long, the configuration reset in
+the ``clk`` domain ends at cycle 22, while the ring node's write request is
+still unknown until its own reset takes it low at cycle 25. The ``clk`` end
+takes the unknown request, and ``credit_add`` and then the credit count
+become unknown. The plan now gives these bounds, and the eight cycles stay as
+the specification's minimum, with margin. In every run the data outputs
+(``res_data`` among them) stay unknown after the reset, because the drain
+stages take the SRAMs' unknown read data at each reset edge. Only the valid
+outputs are defined, which is what the interface requires.
+
+Resets in each cycle of a crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model now steps the two ring handshakes and the reset synchronizers at
+the bench's clock edges. On the ``reset_sweep`` case it gives the same 1,718
+snapshot requests and the same 312 edges of the ring node's write-busy state
+as the RTL (checked once with a probe on a scratch build). The new case
+``crossings`` uses it to place ``rst_n`` alone, ``ring_rst_n`` alone and both
+in each ``clk`` cycle of one status snapshot handshake (30 trials each, the
+handshake being about 27 cycles) and of one write crossing (26 trials each),
+from three cycles before the handshake to its end. Each trial is followed by
+read-backs of ``CREDIT``, ``REQUESTS`` or ``RESCALE_THRESHOLD``, whose values
+the generator checks against the model. The case runs 43,985 cycles in 0.4 s.
+
+It passed at the first try, so it was run on a scratch copy of the RTL whose
+ring node does not clear its write request at ``ring_rst_n``. Two cases fail
+on it, the other eight pass::
+
+    reset_sweep: BENCH FAIL cycle 11986: ring word 00000005, expected 00000000 under mask ffffffff
+    crossings:   BENCH FAIL cycle 35273: ring word 00000005, expected 00000000 under mask ffffffff
+
+The top's survivors
+~~~~~~~~~~~~~~~~~~~
+
+Mutants 7 and 96 of run resets-1 change no output: one keeps a slice clock
+gate open, the other the operand fan-out gate. Mutant 11 holds the reset of
+slice 3 low outside test mode. That slice then finishes the reads in flight
+at a reset instead of dropping them, which the top's stage-count assertion
+sees as an ``out_valid`` after the reset. No case had a read in flight when
+``rst_n`` fell outside test mode (the mid-drain reset of ``clk_reset`` falls
+in a credit gap), so the ``crossings`` case now opens with ``rst_n`` in the
+middle of a drain at full rate. On a scratch copy of the RTL with mutant 11
+the design's bench fails there and passes the other nine cases::
+
+    [589000000] %Error: tac_top.v:457: Assertion failed in tac_tb.dut: 'assert' failed.
+
+The slice's enable bench cannot serve the top, because a mutant run of the
+top flattens the whole top, and only the top's ports and its cells keep their
+names. A second extra bench, ``tac_top_gate_tb``, runs the ten cases with
+probes bound to the clock-gate cells, which find their place in their own
+instance path, and times the gates from the ports alone:
+
+- west column and pass-through: the operand input and fan-out gates and the
+  two pass-through gates clock exactly at the edges at which their stage takes
+  a beat or the top's reset is asserted,
+- slice reset: every gate of every slice clocks at each reset edge of the
+  slices, two edges after the top's reset,
+- idle slices: no slice gate clocks at an edge that no beat (the 11 edges
+  after it on the port) and no drain read (the 13 edges before its result
+  beat) reaches, other than the four edges before a reset of the slices,
+  whose cancelled reads leave no result beat.
+
+Each check was seen to fail on a scratch copy of the RTL with one survivor's
+change. The design's bench passes all ten runs on the copies with mutants 7
+and 96, and nine of ten on the copy with mutant 11:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - first failure of the gate bench (all ten cases fail)
+   * - 7
+     - ``test_enable`` inverted at pin SE of ``slice[2].slice_unit.tensor.low_mul.gate[3].stage_gate.gate``
+     - ``BENCH FAIL cycle 29: slices clocked 1 gated stages at edge 14, which no beat or drain read reaches``
+   * - 11
+     - ``slice[3].slice_reset_copy`` stuck at 0
+     - ``BENCH FAIL cycle 7: slice 3 clocked 0 of its 27 gated stages at a reset edge of the slices``
+   * - 96
+     - the reset stuck at 1 in ``beat_valid | reset`` of ``operand_in.fanout_gate``
+     - ``BENCH FAIL cycle 13: operand_in.fanout_gate clocked 1 times, expected 0``
+
+Runs resets-4 and resets-5 (``signoff run ... --only
+lock,design,bench,coverage,mutants`` at commit 741989d, on three cores) pass.
+The figures "by the design's bench" are sign-off's notes of what binds at a
+release, where extra benches do not count. The mutant runs read the RTL
+without its assertions, so the ``crossings`` reset does not catch mutant 11
+there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - check
+     - ``tac_top``, run resets-1
+     - ``tac_top``, run resets-4
+     - ``tac_slice``, run resets-5
+   * - bench
+     - 9 runs pass
+     - 10 runs pass, 4.9 s of simulation
+     - 10 runs pass
+   * - coverage, lines and branches
+     - 522 of 522, 189 of 189
+     - 522 of 522, 189 of 189
+     - 140 of 140, 34 of 34
+   * - mutants, all modules
+     - 28 of 30
+     - 30 of 30
+     - 29 of 30
+   * - mutants, control logic
+     - 19 of 20
+     - 20 of 20
+     - 20 of 20
+   * - mutants by the design's bench alone
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 27 of 30, 13 of 20
+   * - bench, coverage and mutants
+     - 10 min 6 s
+     - 8 min 6 s
+     - 3 min 0 s
+
+The slice's survivor is mutant 3 of its draw, as in run mut-2.
+
+Not run or still open:
+
+- Sign-off's gate-level runs (``gatesim``) were not run, since neither
+  netlist was built for these runs. The power-on at the minimum length, the
+  ``crossings`` case and the gate bench have run on the RTL only, and sign-off
+  runs the extra benches only in its coverage and mutant checks.
+- The stage-count assertions of the top fail from random starts whose last
+  two ``clk`` reset stages hold 0 and 1 (run resets-2). This needs an RTL
+  change.
+- At a release the top's three survivors still count against the design's
+  bench, which catches 28 of 30 and 19 of 20, above the bars of 26 and 14.
