@@ -28,10 +28,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-global_route -start_incremental
+# The repair runs on the first routes and the whole design is routed again
+# after it. Rerouting each change incrementally stopped with GRT-0228 (an
+# edge usage of 65535) in run top-s6d.
 repair_timing_helper
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 estimate_parasitics -global_routing
 report_tns
