@@ -544,65 +544,114 @@ signoff-checks:
 	  clock-check-top flat-timing ir-top xcheck
 
 # HAND-OFF VIEWS
-# The slice's GDS, abstract, netlist, parasitics and constraints, and its
-# Liberty at each corner, written one corner a session from an SDC without
-# set_driving_cell (the top's slice views rule). The top's views are written
-# the same way from its final database and the functional constraints, with
-# the slices' views of the same corner loaded.
-VIEWS         = $(ROOT)/build/views
-TOP_VIEW_WORK = $(TOP_WORK)/views
+# The views are written from each level's final database as it stands, the
+# one that sign-off judged, and never start the flow's stages: a view of a
+# layout that sign-off has not seen would be handed off unchecked.
+VIEWS       = $(ROOT)/build/views
+VIEW_LEVELS = tac_slice tac_top
+VIEW_LIBS   = slow fast typical fast_aged
+VIEW_MODES  = func func_aged shift
 
-.PHONY: views-check
+.PHONY: views-check views-sources views-grade views-slice views-top views-reports
 
-$(TOP_VIEW_WORK)/tac_top.lef: $(TOP_RESULTS)/6_final.odb $(SLICE_VIEWS)/tac_slice.lef $(ROOT)/flow/common/block_views.tcl \
-                              $(ROOT)/constraints/tac_top_func.sdc $(ROOT)/constraints/tac_top_interfaces.sdc $(GRADE_SETUP)
-	@$(TOP_ORFS) vars >/dev/null
-	@mkdir -p $(@D)
-	for corner in slow fast typical; do \
-	  VIEW_CORNER=$$corner VIEW_SOURCE=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(@D) \
-	  VIEW_SDC=$(ROOT)/constraints/tac_top_func.sdc VIEW_TYPICAL_LIBS=$(abspath $(SLICE_VIEWS))/tac_slice_typical.lib \
-	    $(call top_run,$(ROOT)/flow/common/block_views.tcl) > $(@D)/views_$$corner.log; \
+views-sources:
+	@for file in $(addprefix $(SLICE_RESULTS)/6_final.,odb gds v spef) $(addprefix $(TOP_RESULTS)/6_final.,odb gds v spef); do \
+	  test -s $$file || { echo "views: FAIL, no $$file (make signoff builds it)"; exit 1; }; \
 	done
 
-views: slice-final top-slice-views top-final $(TOP_VIEW_WORK)/tac_top.lef
-	@mkdir -p $(VIEWS)/tac_slice
-	cp $(SLICE_RESULTS)/6_final.gds $(VIEWS)/tac_slice/tac_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(VIEWS)/tac_slice/tac_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(VIEWS)/tac_slice/tac_slice.spef
-	cp $(TOP_WORK)/slice/tac_slice.lef $(TOP_WORK)/slice/tac_slice_*.lib $(VIEWS)/tac_slice/
-	cp $(ROOT)/constraints/tac_slice_*.sdc $(GRADE_SETUP) $(VIEWS)/tac_slice/
-	@mkdir -p $(VIEWS)/tac_top
-	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/tac_top/tac_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/tac_top/tac_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/tac_top/tac_top.spef
-	cp $(TOP_VIEW_WORK)/tac_top.lef $(TOP_VIEW_WORK)/tac_top_*.lib $(VIEWS)/tac_top/
-	cp $(ROOT)/constraints/tac_top_*.sdc $(GRADE_SETUP) $(VIEWS)/tac_top/
+views-grade: grade
+	tclsh $(ROOT)/flow/common/grade_views.tcl $(GRADE_SETUP) $(VIEWS)/grade
+
+# Each Liberty view is written in a session of its own from the mode's SDC
+# (func, or func_aged for fast_aged) and the level's SPEF, with the derates of
+# its corner. The top reads the slices' views of the same name. Each mode's
+# SDC comes from a session at the slow corner.
+# $(1) level, $(2) results, $(3) session macro, $(4) macro views, $(5) extra settings
+define level_views
+	@mkdir -p $(VIEWS)/$(1)/logs
+	for view in $(VIEW_LIBS); do \
+	  corner=$${view%_aged}; mode=$$( [ $$view = $$corner ] && echo func || echo func_aged ); \
+	  VIEW_CORNER=$$corner VIEW_NAME=$$view VIEW_ROLE=$$corner VIEW_MODE=$$mode VIEW_OUTPUTS="lib lef" VIEW_SOURCE=$(2)/6_final.odb \
+	  VIEW_SPEF=$(2)/6_final.spef VIEW_DIR=$(VIEWS)/$(1) VIEW_SDC=$(ROOT)/constraints/$(1)_$$mode.sdc \
+	  VIEW_MACRO_LIBS="$(4)" $(5) $(call $(3),$(ROOT)/flow/common/block_views.tcl) > $(VIEWS)/$(1)/logs/$$view.log || \
+	    { tail -n 5 $(VIEWS)/$(1)/logs/$$view.log; exit 1; }; \
+	done
+	view=slow; for mode in $(VIEW_MODES); do \
+	  VIEW_CORNER=slow VIEW_NAME=$$mode VIEW_ROLE=slow VIEW_OUTPUTS=sdc VIEW_SOURCE=$(2)/6_final.odb \
+	  VIEW_SPEF=$(2)/6_final.spef VIEW_DIR=$(VIEWS)/$(1) VIEW_SDC=$(ROOT)/constraints/$(1)_$$mode.sdc \
+	  VIEW_MACRO_LIBS="$(4)" $(call $(3),$(ROOT)/flow/common/block_views.tcl) > $(VIEWS)/$(1)/logs/$$mode.log || \
+	    { tail -n 5 $(VIEWS)/$(1)/logs/$$mode.log; exit 1; }; \
+	done
+	cp $(2)/6_final.gds $(VIEWS)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(VIEWS)/$(1)/$(1).v
+	cp $(2)/6_final.spef $(VIEWS)/$(1)/$(1).spef
+endef
+
+views-slice: views-sources views-grade slice-vars
+	$(call level_views,tac_slice,$(SLICE_RESULTS),slice_run,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib,VIEW_SYMMETRY=X)
+
+views-top: views-sources views-grade top-vars
+	$(call level_views,tac_top,$(TOP_RESULTS),top_run,$(VIEWS)/tac_slice/tac_slice_$$view.lib)
+
+# Transition at every corner and mode, and the clock wires' layers, from
+# the routed databases. A report that misses its targets is part of the
+# hand-off, and only a report that could not be written stops the views.
+define level_reports
+	@mkdir -p $(VIEWS)/$(1)/reports
+	CLOCK_ODB=$(2)/6_final.odb CLOCK_SPEF=$(2)/6_final.spef CLOCK_DIR=$(VIEWS)/$(1)/reports/sessions $(3) \
+	  $(CHECK_OPENROAD) $(ROOT)/scripts/check_clock_transition.tcl > $(VIEWS)/$(1)/reports/transition.rpt || true
+	TRUNK_ODB=$(2)/6_final.odb $(CHECK_OPENROAD) $(ROOT)/scripts/check_trunk_layers.tcl \
+	  > $(VIEWS)/$(1)/reports/trunk_layers.rpt || true
+	grep -E '^clock_transition: (pass|FAIL, pins over)' $(VIEWS)/$(1)/reports/transition.rpt
+	grep -E '^trunk_layers: (pass|FAIL, [0-9]+ (of [0-9]+ )?(trunk|leaf) nets)' $(VIEWS)/$(1)/reports/trunk_layers.rpt
+endef
+
+views-reports: views-sources grade
+	$(call level_reports,tac_slice,$(SLICE_RESULTS))
+	$(call level_reports,tac_top,$(TOP_RESULTS),CLOCK_VIEWS=$(VIEWS)/tac_slice)
+
+views:
+	$(MAKE) --no-print-directory views-slice
+	$(MAKE) --no-print-directory views-top
+	$(MAKE) --no-print-directory views-reports
 	$(MAKE) --no-print-directory views-check
 
 # checks
-# Every view of a level must be there and not empty. Each Liberty view is read
-# back and must time every bit of an input bus against the clock and every bit
-# of an output bus from it, and the abstract must have a pin for each port of
-# the database that it was written from and cover the level's macros.
-view_files = $(addprefix $(VIEWS)/$(1)/,$(1).gds $(1).lef $(1)_slow.lib $(1)_fast.lib $(1)_typical.lib $(1).v $(1).spef \
-               $(notdir $(wildcard $(ROOT)/constraints/$(1)_*.sdc) $(GRADE_SETUP)))
+# Every view must be there and not empty. Each Liberty view is held against
+# the netlist's ports and against sign-off's timing of its corner and mode,
+# the abstract against the database and the GDS. The kit has one RC corner,
+# so one SPEF serves every corner, as in sign-off.
+view_files = $(addprefix $(VIEWS)/$(1)/,$(1).gds $(1).lef $(1).v $(1).spef $(foreach view,$(VIEW_LIBS),$(1)_$(view).lib) \
+               $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc)) $(foreach view,$(VIEW_LIBS),$(VIEWS)/grade/grade_$(view).sdc) \
+               $(VIEWS)/grade/grade.toml
 
 define view_checks
 	@for file in $(call view_files,$(1)); do \
 	  test -s $$file || { echo "views: FAIL, $$file is missing or empty"; exit 1; }; \
 	done
-	for corner in slow fast typical; do \
-	  VIEW_LIB=$(VIEWS)/$(1)/$(1)_$$corner.lib VIEW_CELL=$(1) VIEW_INPUT=$(3) VIEW_OUTPUT=$(4) \
+	for view in $(VIEW_LIBS); do \
+	  corner=$${view%_aged}; mode=$$( [ $$view = $$corner ] && echo func || echo func_aged ); \
+	  VIEW_LIB=$(VIEWS)/$(1)/$(1)_$$view.lib VIEW_CELL=$(1) VIEW_INPUT=$(3) VIEW_OUTPUT=$(4) \
+	  VIEW_NETLIST=$(VIEWS)/$(1)/$(1).v VIEW_LEF=$(VIEWS)/$(1)/$(1).lef VIEW_CORNER=$$corner \
+	  VIEW_SIGNOFF=$(ROOT)/build/signoff/$(1)/timing/$$mode/$$(echo $$corner | sed 's/slow/SS/;s/fast/FF/;s/typical/TT/') \
 	  VIEW_CHECK_DIR=$(CHECK_WORK)/views sta -no_init -no_splash -exit $(ROOT)/scripts/check_view_liberty.tcl \
-	    > $(CHECK_WORK)/views/$(1)_$$corner.rpt || { cat $(CHECK_WORK)/views/$(1)_$$corner.rpt; exit 1; }; \
-	  tail -n 3 $(CHECK_WORK)/views/$(1)_$$corner.rpt; \
+	    > $(CHECK_WORK)/views/$(1)_$$view.rpt || { cat $(CHECK_WORK)/views/$(1)_$$view.rpt; exit 1; }; \
+	  tail -n 3 $(CHECK_WORK)/views/$(1)_$$view.rpt; \
 	done
 	VIEW_ODB=$(2) VIEW_LEF=$(VIEWS)/$(1)/$(1).lef $(CHECK_OPENROAD) $(ROOT)/scripts/check_view_lef.tcl \
 	  > $(CHECK_WORK)/views/$(1)_lef.rpt || { cat $(CHECK_WORK)/views/$(1)_lef.rpt; exit 1; }
 	tail -n 3 $(CHECK_WORK)/views/$(1)_lef.rpt
+	klayout -b -r $(ROOT)/scripts/check_view_gds.py -rd lef=$(VIEWS)/$(1)/$(1).lef -rd gds=$(VIEWS)/$(1)/$(1).gds \
+	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(CHECK_WORK)/views/$(1)_gds.rpt 2>&1 || \
+	  { cat $(CHECK_WORK)/views/$(1)_gds.rpt; exit 1; }
+	tail -n 3 $(CHECK_WORK)/views/$(1)_gds.rpt
 endef
+
+VIEW_RC_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 views-check:
 	@mkdir -p $(CHECK_WORK)/views
-	$(call view_checks,tac_slice,$(SLICE_VIEW_SOURCE),acc_data,out_residue)
+	@test $$(grep -c '^DensityModel' $(VIEW_RC_RULES)) -eq 1 || \
+	  { echo "views: FAIL, the RC rules hold more than one corner, and the views write one SPEF"; exit 1; }
+	$(call view_checks,tac_slice,$(SLICE_RESULTS)/6_final.odb,acc_data,out_residue)
 	$(call view_checks,tac_top,$(TOP_RESULTS)/6_final.odb,op_data,res_data)

@@ -42,6 +42,43 @@ if { [llength $extra] } {
   stop "[llength $extra] pins without a port, first [lindex $extra 0]"
 }
 
+# PIN SHAPES
+# Each signal pin of the abstract has exactly the layers and boxes of its
+# port in the database, and the abstract is the size of the die.
+set die [$block getDieArea]
+set die_size [list [expr {[$die dx]}] [expr {[$die dy]}]]
+set lef_size [list [$master getWidth] [$master getHeight]]
+puts "$design: die [join $die_size { x }], abstract [join $lef_size { x }] (DBU)"
+if { $die_size ne $lef_size } {
+  stop "the abstract is [join $lef_size { x }] DBU and the die [join $die_size { x }]"
+}
+set moved {}
+set signals 0
+foreach term [$block getBTerms] {
+  if { [$term getSigType] in {POWER GROUND} } continue
+  incr signals
+  set placed {}
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend placed [list [[$box getTechLayer] getName] [expr {[$box xMin] - [$die xMin]}] \
+        [expr {[$box yMin] - [$die yMin]}] [expr {[$box xMax] - [$die xMin]}] [expr {[$box yMax] - [$die yMin]}]]
+    }
+  }
+  set drawn {}
+  foreach pin [[$master findMTerm [$term getName]] getMPins] {
+    foreach box [$pin getGeometry] {
+      lappend drawn [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if { [lsort $placed] ne [lsort $drawn] } {
+    lappend moved "[$term getName] (database [lsort $placed], abstract [lsort $drawn])"
+  }
+}
+puts "$design: $signals signal pins compared with their ports, [llength $moved] differ in layer or shape"
+if { [llength $moved] } {
+  stop "[llength $moved] pins differ from their ports, first [lindex $moved 0]"
+}
+
 # MACRO OBSTRUCTIONS
 # On every layer that a placed macro obstructs, its whole footprint must lie
 # inside one obstruction of the abstract.
