@@ -52,6 +52,8 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
   }
 
   set rows {}
+  set margins {}
+  set histograms {}
   set failures {}
   set over_judged {}
   foreach {corner role} $corners {
@@ -64,38 +66,73 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
 
       set text [read [set file [open $log]]]
       close $file
-      if { ![regexp -line "^$corner $mode: (\\d+) clock pins on (\\d+) nets, worst (\\S+) ps, (\\d+) over (\\S+) ps$" \
-              $text line pins nets worst over limit] || $status } {
+      set pattern "^$corner $mode: (\\d+) clock pins on (\\d+) nets, worst (\\S+) ps, (\\d+) over (\\S+) ps\n"
+      append pattern "$corner $mode data: (\\d+) pins, worst (\\S+) ps, (\\d+) over (\\S+) ps\n"
+      append pattern "$corner $mode liberty: (\\d+) clock and (\\d+) data pins over their limit, (least margin .*)\n"
+      append pattern "$corner $mode clock histogram: (\[0-9 \]+)\n"
+      append pattern "$corner $mode data histogram: (\[0-9 \]+)\n"
+      if { ![regexp -line $pattern $text line pins nets worst over limit data_pins data_worst data_over data_limit \
+              liberty_clock liberty_data margin clock_counts data_counts] || $status } {
         if { ![regexp -line {^clock_transition: FAIL, (.*)$} $text -> reason] } {
           set reason "see $log"
         }
         lappend failures "$corner $mode: $reason"
-        lappend rows [list $corner $mode - - - -]
+        lappend rows [list $corner $mode clock - - - -] [list $corner $mode data - - - -]
         continue
       }
-      lappend rows [list $corner $mode $pins $nets $worst $over]
+      lappend rows [list $corner $mode clock $pins $worst [expr { $corner eq $judged ? $over : "-" }] $liberty_clock] \
+        [list $corner $mode data $data_pins $data_worst [expr { $corner eq $judged ? $data_over : "-" }] $liberty_data]
+      lappend margins "$corner $mode: $margin"
+      lappend histograms [list $corner $mode clock {*}$clock_counts] [list $corner $mode data {*}$data_counts]
+      set worst_lines($corner,$mode) [concat [lrange [regexp -all -inline -line {^  [0-9.]+ ps .*$} $text] 0 [expr { max($over, 10) - 1 }]] \
+        [regexp -all -inline -line {^  data .*$} $text] [regexp -all -inline -line {^  liberty .*$} $text]]
       if { $corner eq $judged } {
         dict set over_judged $mode $over
         set judged_limit $limit
-        set worst_lines($mode) [lrange [regexp -all -inline -line {^  [0-9.]+ ps .*$} $text] 0 4]
+        set judged_data_limit $data_limit
       }
     }
   }
   unset ::env(CLOCK_CORNER) ::env(CLOCK_MODE) ::env(CLOCK_SPEF_FILE)
 
   # SUMMARY
-  set limit_text [expr { [info exists judged_limit] ? "$judged_limit ps" : "from the grade" }]
-  puts "Limit $limit_text at $judged in every mode. TT and FF are reported, not judged."
-  puts [format "%-6s %-10s %8s %6s %9s %6s" corner mode pins nets "worst ps" over]
+  # Clock pins are the inputs on the clock network, data pins every other
+  # pin. The grade's limits hold at SS, and the Liberty's own max_transition
+  # at every corner.
+  set limit_text [expr { [info exists judged_limit] ? "$judged_limit ps on clock pins and $judged_data_limit ps on data pins" : "from the grade" }]
+  puts "Limits: $limit_text at $judged in every mode, and the Liberty's max_transition at every corner."
+  puts "Only clock pins over the limit at $judged fail the check. Data pins are reported, not judged."
+  puts ""
+  puts [format "%-6s %-10s %-6s %8s %9s %9s %9s" corner mode pins count "worst ps" "over $judged" "over lib"]
   foreach row $rows {
-    puts [format "%-6s %-10s %8s %6s %9s %6s" {*}$row]
+    puts [format "%-6s %-10s %-6s %8s %9s %9s %9s" {*}$row]
   }
-  foreach mode $modes {
-    if { [info exists worst_lines($mode)] } {
-      puts "worst pins at $judged $mode:"
-      puts [join $worst_lines($mode) \n]
+  puts ""
+  puts "Least margin to the Liberty's limit:"
+  foreach margin $margins {
+    puts "  $margin"
+  }
+  foreach {kind bounds} {clock {10 20 30 40 50 60 80 100} data {20 40 60 80 100 120 160 200}} {
+    puts ""
+    puts "Histogram of $kind pins, slew in ps:"
+    set header [concat [list corner mode] [lmap bound $bounds {expr {"<$bound"}}] [list ">=[lindex $bounds end]"]]
+    puts [join [lmap word $header {format %-9s $word}] ""]
+    foreach row $histograms {
+      if { [lindex $row 2] eq $kind } {
+        puts [join [lmap word [lreplace $row 2 2] {format %-9s $word}] ""]
+      }
     }
   }
+  foreach {corner role} $corners {
+    foreach mode $modes {
+      if { [info exists worst_lines($corner,$mode)] } {
+        puts ""
+        puts "Worst pins at $corner $mode (clock pins, then data pins, then any over the Liberty's limit):"
+        puts [join $worst_lines($corner,$mode) \n]
+      }
+    }
+  }
+  puts ""
   puts "session logs in $::env(CLOCK_DIR)"
 
   set verdict {}
@@ -184,16 +221,23 @@ if { [catch {unannotated_drivers} unannotated] } {
 # is built, so the port budgets count from its mean arrival.
 set ::SIGNOFF_ROLE $view
 set ::clock_tree_built 1
+# The grade's limits are kept out of the timer, so that its own slew check
+# holds each pin to the Liberty's max_transition alone.
 set sdc constraints/${design}_$mode.sdc
 if { ![file exists $sdc] } {
   stop "no constraints $sdc"
 }
+rename set_max_transition set_max_transition_kept
+proc set_max_transition {args} {}
 read_sdc $sdc
+rename set_max_transition {}
+rename set_max_transition_kept set_max_transition
 set_propagated_clock [all_clocks]
 if { ![info exists ::grade(clock_transition)] } {
   stop "$sdc set no clock transition limit"
 }
 set limit $::grade(clock_transition)
+set data_limit $::grade(data_transition)
 
 # CLOCK NETS
 # A net of the clock network is driven through the tree from a clock source
@@ -277,21 +321,123 @@ if { [llength $unloaded] } {
   stop "$spef does not load [llength $unloaded] clock nets"
 }
 
+# DATA PINS
+# Every pin of an instance on a net outside the clock network, drivers and
+# loads, and the level's own ports on such nets.
+set clock_net_names {}
+foreach entry $nets {
+  dict set clock_net_names [[lindex $entry 0] getName] 1
+}
+set data_slews {}
+foreach net [$block getNets] {
+  if { [dict exists $clock_net_names [$net getName]] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set pin [sta_pin $iterm]
+    if { ![llength $pin] } {
+      stop "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not in the timing graph"
+    }
+    lappend data_slews [list [get_property $pin slew_max] [get_full_name $pin] [[[$iterm getInst] getMaster] getName] [$net getName]]
+  }
+  foreach term [$net getBTerms] {
+    set port [get_ports -quiet [$term getName]]
+    if { [llength $port] } {
+      lappend data_slews [list [get_property $port slew_max] [$term getName] port [$net getName]]
+    }
+  }
+}
+if { ![llength $data_slews] } {
+  stop "no data pins found in $design"
+}
+
+# LIBERTY LIMITS
+# The timer's own check, which now holds only the Liberty's limits. Its
+# report lists each pin over its limit, and without violators the pin with
+# the least margin.
+proc slew_report {violators} {
+  sta::redirect_string_begin
+  if { $violators } {
+    report_check_types -max_slew -violators
+  } else {
+    report_check_types -max_slew
+  }
+  set text [sta::redirect_string_end]
+  set rows {}
+  foreach {line pin limit slew slack} [regexp -all -inline -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((?:VIOLATED|MET)\)$} $text] {
+    dict set rows $pin [list $limit $slew $slack]
+  }
+  return $rows
+}
+set liberty_over [slew_report 1]
+set tightest [slew_report 0]
+if { ![dict size $tightest] } {
+  stop "the timer reported no slew check against the Liberty's limits"
+}
+set clock_pin_names {}
+foreach entry $slews {
+  dict set clock_pin_names [lindex $entry 1] 1
+}
+set liberty_counts {clock 0 data 0}
+dict for {pin values} $liberty_over {
+  dict incr liberty_counts [expr { [dict exists $clock_pin_names $pin] ? "clock" : "data" }]
+}
+
 # SLEWS
+# Clock pins are listed down to the limit, at least ten, data pins the worst
+# ten. The histograms count pins by slew in ps, below each bound and above the
+# last.
+set buckets {clock {10 20 30 40 50 60 80 100} data {20 40 60 80 100 120 160 200}}
+proc histogram {slews bounds} {
+  set counts [lrepeat [expr { [llength $bounds] + 1 }] 0]
+  foreach entry $slews {
+    set index 0
+    while { $index < [llength $bounds] && [lindex $entry 0] >= [lindex $bounds $index] } {
+      incr index
+    }
+    lset counts $index [expr { [lindex $counts $index] + 1 }]
+  }
+  return $counts
+}
+
 set slews [lsort -real -decreasing -index 0 $slews]
+set data_slews [lsort -real -decreasing -index 0 $data_slews]
 set over 0
 foreach entry $slews {
   if { [lindex $entry 0] > $limit } {
     incr over
   }
 }
+set data_over 0
+foreach entry $data_slews {
+  if { [lindex $entry 0] > $data_limit } {
+    incr data_over
+  }
+}
 puts [format "%s %s: %d clock pins on %d nets, worst %.1f ps, %d over %s ps" \
   $corner $mode [llength $slews] [llength $nets] [lindex $slews 0 0] $over $limit]
+puts [format "%s %s data: %d pins, worst %.1f ps, %d over %s ps" \
+  $corner $mode [llength $data_slews] [lindex $data_slews 0 0] $data_over $data_limit]
+lassign [lindex [dict values $tightest] 0] tight_limit tight_slew
+puts [format "%s %s liberty: %d clock and %d data pins over their limit, least margin %s at %.1f ps of %.1f ps" \
+  $corner $mode [dict get $liberty_counts clock] [dict get $liberty_counts data] [lindex [dict keys $tightest] 0] \
+  [expr { $tight_slew * [sta::unit_scale time] / 1e-12 }] [expr { $tight_limit * [sta::unit_scale time] / 1e-12 }]]
+puts "$corner $mode clock histogram: [histogram $slews [dict get $buckets clock]]"
+puts "$corner $mode data histogram: [histogram $data_slews [dict get $buckets data]]"
 puts "  pins: [join [lmap {kind count} $kinds {expr {"$count $kind"}}] {, }]"
 puts "  $marked_only nets are marked as clock nets but carry no clock, $no_clock pins carry no clock"
 set shown [expr { max($over, 10) }]
 foreach entry [lrange $slews 0 [expr { $shown - 1 }]] {
   lassign $entry slew pin master net
   puts [format "  %.1f ps %s (%s) on %s" $slew $pin [$master getName] $net]
+}
+foreach entry [lrange $data_slews 0 9] {
+  lassign $entry slew pin master net
+  puts [format "  data %.1f ps %s (%s) on %s" $slew $pin $master $net]
+}
+dict for {pin values} $liberty_over {
+  lassign $values pin_limit pin_slew
+  puts [format "  liberty %s %.1f ps over %.1f ps" $pin [expr { $pin_slew * [sta::unit_scale time] / 1e-12 }] \
+    [expr { $pin_limit * [sta::unit_scale time] / 1e-12 }]]
 }
 exit 0

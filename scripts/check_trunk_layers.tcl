@@ -134,9 +134,10 @@ proc measure {net} {
   }
   set result {wired 0 trunk 0 stub 0 off 0}
   set off_layers {}
+  set layers {}
   set wire [$net getWire]
   if { $wire eq "NULL" } {
-    return [list $result $off_layers]
+    return [list $result $off_layers $layers]
   }
   dict set result wired 1
   set paths [odb::dbWirePathItr]
@@ -155,6 +156,9 @@ proc measure {net} {
       set length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
       if { [[$shape cget -shape] isVia] } {
         set length 0
+      }
+      if { $length > 0 } {
+        dict incr layers [$layer getName] $length
       }
       if { [$layer getName] in $trunk_layers } {
         dict incr result trunk $length
@@ -186,7 +190,7 @@ proc measure {net} {
       set y0 $y1
     }
   }
-  return [list $result $off_layers]
+  return [list $result $off_layers $layers]
 }
 
 # NETS
@@ -205,12 +209,12 @@ foreach net [dict keys $clock_nets] {
   } else {
     set kind [expr { [feeds_tree $net] ? "trunk" : "leaf" }]
   }
-  lassign [measure $net] lengths off_layers
+  lassign [measure $net] lengths off_layers layers
   set trunk [dict get $lengths trunk]
   set off [dict get $lengths off]
   set net_share [expr { $trunk + $off ? 100.0 * $trunk / ($trunk + $off) : 100.0 }]
   dict lappend rows $kind [list [$net getName] [llength [loads $net]] $trunk [dict get $lengths stub] $off \
-    $net_share $off_layers [dict get $lengths wired]]
+    $net_share $off_layers [dict get $lengths wired] $layers]
 }
 if { ![llength [dict get $rows trunk]] } {
   stop "no trunk nets in $design"
@@ -224,14 +228,19 @@ if { $design eq "tac_top" } {
 }
 
 # REPORT
+# Lengths by layer, lowest first, stubs included.
+proc by_layer {layers} {
+  set order [lsort -integer -index 1 [lmap {name length} $layers {list $name [[[ord::get_db_tech] findLayer $name] getRoutingLevel]}]]
+  return [join [lmap entry $order {expr {"[lindex $entry 0] [microns [dict get $layers [lindex $entry 0]]]"}}] {, }]
+}
+
 proc row_text {row verdict} {
-  lassign $row name loads trunk stub off share off_layers wired
+  lassign $row name loads trunk stub off share off_layers wired layers
   if { !$wired } {
     return [format "  %-4s  no wires  %3d loads  %s" $verdict $loads $name]
   }
-  set layers [join [lmap {layer length} $off_layers {expr {"$layer [microns $length]"}}] {, }]
-  return [format "  %-4s %5.1f%%  trunk %6s  stubs %5s  off %6s um  %3d loads  %s%s" $verdict $share \
-    [microns $trunk] [microns $stub] [microns $off] $loads $name [expr { $layers eq "" ? "" : " (off: $layers)" }]]
+  return [format "  %-4s %5.1f%%  trunk %6s  stubs %5s  off %6s um  %3d loads  %s (%s)" $verdict $share \
+    [microns $trunk] [microns $stub] [microns $off] $loads $name [by_layer $layers]]
 }
 
 set unrouted {trunk {} leaf {}}
@@ -246,6 +255,23 @@ foreach kind {trunk leaf local} {
     continue
   }
   puts "$kind nets, [llength $list], [dict get $limits $kind]:"
+  set totals {}
+  foreach row $list {
+    dict for {layer length} [lindex $row 8] {
+      dict incr totals $layer $length
+    }
+  }
+  if { [dict size $totals] } {
+    set total [tcl::mathop::+ {*}[dict values $totals]]
+    set lower 0
+    dict for {layer length} $totals {
+      if { [[$tech findLayer $layer] getRoutingLevel] < $lowest } {
+        incr lower $length
+      }
+    }
+    puts [format "  wire of all %d %s nets: %s um (%.1f%% below %s, stubs included)" [llength $list] $kind \
+      [by_layer $totals] [expr { 100.0 * $lower / $total }] [lindex $trunk_layers 0]]
+  }
   set list [lsort -integer -decreasing -index 4 $list]
   if { $kind eq "trunk" } {
     set list [lsort -real -index 5 $list]
