@@ -625,9 +625,13 @@ view_files = $(addprefix $(VIEWS)/$(1)/,$(1).gds $(1).lef $(1).v $(1).spef $(for
                $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc)) $(foreach view,$(VIEW_LIBS),$(VIEWS)/grade/grade_$(view).sdc) \
                $(VIEWS)/grade/grade.toml
 
+# Every check runs, each failure is listed in $(VIEW_FAILED), and the target
+# fails at the end if the list is not empty.
+VIEW_FAILED = $(CHECK_WORK)/views/failed
+
 define view_checks
 	@for file in $(call view_files,$(1)); do \
-	  test -s $$file || { echo "views: FAIL, $$file is missing or empty"; exit 1; }; \
+	  test -s $$file || echo "$$file is missing or empty" >> $(VIEW_FAILED); \
 	done
 	for view in $(VIEW_LIBS); do \
 	  corner=$${view%_aged}; mode=$$( [ $$view = $$corner ] && echo func || echo func_aged ); \
@@ -635,23 +639,26 @@ define view_checks
 	  VIEW_NETLIST=$(VIEWS)/$(1)/$(1).v VIEW_LEF=$(VIEWS)/$(1)/$(1).lef VIEW_CORNER=$$corner \
 	  VIEW_SIGNOFF=$(ROOT)/build/signoff/$(1)/timing/$$mode/$$(echo $$corner | sed 's/slow/SS/;s/fast/FF/;s/typical/TT/') \
 	  VIEW_CHECK_DIR=$(CHECK_WORK)/views sta -no_init -no_splash -exit $(ROOT)/scripts/check_view_liberty.tcl \
-	    > $(CHECK_WORK)/views/$(1)_$$view.rpt || { cat $(CHECK_WORK)/views/$(1)_$$view.rpt; exit 1; }; \
-	  tail -n 3 $(CHECK_WORK)/views/$(1)_$$view.rpt; \
+	    > $(CHECK_WORK)/views/$(1)_$$view.rpt || echo "$(1)_$$view.rpt" >> $(VIEW_FAILED); \
+	  tail -n 1 $(CHECK_WORK)/views/$(1)_$$view.rpt; \
 	done
 	VIEW_ODB=$(2) VIEW_LEF=$(VIEWS)/$(1)/$(1).lef $(CHECK_OPENROAD) $(ROOT)/scripts/check_view_lef.tcl \
-	  > $(CHECK_WORK)/views/$(1)_lef.rpt || { cat $(CHECK_WORK)/views/$(1)_lef.rpt; exit 1; }
-	tail -n 3 $(CHECK_WORK)/views/$(1)_lef.rpt
+	  > $(CHECK_WORK)/views/$(1)_lef.rpt || echo "$(1)_lef.rpt" >> $(VIEW_FAILED)
+	tail -n 1 $(CHECK_WORK)/views/$(1)_lef.rpt
 	klayout -b -r $(ROOT)/scripts/check_view_gds.py -rd lef=$(VIEWS)/$(1)/$(1).lef -rd gds=$(VIEWS)/$(1)/$(1).gds \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(CHECK_WORK)/views/$(1)_gds.rpt 2>&1 || \
-	  { cat $(CHECK_WORK)/views/$(1)_gds.rpt; exit 1; }
-	tail -n 3 $(CHECK_WORK)/views/$(1)_gds.rpt
+	  echo "$(1)_gds.rpt" >> $(VIEW_FAILED)
+	tail -n 1 $(CHECK_WORK)/views/$(1)_gds.rpt
 endef
 
 VIEW_RC_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 views-check:
 	@mkdir -p $(CHECK_WORK)/views
+	@rm -f $(VIEW_FAILED)
 	@test $$(grep -c '^DensityModel' $(VIEW_RC_RULES)) -eq 1 || \
-	  { echo "views: FAIL, the RC rules hold more than one corner, and the views write one SPEF"; exit 1; }
+	  echo "$(VIEW_RC_RULES) holds more than one RC corner, and the views write one SPEF" >> $(VIEW_FAILED)
 	$(call view_checks,tac_slice,$(SLICE_RESULTS)/6_final.odb,acc_data,out_residue)
 	$(call view_checks,tac_top,$(TOP_RESULTS)/6_final.odb,op_data,res_data)
+	@if [ -s $(VIEW_FAILED) ]; then echo "views: FAIL, reports in $(CHECK_WORK)/views:"; sed 's/^/  /' $(VIEW_FAILED); exit 1; fi
+	@echo "views: pass"

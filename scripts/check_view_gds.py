@@ -71,7 +71,7 @@ def region(key):
     if key not in layer_map:
         return db.Region()
     index = layout.find_layer(*layer_map[key])
-    return db.Region() if index is None else db.Region(cell.begin_shapes_rec(index))
+    return db.Region() if index is None else db.Region(cell.shapes(index))
 
 
 def box(values):
