@@ -404,26 +404,18 @@ slice's into ``build/views/tac_slice``, with the same names under
      - layout, with the slices' layout merged in
    * - ``tac_top.lef``
      - abstract: a pin for every port and supply, and obstructions over every layer that the block uses, the slices' included
-   * - ``tac_top_slow.lib``, ``tac_top_fast.lib``, ``tac_top_typical.lib``
-     - timing model at SS, FF and TT
+   * - ``tac_top_slow.lib``, ``tac_top_typical.lib``, ``tac_top_fast.lib``, ``tac_top_fast_aged.lib``
+     - timing model at SS, TT and FF, and at FF with the clock cells aged, each with the grade's derates of its corner
    * - ``tac_top.v``
      - netlist, with the slices as instances of ``tac_slice``
    * - ``tac_top.spef``
      - parasitics extracted from the routed database
    * - ``tac_top_func.sdc``, ``tac_top_func_aged.sdc``, ``tac_top_shift.sdc``
-     - constraints of each mode
-   * - ``tac_top_interfaces.sdc``, ``grade_setup.tcl``
-     - port budgets and electricals, and the grade's derates and limits, sourced by the mode files
+     - constraints of each mode, written out in full, without derates
+   * - ``build/views/grade``
+     - the grade's derates and limits of each corner as SDC lines, and a table of them and of the trunk layers
 
-Each timing model is written in a session of its own, with only that
-corner's cells and slice models loaded, from the functional constraints with
-a propagated clock. The port driving cell is left out, because the model
-would count it into every arc, so the integrator's own driver applies at the
-ports. The models carry no derate, and the grade's derates are applied by the
-level that reads them.
-
-The mode files source the grade set-up and the interface file by their paths
-in this repository (``build/grade/grade_setup.tcl`` and
-``constraints/tac_top_interfaces.sdc``), and the interface file takes the
-port budgets from the sign-off command's ``sdc.tcl``. Outside the repository
-these paths must be given again.
+How the views are written and checked, and what the models leave out, is
+given in the hand-off note (Towhee-TAC hand-off views). The models carry the
+derates of their corner, so the level that reads them leaves their instances
+out of its own cell derates.
