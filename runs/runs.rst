@@ -330,3 +330,4 @@ Records of the runs that decided something:
 - ``rtl_freeze.rst``: the RTL freeze and coverage at freeze.
 - ``top_third_route.rst``: the spine's density and the top's third route, its first full sign-off with DRC and LVS, and the repair after global routing without the tree's rules.
 - ``top_trials_global_route.rst``: trials at global routing on the reset, the gate copies, hold repair and the scan chains, and the long buses' repeaters, and what the port-skew figures imply.
+- ``handoff_reports.rst``: the hand-off views of run clean-1, the derates their timing models lacked, the top's slice models that miss the cut resistance, and excerpts of the transition and trunk-layer reports.

@@ -116,10 +116,10 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
     puts ""
     puts "Histogram of $kind pins, slew in ps:"
     set header [concat [list corner mode] [lmap bound $bounds {expr {"<$bound"}}] [list ">=[lindex $bounds end]"]]
-    puts [join [lmap word $header {format %-9s $word}] ""]
+    puts [join [lmap word $header {format %-10s $word}] ""]
     foreach row $histograms {
       if { [lindex $row 2] eq $kind } {
-        puts [join [lmap word [lreplace $row 2 2] {format %-9s $word}] ""]
+        puts [join [lmap word [lreplace $row 2 2] {format %-10s $word}] ""]
       }
     }
   }
@@ -141,7 +141,7 @@ if { ![info exists ::env(CLOCK_CORNER)] } {
     foreach failure $failures {
       puts "  $failure"
     }
-    lappend verdict "[llength $failures] of [llength $rows] sessions did not run"
+    lappend verdict "[llength $failures] of [expr { [llength $rows] / 2 }] sessions did not run"
   }
   set over_total 0
   dict for {mode over} $over_judged {
