@@ -332,3 +332,4 @@ Records of the runs that decided something:
 - ``top_trials_global_route.rst``: trials at global routing on the reset, the gate copies, hold repair and the scan chains, and the long buses' repeaters, and what the port-skew figures imply.
 - ``instance_count.rst``: the placed instances of run clean-1 by kind and stage, against the planned size.
 - ``slice_reproducibility.rst``: why run clean-1 did not reproduce slice-s5, the first stage that differs and the floorplan stamp that missed the clock tree's margins.
+- ``handoff_reports.rst``: the hand-off views of run clean-1, the derates their timing models lacked, the top's slice models that miss the cut resistance, and excerpts of the transition and trunk-layer reports.
