@@ -117,42 +117,132 @@ foreach entry $buffers {
 detailed_placement
 estimate_parasitics -placement
 
+# REGISTERS ON TRUNK NETS
+# The global router routes a clock net with a register clock pin on the
+# signal layers, so a net that feeds buffers as well ran part of the trunk on
+# M2 and M3 (clock_split_net_37 in run clean-1, 46% on M4 and M5). Such
+# registers get a buffer of their own at their centre, which also gives them
+# the stage that the registers behind the net's buffers have.
+proc clock_pin { iterm } {
+  return [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc drives_clock { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc centre { inst loads } {
+  set x [expr [tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]]
+  set y [expr [tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc located { iterms } {
+  return [lmap iterm $iterms {concat $iterm [lrange [$iterm getAvgXY] 1 2]}]
+}
+
+set sink_buffers 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set tree 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [drives_clock [$iterm getInst]] } {
+      set tree 1
+    } elseif { [get_property [clock_pin $iterm] is_register_clock] || [[[$iterm getInst] getMaster] isBlock] } {
+      lappend registers $iterm
+    }
+  }
+  if { !$tree || ![llength $registers] } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clock_sink_buffer_$sink_buffers]
+  set sink_net [odb::dbNet_create $block clock_sink_net_$sink_buffers]
+  $sink_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $sink_net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $sink_net
+  }
+  centre $buffer [located $registers]
+  incr sink_buffers
+}
+utl::info FLW 934 "$sink_buffers register groups on trunk nets given a buffer of their own."
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK NET SPLITTING
 # The tree builder hangs a dozen or more leaf buffers on one net, which then
 # spans much of a gated branch, and its routed wires missed the clock
 # transition limit. A clock net is split when its estimated slew exceeds
-# 40 ps, or when it is a leaf net (registers and gates only) with a load more
-# than 16 um (Manhattan) from its buffer: its buffer is cloned, and each copy
-# drives the half of the loads on its side, from their centre. The stage
-# count stays, so the tree keeps its balance.
-# The distance rule is there because the estimate misses routed leaf nets:
-# in run slice-r2 a leaf net of tensor.difference_clk, estimated under 40 ps
+# 40 ps, or when it is a leaf net (registers and gates only) that reaches
+# more than 16 um (Manhattan) from its buffer or spans more than 20 um (half
+# perimeter, buffer included): its buffer is cloned, and each copy drives the
+# half of the loads on its side, from their centre. The stage count stays,
+# so the tree keeps its balance.
+# The distance rules are there because the estimate misses routed leaf nets.
+# In run slice-r2 a leaf net of tensor.difference_clk, estimated under 40 ps
 # with its buffer 30 um from seven of its eight registers, routed at 4.1 kohm
-# and 19.8 fF and gave 118.6 ps at the registers at TT. Its wire took the
-# thin lower layers to reach the pins; a net of half the reach has about a
-# quarter of that RC. The rule leaves the upper levels alone: applied to them
-# in run slice-s3, it split 196 nets, and the tree, balanced on placement
+# and 19.8 fF and gave 118.6 ps at the registers at TT. In run clean-1 two
+# registers 28 um apart, each within 16 um of their buffer, took 22.5 um of
+# M2 and M3. The rules leave the upper levels alone: applied to them in run
+# slice-s3, they split 196 nets, and the tree, balanced on placement
 # estimates, came apart by 70 ps between branches at global routing.
-# A buffer fed by a clock gate or the port is left alone, since the gate or
-# port would then drive two far-apart copies.
-proc split_clock_net { block net index } {
-  set driver [[$net getFirstOutput] getInst]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
+# A copy of a buffer hangs on the net above, so the splits fill the nets up
+# to the root buffer of each gate and of the port. That buffer is not
+# cloned, since the gate or port would then drive two far-apart copies. Its
+# net is forked instead, once: two new buffers, each at the centre of half
+# of its loads, take them over. Every register below the root gains the
+# same stage. In run clean-1, without the fork, clknet_0_accumulate_clk
+# carried seven buffers over 81 um and reached 92.2 ps at SS.
+# A buffer that is the only load of the net above ends one of the tree
+# builder's delay chains, and its net is forked in the same way. Cloned, it
+# made the splits climb the chain: in a trial they copied all five of its
+# buffers, and the hold repair then fell 15 ps short at the SRAM write data.
+proc load_halves { net } {
+  set loads [located [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
   set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
   set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set loads [lsort -integer -index $axis $loads]
   set half [expr [llength $loads] / 2]
+  return [list [lrange $loads 0 [expr $half - 1]] [lrange $loads $half end]]
+}
+
+proc move_loads { loads net } {
+  foreach load $loads {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $net
+  }
+}
+
+proc clock_net { block name rule } {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  if { $rule != "NULL" } {
+    $net setNonDefaultRule $rule
+  }
+  return $net
+}
+
+proc split_clock_net { block net index } {
+  set driver [[$net getFirstOutput] getInst]
+  lassign [load_halves $net] near far
 
   set clone [odb::dbInst_create $block [$driver getMaster] clock_split_$index]
-  set clone_net [odb::dbNet_create $block clock_split_net_$index]
-  $clone_net setSigType CLOCK
+  set clone_net [clock_net $block clock_split_net_$index [$net getNonDefaultRule]]
   foreach iterm [$driver getITerms] {
     if { [$iterm isInputSignal] } {
       [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
@@ -160,21 +250,21 @@ proc split_clock_net { block net index } {
       [$clone findITerm [[$iterm getMTerm] getName]] connect $clone_net
     }
   }
-  foreach load [lrange $loads $half end] {
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect $clone_net
-  }
-
-  foreach inst [list $driver $clone] group [list [lrange $loads 0 [expr $half - 1]] [lrange $loads $half end]] {
-    set x [expr [tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]]
-    set y [expr [tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
+  move_loads $far $clone_net
+  centre $driver $near
+  centre $clone $far
 }
 
-proc clock_pin_slew { iterm } {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+proc fork_clock_net { block net index } {
+  set master [[[$net getFirstOutput] getInst] getMaster]
+  foreach side {0 1} loads [load_halves $net] {
+    set buffer [odb::dbInst_create $block $master clock_fork_${index}_$side]
+    set fork_net [clock_net $block clock_fork_net_${index}_$side [$net getNonDefaultRule]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $fork_net
+    move_loads $loads $fork_net
+    centre $buffer $loads
+  }
 }
 
 proc buffer_driven { net } {
@@ -190,8 +280,10 @@ proc buffer_driven { net } {
 
 set split_slew 40.0
 set split_reach [expr 16 * $dbu]
+set split_width [expr 20 * $dbu]
 set splits 0
-for { set pass 0 } { $pass < 6 } { incr pass } {
+set forks {}
+for { set pass 0 } { $pass < 12 } { incr pass } {
   set nets {}
   foreach net [$block getNets] {
     if { [$net getSigType] != "CLOCK" || ![buffer_driven $net] } {
@@ -203,7 +295,12 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
         set input [$iterm getNet]
       }
     }
-    if { $input == "NULL" || ![buffer_driven $input] } {
+    if { $input == "NULL" } {
+      continue
+    }
+    set siblings [llength [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    set root [expr {![buffer_driven $input] || $siblings == 1}]
+    if { $root && [dict exists $forks [$net getName]] } {
       continue
     }
     set worst 0.0
@@ -211,35 +308,70 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
     set span 0
     set leaf 1
     lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set xs [list $driver_x]
+    set ys [list $driver_y]
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } {
-        set worst [expr max($worst, [clock_pin_slew $iterm])]
+        set worst [expr max($worst, [get_property [clock_pin $iterm] slew_max])]
         lassign [$iterm getAvgXY] found x y
         set span [expr max($span, abs($x - $driver_x) + abs($y - $driver_y))]
+        lappend xs $x
+        lappend ys $y
         if { [get_property [get_cells [[$iterm getInst] getName]] is_buffer] } {
           set leaf 0
         }
         incr count
       }
     }
-    if { !$leaf } {
-      set span 0
-    }
-    if { ($worst > $split_slew || $span > $split_reach) && $count > 1 } {
-      lappend nets $net
+    set width [expr [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]]
+    set long [expr { $leaf && ($span > $split_reach || $width > $split_width) }]
+    if { ($worst > $split_slew || $long) && $count > ($root ? 2 : 1) } {
+      lappend nets [list $net $root]
     }
   }
   if { [llength $nets] == 0 } {
     break
   }
-  foreach net $nets {
-    split_clock_net $block $net $splits
-    incr splits
+  foreach entry $nets {
+    lassign $entry net root
+    if { $root } {
+      fork_clock_net $block $net [dict size $forks]
+      dict set forks [$net getName] 1
+    } else {
+      split_clock_net $block $net $splits
+      incr splits
+    }
   }
   detailed_placement
   estimate_parasitics -placement
 }
-utl::info FLW 933 "$splits clock nets split in $pass passes."
+utl::info FLW 933 "$splits clock nets split and [dict size $forks] root nets forked in $pass passes."
+
+# TRUNK WIRES
+# The tree builder gives its non-default rule (double spacing) to the upper
+# levels only. Globally routed on this stage's tree, every trunk net with
+# the rule stayed on M4 and M5, and four without it ran partly on M2 and M3
+# (sram_clock_link_0, 39 um of its 76). Every net that feeds a buffer or
+# clock gate therefore takes the tree builder's rule.
+set trunk_rule [lindex [$block getNonDefaultRules] 0]
+if { $trunk_rule == "" } {
+  error "The tree builder left no non-default rule for the trunk."
+}
+set ruled 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [$net getNonDefaultRule] != "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [drives_clock [$iterm getInst]] } {
+      $net setNonDefaultRule $trunk_rule
+      incr ruled
+      break
+    }
+  }
+}
+utl::info FLW 935 "$ruled trunk nets given the rule [$trunk_rule getName]."
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival at the registers, which
