@@ -311,6 +311,87 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - --
      - --
+   * - slice-e1
+     - 3690a71, trial
+     - tac_slice clock tree on the clean-1 placement, root nets forked, registers taken off trunk nets, leaf nets split by half perimeter; six passes
+     - +8.2 (tree stage, flow margin)
+     - 0
+     - +15.0 (flow margin)
+     - --
+     - --
+     - --
+   * - slice-e2
+     - 3690a71, trial
+     - ECO stage on the clean-1 routed database, incremental global routing, every other net's guides kept; the detailed router took every net into track assignment and was stopped
+     - -57.6 before repair
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - slice-e3
+     - 3690a71, trial
+     - slice-e1 with the tree builder's rule on every trunk net and up to twelve passes; the splits copied a delay chain, hold repair short at the SRAM write data
+     - +8.2 (tree stage, flow margin)
+     - 0
+     - -14.8 (flow margin)
+     - --
+     - --
+     - --
+   * - slice-e4
+     - 3690a71, trial
+     - slice-e2 with the other nets' guides removed, extraction in the same session; 454,946 violations at 30% of the first pass, stopped
+     - --
+     - --
+     - --
+     - --
+     - 454,946 (unfinished)
+     - --
+   * - slice-e5
+     - 3690a71, trial
+     - slice-e3 with delay-chain links left unsplit; ``clk_regs`` estimated at 83 ps
+     - +8.2 (tree stage, flow margin)
+     - 0
+     - +15.0 (flow margin)
+     - --
+     - --
+     - --
+   * - slice-e6
+     - b6b3261
+     - tac_slice clock tree with chain ends forked too (158 splits, 16 forks), 5 clock pins over 40 ps on the estimate
+     - +8.2 (tree stage, flow margin)
+     - 0
+     - +15.0 (flow margin)
+     - --
+     - --
+     - --
+   * - slice-e7
+     - b6b3261, trial
+     - first ECO round on the clean-1 routed database with extraction in its own session, 635 nets routed again; 384 violations after four iterations, stopped
+     - -4.6 (repair, 15 ps margin)
+     - -6.6
+     - --
+     - --
+     - 384 (unfinished)
+     - --
+   * - slice-e8
+     - 2636805, trial
+     - slice-e7 with the nets beside changed cells routed again too (1,588 nets); 330 violations after eight iterations, 328 of them M1 and M2 spacing markers unchanged since the second, stopped
+     - -4.6 (repair, 15 ps margin)
+     - -6.6
+     - --
+     - --
+     - 330 (unfinished)
+     - --
+   * - slice-e9
+     - 2636805
+     - tac_slice from the floorplan (identical placement) with the forked clock tree; routed without violations, figures before the ECO stage, which was still running
+     - -3.8 (routed, before the ECO)
+     - --
+     - +6.9
+     - 0
+     - 0
+     - --
 
 Records of the runs that decided something:
 
@@ -333,3 +414,4 @@ Records of the runs that decided something:
 - ``instance_count.rst``: the placed instances of run clean-1 by kind and stage, against the planned size.
 - ``slice_reproducibility.rst``: why run clean-1 did not reproduce slice-s5, the first stage that differs and the floorplan stamp that missed the clock tree's margins.
 - ``handoff_reports.rst``: the hand-off views of run clean-1, the derates their timing models lacked, the top's slice models that miss the cut resistance, and excerpts of the transition and trunk-layer reports.
+- ``slice_eco_incremental.rst``: the slice's forked clock roots, trunk rule and registers off trunk nets, and the ECO stage that routes only what it changes.
