@@ -158,8 +158,10 @@ cleared, but the spacing markers hardly moved:
 
 The 330 left are 179 M1 and 149 M2 spacing markers, one M3 marker and one
 short. Which shapes they involve has not been read: the run was stopped
-before it wrote its marker report, and the stage now writes that report
-after every iteration (``5_4_ROUND_drc.rpt``). Each iteration of the first
+before it wrote its marker report. The stage now asks the router for that
+report after every iteration (``5_4_ROUND_drc.rpt``), but slice-e9 had
+written none after its first iteration (7,856 violations, 573 of them M1
+spacing). Each iteration of the first
 three takes 7 to 14 minutes on four threads on this loaded machine, as long
 as a full route, since the router still visits the whole die.
 
