@@ -357,7 +357,7 @@ the SRAM rest on its typical-only model and are estimates.
      - --
      - --
    * - slice-e6
-     - b6b3261
+     - a7b91f7
      - tac_slice clock tree with chain ends forked too (158 splits, 16 forks), 5 clock pins over 40 ps on the estimate
      - +8.2 (tree stage, flow margin)
      - 0
@@ -366,7 +366,7 @@ the SRAM rest on its typical-only model and are estimates.
      - --
      - --
    * - slice-e7
-     - b6b3261, trial
+     - a7b91f7, trial
      - first ECO round on the clean-1 routed database with extraction in its own session, 635 nets routed again; 384 violations after four iterations, stopped
      - -4.6 (repair, 15 ps margin)
      - -6.6
@@ -375,7 +375,7 @@ the SRAM rest on its typical-only model and are estimates.
      - 384 (unfinished)
      - --
    * - slice-e8
-     - 2636805, trial
+     - 2636805, trial, not landed
      - slice-e7 with the nets beside changed cells routed again too (1,588 nets); 330 violations after eight iterations, 328 of them M1 and M2 spacing markers unchanged since the second, stopped
      - -4.6 (repair, 15 ps margin)
      - -6.6
@@ -384,7 +384,7 @@ the SRAM rest on its typical-only model and are estimates.
      - 330 (unfinished)
      - --
    * - slice-e9
-     - 2636805
+     - 2636805, trial, not landed
      - tac_slice from the floorplan (identical placement) with the forked clock tree; routed without violations, figures before the ECO stage, which was still running
      - -3.8 (routed, before the ECO)
      - --

@@ -67,7 +67,7 @@ reproduced bit for bit, decided the fork's reach:
 - Run slice-e5 left the chain's links alone but did not fork the chain's
   end. ``clk_regs``, at the end of one chain, then collected the copies of
   its load and was estimated at 83 ps.
-- Run slice-e6 (commit b6b3261) forks root nets and chain ends: 158 nets
+- Run slice-e6 (commit a7b91f7) forks root nets and chain ends: 158 nets
   split and 16 forked, setup +8.2 ps and hold +15.0 ps (the flow's margins)
   after repair, with 707 hold buffers against clean-1's 711.
 
@@ -87,6 +87,12 @@ reproduced bit for bit, decided the fork's reach:
 
 ECO stage
 ---------
+
+The incremental ECO below was tried on a branch (commit 2636805) and is not
+in the flow: its detailed routing did not finish clean in any run, so the
+flow keeps the ECO stage that repairs on the extraction and routes the whole
+block again. Its scripts are not in this repository; the clock tree changes
+above are (commit a7b91f7).
 
 The ECO stage repaired slews and setup on the extraction of the routed block
 and then routed every net again, so the repaired nets came back with new
@@ -168,7 +174,7 @@ as a full route, since the router still visits the whole die.
 Full run
 --------
 
-Run slice-e9 is ``make slice-final NUM_CORES=4`` at commit 2636805 from
+Run slice-e9 is ``make slice-final NUM_CORES=4`` at the trial commit 2636805 from
 the floorplan on (the floorplan stage's inputs had changed, and the placed
 database came out identical to clean-1's). It was routed without
 violations. The figures below are on its routed database ahead of the ECO
@@ -226,7 +232,8 @@ changed cells).
 Not done or not checked
 -----------------------
 
-- The ECO stage of slice-e9 had not finished, so no database of this run
+- The ECO stage of slice-e9 had not finished when it was stopped to free
+  the machine's memory for the top's routing, so no database of this run
   has been through the ECO stage, ``eco_swap.tcl``, finishing or sign-off.
   The slews, setup and hold after the ECO, the SLVT share, the scan shift
   check, ``make slice-check`` and the clock checks on ``6_final.odb`` were
