@@ -392,6 +392,69 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - --
+   * - top-k1
+     - clean-1 database, trial
+     - run clean-1's tree to global routing with the clock nets from M4 up and held to M6 and M7; not routed further
+     - -126.0 / -1,083.6 (global route)
+     - --
+     - -32.3 / -99.7
+     - 0
+     - --
+     - --
+   * - top-s6b
+     - c056615
+     - reset copies, slice copies, gate-copy trees, scan branch buffers, cluster collapse, spine rail; stopped at the tree stage (constant copies 100 ps short)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - top-s6c
+     - 2f159a9
+     - table read a cycle ahead through a second port; stopped at the tree stage (head registers 443 ps short)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - top-s6d
+     - 4122f80
+     - tree stage and global routing; the incremental repair on the global routes stopped with GRT-0228
+     - -118.5 (global route, before repair)
+     - --
+     - -15.6
+     - 0
+     - --
+     - --
+   * - top-s6e
+     - e14b64e
+     - top-s6d's tree, repair on the global routes and a second global route, detailed routing (five passes), GDS, sign-off
+     - -25.4 (sign-off)
+     - -289
+     - -43.6 (SS), -42.9 (FF aged)
+     - 0
+     - 0
+     - 6,041 cells + 86,836 slices
+   * - top-k2
+     - e0aaeb3, trial
+     - top-s6d's placement with the east column's gates copied and fed and its groups padded to the west column's mean; to global routing and its repair
+     - -11.1 (global route, functional constraints)
+     - --
+     - -26.8
+     - 0
+     - --
+     - --
+   * - top-k3
+     - add563b, trial
+     - top-k2 with a reset copy beside each slice, from synthesis to global routing and its repair
+     - -27.1 (global route, functional constraints)
+     - -66
+     - +19.5
+     - 0
+     - --
+     - --
 
 Records of the runs that decided something:
 
@@ -412,6 +475,7 @@ Records of the runs that decided something:
 - ``top_third_route.rst``: the spine's density and the top's third route, its first full sign-off with DRC and LVS, and the repair after global routing without the tree's rules.
 - ``top_trials_global_route.rst``: trials at global routing on the reset, the gate copies, hold repair and the scan chains, and the long buses' repeaters, and what the port-skew figures imply.
 - ``instance_count.rst``: the placed instances of run clean-1 by kind and stage, against the planned size.
+- ``top_fourth_route.rst``: the top's RTL and flow changes after clean-1, the runs that stopped, the routed and signed-off run top-s6e, and the clock trials at global routing.
 - ``slice_reproducibility.rst``: why run clean-1 did not reproduce slice-s5, the first stage that differs and the floorplan stamp that missed the clock tree's margins.
 - ``handoff_reports.rst``: the hand-off views of run clean-1, the derates their timing models lacked, the top's slice models that miss the cut resistance, and excerpts of the transition and trunk-layer reports.
 - ``slice_eco_incremental.rst``: the slice's forked clock roots, trunk rule and registers off trunk nets, and the ECO stage that routes only what it changes.
