@@ -17,17 +17,17 @@ tac_slice,wire_length_um,213321
 tac_top,bench_coefficients_per_cycle,6
 tac_top,bench_cycles,6967
 tac_top,bench_slices,6
-tac_top,cell_area_um2,6848.17
+tac_top,cell_area_um2,6041.4
 tac_top,core_area_um2,117469
 tac_top,die_area_um2,119045
 tac_top,excepted_endpoints,13268
 tac_top,exceptions,13
-tac_top,hold_slack_ns,-0.065776
+tac_top,hold_slack_ns,-0.04363
 tac_top,max_delays_ns,0.909
 tac_top,period_ns,0.909
-tac_top,power_mw,465.607
-tac_top,setup_slack_ns,-0.168616
-tac_top,synth_cells,17760
+tac_top,power_mw,463.578
+tac_top,setup_slack_ns,-0.0254
+tac_top,synth_cells,18329
 tac_top,throughput_per_slice,1
-tac_top,timed_endpoints,45199
-tac_top,wire_length_um,741825
+tac_top,timed_endpoints,48097
+tac_top,wire_length_um,720159

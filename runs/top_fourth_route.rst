@@ -134,7 +134,11 @@ puts the slice's whole current, as on VDD.
 Sign-off reported FAIL on its record alone (the figures moved beyond the 2%
 band from run clean-1), with ir, lvs, slack, clocks, electrical and levels
 open under their pending rows; the rows were brought to this run's figures
-and sign-off run again with ``--record``.
+and sign-off run again with ``--record`` on the same build (commit f53815e):
+OPEN, with ir, lvs, slack, clocks, electrical and levels open and 24 checks
+passed. The slice's own sign-off, run again on the slice of run clean-1 at
+commit 38047c7 for the top's levels check, ended OPEN on its 35 slews, with
+20 of 20 control mutants caught with the enable bench.
 
 Flat timing and the project's checks on top-s6e
 -----------------------------------------------
