@@ -4,6 +4,7 @@ module tac_group_seq #(
 ) (
     input             clk,
     input             reset,
+    input  [SLICES-1:0] copy_reset,     // reset copy beside each slice
     input             config_reset,
     input             scan_en,
 
@@ -386,8 +387,9 @@ module tac_group_seq #(
     // Every register that drives the slices stands once for each slice, next
     // to it, and loads what the shared register would load in the same
     // cycle. One register along the whole spine missed setup by up to 124 ps
-    // in trial top-x6r. The keep attribute stops synthesis from merging the
-    // copies.
+    // in trial top-x6r. The copies take the reset from a synchronizer stage
+    // of their own, which acts in the same cycle as the shared one. The keep
+    // attribute stops synthesis from merging the copies.
     genvar copy;
     generate
         for (copy = 0; copy < SLICES; copy = copy + 1) begin : slice_copy
@@ -401,7 +403,7 @@ module tac_group_seq #(
 
             (* keep *)
             always @(posedge clk) begin
-                if (reset) begin
+                if (copy_reset[copy]) begin
                     acc_valid_copy <= 1'b0;
                     acc_first_copy <= 1'b0;
                     acc_bank_copy <= 1'b0;
@@ -428,7 +430,7 @@ module tac_group_seq #(
 
             tac_clock_gate copy_read_gate (
                 .clk         (clk),
-                .enable      (issue | reset),
+                .enable      (issue | copy_reset[copy]),
                 .test_enable (scan_en),
                 .gated_clk   (copy_read_clk)
             );
@@ -447,7 +449,7 @@ module tac_group_seq #(
 
             tac_clock_gate copy_constant_gate (
                 .clk         (clk),
-                .enable      ((issue && drain_first) | reset),
+                .enable      ((issue && drain_first) | copy_reset[copy]),
                 .test_enable (scan_en),
                 .gated_clk   (copy_constant_clk)
             );

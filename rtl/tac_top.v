@@ -42,20 +42,21 @@ module tac_top #(
 
     // RESETS
     // The clk reset has a copy for the west column, the spine and the east
-    // column.
-    wire reset_west;
-    wire reset;
-    wire reset_east;
+    // column, and one beside each slice.
+    wire              reset_west;
+    wire              reset;
+    wire              reset_east;
+    wire [SLICES-1:0] copy_reset;
     wire config_reset;
     wire ring_reset;
 
     tac_reset_sync #(
-        .COPIES (3)
+        .COPIES (SLICES + 3)
     ) clk_reset_sync (
         .clk       (clk),
         .reset_n   (rst_n),
         .test_mode (test_mode),
-        .reset     ({reset_east, reset, reset_west})
+        .reset     ({copy_reset, reset_east, reset, reset_west})
     );
 
     tac_reset_sync config_reset_sync (
@@ -71,14 +72,6 @@ module tac_top #(
         .test_mode (test_mode),
         .reset     (ring_reset)
     );
-
-    // Two registers carry the clk reset to the slices, the second once for
-    // each slice (in the slice loop below).
-    reg slice_reset_stage;
-
-    always @(posedge clk) begin
-        slice_reset_stage <= reset;
-    end
 
     // OPERAND INPUT
     wire                    beat_valid;
@@ -181,6 +174,7 @@ module tac_top #(
     ) group_seq (
         .clk              (clk),
         .reset            (reset),
+        .copy_reset       (copy_reset),
         .config_reset     (config_reset),
         .scan_en          (scan_en),
         .beat_valid       (beat_valid),
@@ -237,10 +231,13 @@ module tac_top #(
     genvar s;
     generate
         for (s = 0; s < SLICES; s = s + 1) begin : slice
+            // Two registers carry the slice's reset copy to it.
+            reg slice_reset_stage;
             reg slice_reset_copy;
 
             (* keep *)
             always @(posedge clk) begin
+                slice_reset_stage <= copy_reset[s];
                 slice_reset_copy <= slice_reset_stage;
             end
 
