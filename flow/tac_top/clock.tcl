@@ -75,34 +75,52 @@ proc late_mean {pins} {
 # hold of their inputs (see clock_trunk.tcl), so they are not padded. Padded
 # to the latest of them, they lost 40 ps of that lead in run top-c2.
 set ::column_edge [expr {($::top(west) + $::env(TOP_WEST_EDGE_TOLERANCE)) * [[ord::get_db_block] getDbUnitsPerMicron]}]
-proc in_west_column {pins} {
+set ::east_edge [expr {($::top(width) - $::top(east) - $::env(TOP_WEST_EDGE_TOLERANCE)) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+proc group_side {pins} {
+    set sides {}
     foreach pin $pins {
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        if {$x > $::column_edge} { return 0 }
+        dict set sides [expr {$x <= $::column_edge ? "west" : $x >= $::east_edge ? "east" : "spine"}] 1
     }
-    return 1
+    return [expr {[dict size $sides] == 1 ? [lindex [dict keys $sides] 0] : "spine"}]
 }
 set tree_buffer $::env(CTS_BUF_LIST)
 set pad_buffer $::env(TOP_CLOCK_PAD)
 set pads 0
-foreach {clock roots} {clk clock_\[rgw\]*_\[0-9\]* ring_clk clock_ring} {
+foreach {clock roots} {clk clock_\[rgwe\]*_\[0-9\]* ring_clk clock_ring} {
     set ::tree_groups {}
     foreach net [[ord::get_db_block] getNets] {
         if {[string match $roots [$net getName]]} { find_groups $net }
     }
-    set target 0
+    # The east column's groups are padded only to the west column's mean and
+    # the lead, so that the east port registers stand near the mean of all
+    # port registers; the spine's to its latest group.
+    set spine_target 0
+    set west_total 0.0
+    set west_count 0
     set west_groups 0
     foreach group $::tree_groups {
-        if {[in_west_column [lindex $group 1]]} continue
-        set target [expr {max($target, [late_mean [lindex $group 1]])}]
+        set registers [lindex $group 1]
+        switch [group_side $registers] {
+            west {
+                set west_total [expr {$west_total + [late_mean $registers] * [llength $registers]}]
+                incr west_count [llength $registers]
+            }
+            spine { set spine_target [expr {max($spine_target, [late_mean $registers])}] }
+        }
     }
+    set lead [expr {[info exists ::env(TOP_EAST_LEAD)] ? $::env(TOP_EAST_LEAD) : 20}]
+    set east_target [expr {$west_count ? $west_total / $west_count + $lead : $spine_target}]
+    set target $spine_target
 
     foreach group $::tree_groups {
         lassign $group root registers
-        if {[in_west_column $registers]} {
+        set side [group_side $registers]
+        if {$side eq "west"} {
             incr west_groups
             continue
         }
+        set target [expr {$side eq "east" ? $east_target : $spine_target}]
         set before [late_mean $registers]
         set step 0
         while {1} {
@@ -123,8 +141,8 @@ foreach {clock roots} {clk clock_\[rgw\]*_\[0-9\]* ring_clk clock_ring} {
             if {$step <= 0} break
         }
     }
-    utl::info FLW 981 [format "%s: %d register groups padded to %.1f ps, %d of the west column left as built." \
-        $clock [expr {[llength $::tree_groups] - $west_groups}] $target $west_groups]
+    utl::info FLW 981 [format "%s: register groups padded to %.1f ps in the spine and %.1f ps in the east column, %d of the west column left as built." \
+        $clock $spine_target $east_target $west_groups]
 }
 utl::info FLW 982 "Clock pad buffers: $pads."
 estimate_parasitics -placement

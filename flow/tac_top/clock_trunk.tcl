@@ -122,7 +122,18 @@ foreach iterm $sinks {
 # inputs, so it passes the same clock pulses.
 # A register that legalization left just past the column's edge still counts
 # as in the column, or its gate is not copied and its registers are padded.
-set column_edge [expr {round(($::top(west) + $::env(TOP_WEST_EDGE_TOLERANCE)) * $dbu)}]
+# The east column's gates, which drive the result, request and pass-through
+# output registers, are copied and fed in the same way, so that those port
+# registers can stand near the mean clock arrival of all port registers.
+set tolerance [expr {round($::env(TOP_WEST_EDGE_TOLERANCE) * $dbu)}]
+set column_edge [expr {round($::top(west) * $dbu) + $tolerance}]
+set east_edge [expr {round(($::top(width) - $::top(east)) * $dbu) - $tolerance}]
+proc column_side {x} {
+    upvar column_edge west_edge east_edge east_edge
+    if {$x <= $west_edge} { return west }
+    if {$x >= $east_edge} { return east }
+    return spine
+}
 set most $::env(TOP_WEST_GATE_SINKS)
 set west_gate_master [[ord::get_db] findMaster $::env(TOP_WEST_GATE_CELL)]
 set copies 0
@@ -131,14 +142,14 @@ foreach inst [$block getInsts] {
     set output [[$inst findITerm GCLK] getNet]
     if {$output eq "NULL"} continue
     set loads {}
-    set inside 1
+    set sides {}
     foreach iterm [$output getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [centre $iterm] x y
-        if {$x > $column_edge} { set inside 0 }
+        dict set sides [column_side $x] 1
         lappend loads [list $iterm $x $y]
     }
-    if {!$inside} continue
+    if {[dict size $sides] != 1 || [dict exists $sides spine]} continue
     $inst swapMaster $west_gate_master
     $output setSigType CLOCK
     set loads [lsort -integer -index 2 $loads]
@@ -170,7 +181,7 @@ foreach inst [$block getInsts] {
         $gate setPlacementStatus PLACED
     }
 }
-utl::info FLW 973 "West column gates: $copies copies of $::env(TOP_WEST_GATE_CELL), each driving at most $most registers."
+utl::info FLW 973 "Column gates: $copies copies of $::env(TOP_WEST_GATE_CELL), each driving at most $most registers."
 
 # ENABLE TREES
 # The copies join the enable and scan enable nets of their gate, which
@@ -238,48 +249,53 @@ utl::info FLW 975 "West column gates: $trees enable and scan enable nets given b
 # pin of a gate loads 2 fF, so feeds of the trunk's span, with 27 gates each,
 # gave 97 ps at the gates in run top-c2. Neither these nets nor the gates' own
 # are given to the tree builder.
-set west_gates {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm GCLK] getNet]
-    set clock_pin [$inst findITerm CLK]
-    if {$output eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    if {[lsearch -exact [lmap column [array names gate_root] {set gate_root($column)}] [$clock_pin getNet]] < 0} continue
-    set inside 1
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal] && [lindex [centre $iterm] 0] > $column_edge} { set inside 0 }
+foreach side {west east} {
+    set column_gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm GCLK] getNet]
+        set clock_pin [$inst findITerm CLK]
+        if {$output eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        if {[lsearch -exact [lmap column [array names gate_root] {set gate_root($column)}] [$clock_pin getNet]] < 0} continue
+        set inside 1
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [column_side [lindex [centre $iterm] 0]] ne $side} { set inside 0 }
+        }
+        if {$inside} { lappend column_gates [list $clock_pin {*}[centre $clock_pin]] }
     }
-    if {$inside} { lappend west_gates [list $clock_pin {*}[centre $clock_pin]] }
-}
-if {[llength $west_gates]} {
+    if {![llength $column_gates]} continue
+
     set nearest 0
     for {set column 1} {$column < [llength $tap_x]} {incr column} {
-        if {[lindex $tap_x $column] < [lindex $tap_x $nearest]} { set nearest $column }
+        set x [lindex $tap_x $column]
+        if {($side eq "west" && $x < [lindex $tap_x $nearest]) || ($side eq "east" && $x > [lindex $tap_x $nearest])} {
+            set nearest $column
+        }
     }
-    set west_gates [lsort -integer -index 2 $west_gates]
-    set feed_x [expr {[tcl::mathop::+ {*}[lmap gate $west_gates {lindex $gate 1}]] / [llength $west_gates]}]
-    set low [lindex $west_gates 0 2]
-    set high [lindex $west_gates end 2]
+    set column_gates [lsort -integer -index 2 $column_gates]
+    set feed_x [expr {[tcl::mathop::+ {*}[lmap gate $column_gates {lindex $gate 1}]] / [llength $column_gates]}]
+    set low [lindex $column_gates 0 2]
+    set high [lindex $column_gates end 2]
     set feed_span [expr {round($::env(TOP_WEST_FEED_SPAN) * $dbu)}]
     set feeds [expr {max(1, int(ceil(double($high - $low) / $feed_span)))}]
-    set west_root [add_buffer $master clock_west_$nearest $feed_x $spine_y $tap($nearest)]
+    set column_root [add_buffer $master clock_${side}_$nearest $feed_x $spine_y $tap($nearest)]
     for {set feed 0} {$feed < $feeds} {incr feed} {
         set bottom [expr {$low + $feed * ($high - $low) / $feeds}]
         set top [expr {$low + ($feed + 1) * ($high - $low) / $feeds}]
         set group {}
-        foreach gate $west_gates {
+        foreach gate $column_gates {
             set y [lindex $gate 2]
             if {$y >= $bottom && ($y < $top || ($feed == $feeds - 1 && $y <= $top))} { lappend group $gate }
         }
         if {![llength $group]} continue
         set feed_y [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 2}]] / [llength $group]}]
-        set net [add_buffer $master clock_feed_${nearest}_$feed $feed_x $feed_y $west_root]
+        set net [add_buffer $master clock_feed_${side}_$feed $feed_x $feed_y $column_root]
         foreach gate $group {
             [lindex $gate 0] disconnect
             [lindex $gate 0] connect $net
         }
     }
-    utl::info FLW 974 [format "West column gates: %d gates on %d feeds from tap %d." [llength $west_gates] $feeds $nearest]
+    utl::info FLW 974 [format "%s column gates: %d gates on %d feeds from tap %d." $side [llength $column_gates] $feeds $nearest]
 }
 
 # RING CLOCK
