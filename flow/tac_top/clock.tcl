@@ -68,12 +68,17 @@ proc late_mean {pins} {
 }
 
 # BALANCE
-# Each group is delayed to the latest group of its clock by buffers ahead of
-# its root. Free registers first get a tree buffer of their own, so that the
-# delay buffers drive one pin. The groups that lie wholly in the west column
-# take the input buses from the ports and run ahead of the rest, to meet the
-# hold of their inputs (see clock_trunk.tcl), so they are not padded. Padded
-# to the latest of them, they lost 40 ps of that lead in run top-c2.
+# Each group of the spine is delayed to the spine's latest group by buffers
+# ahead of its root. Free registers first get a tree buffer of their own, so
+# that the delay buffers drive one pin. The groups that lie wholly in the west
+# column take the input buses from the ports and run ahead of the rest, to
+# meet the hold of their inputs (see clock_trunk.tcl), so they are not
+# padded. Padded to the latest of them, they lost 40 ps of that lead in run
+# top-c2. The east column's groups are padded to the west column's mean
+# arrival and TOP_EAST_LEAD: sign-off's port-skew bound is taken from the
+# mean of all port registers, the west column's included, and with the east
+# column padded to the spine 748 of its 748 judged registers lay more than
+# 45.5 ps from that mean (trial top-k3: 1).
 set ::column_edge [expr {($::top(west) + $::env(TOP_WEST_EDGE_TOLERANCE)) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set ::east_edge [expr {($::top(width) - $::top(east) - $::env(TOP_WEST_EDGE_TOLERANCE)) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 proc group_side {pins} {
@@ -92,9 +97,6 @@ foreach {clock roots} {clk clock_\[rgwe\]*_\[0-9\]* ring_clk clock_ring} {
     foreach net [[ord::get_db_block] getNets] {
         if {[string match $roots [$net getName]]} { find_groups $net }
     }
-    # The east column's groups are padded only to the west column's mean and
-    # the lead, so that the east port registers stand near the mean of all
-    # port registers; the spine's to its latest group.
     set spine_target 0
     set west_total 0.0
     set west_count 0
@@ -109,8 +111,7 @@ foreach {clock roots} {clk clock_\[rgwe\]*_\[0-9\]* ring_clk clock_ring} {
             spine { set spine_target [expr {max($spine_target, [late_mean $registers])}] }
         }
     }
-    set lead [expr {[info exists ::env(TOP_EAST_LEAD)] ? $::env(TOP_EAST_LEAD) : 20}]
-    set east_target [expr {$west_count ? $west_total / $west_count + $lead : $spine_target}]
+    set east_target [expr {$west_count ? $west_total / $west_count + $::env(TOP_EAST_LEAD) : $spine_target}]
     set target $spine_target
 
     foreach group $::tree_groups {

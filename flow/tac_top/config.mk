@@ -99,6 +99,11 @@ export TOP_WEST_GATE_SINKS    = 16
 export TOP_WEST_GATE_CELL     = ICGx4_ASAP7_75t_R
 export TOP_WEST_FEED_SPAN     = 25
 export TOP_WEST_EDGE_TOLERANCE = 3
+# The east column's gates are copied and fed in the same way, and its
+# register groups are padded to the west column's mean arrival and this
+# many ps, so that the east port registers stand near the mean of all port
+# registers, which counts the west column's.
+export TOP_EAST_LEAD          = 20
 # The copies' enable and scan enable pins hang on buffer trees of this cell
 # and fanout.
 export TOP_WEST_GATE_BUFFER   = BUFx8_ASAP7_75t_L
