@@ -239,7 +239,7 @@ dict for {name pins} $gate_pins {
     buffer_tree [$block findNet $name] $pins $tree_master $::env(TOP_WEST_GATE_FANOUT) west_gate_tree_$trees
     incr trees
 }
-utl::info FLW 975 "West column gates: $trees enable and scan enable nets given buffer trees of $::env(TOP_WEST_GATE_BUFFER)."
+utl::info FLW 975 "Column gates: $trees enable and scan enable nets given buffer trees of $::env(TOP_WEST_GATE_BUFFER)."
 
 # The tree builder put the forty gates of the column three and four buffer
 # levels below their root, 150 ps at SS, so the gates of the column get a
