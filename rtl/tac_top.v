@@ -423,6 +423,7 @@ module tac_top #(
     reg [OPERAND_BITS-1:0] entry_operands;
     reg [11:0]             read_history;
     reg [15:0]             check_key;    // 16'hC3A5 once a reset has acted
+    reg [15:0]             slice_key;    // 16'h5A3C once the slices' reset has followed it
 
     always @(posedge clk) begin
         port_valid <= op_valid;
@@ -434,14 +435,20 @@ module tac_top #(
         if (reset) begin
             read_history <= 12'd0;
             check_key <= 16'hC3A5;
+            slice_key <= 16'd0;
         end else begin
             read_history <= {read_history[10:0], drain_valid};
+            if (slice[0].slice_reset && check_key == 16'hC3A5) begin
+                slice_key <= 16'h5A3C;
+            end
         end
     end
 
     // Gate-level runs start from arbitrary register contents, so the checks
-    // wait for the first reset.
-    wire checks_on = !reset && check_key == 16'hC3A5;
+    // wait for the first reset and for the slices' reset after it. From a
+    // random start the synchronizer can pulse the reset for one cycle before
+    // the power-on reset, which reaches the slices two cycles later.
+    wire checks_on = !reset && !slice[0].slice_reset && check_key == 16'hC3A5 && slice_key == 16'h5A3C;
 
     always @(posedge clk) begin
         if (checks_on && acc_valid) begin
