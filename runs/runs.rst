@@ -455,6 +455,15 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - --
      - --
+   * - top-k3r
+     - add563b, trial
+     - top-k3 routed (0 violations), finished and signed off without a slice sign-off in its folder
+     - -35.3 (sign-off)
+     - -910
+     - -16.5 (FF aged)
+     - 0
+     - 0
+     - 37,734 cells
 
 Records of the runs that decided something:
 

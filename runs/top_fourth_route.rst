@@ -250,3 +250,56 @@ from the bound), not sign-off's; on run top-s6e the script counts 748 of
 748 where sign-off counts 343 of 753, so it is pessimistic here. Top-k3's
 setup misses are the pass-through from the west to the east stage, which
 now has only the 20 ps lead instead of the spine's padding.
+
+Top-k3 routed and signed off
+----------------------------
+
+Since detailed routing took only 35 minutes, top-k3's global-route database
+was routed too (twelve threads, 0 violations, 757,696 um), finished to GDS
+and signed off in its own build folder, at commit add563b, whose flow
+differs from the merged one (commit fa52ac9) only in where TOP_EAST_LEAD is
+set. That folder had no slice sign-off, so sign-off took no slice power:
+its IR drop (1.70%) and power (20.7 mW) leave the slices out and are not
+comparable. Against run top-s6e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-s6e
+     - top-k3
+   * - setup at SS (sign-off)
+     - -25.4 ps, 31 endpoints
+     - -35.3 ps, 69 endpoints (the constant copies of slice 2)
+   * - hold at SS, FF, FF aged (sign-off)
+     - -43.6, -24.1, -42.9 ps
+     - met, -5.4, -16.5 ps (``ks_ready``)
+   * - port registers off the mean at SS
+     - 343 of 753
+     - 1 of 753 (a slice copy of the read kill, 74.6 ps)
+   * - clock slew at TT (sign-off, 60 ps)
+     - 39.8 ps, met
+     - 79.2 ps, 154 of 6,936 pins over
+   * - clock pins over 50 ps at SS (own report)
+     - 311
+     - 1,122
+   * - flat timing, setup and hold at SS (top)
+     - -27.0, -34.2 ps
+     - -48.2, +4.7 ps
+   * - latest register from clk (flat, SS)
+     - 609.5 ps
+     - 624.0 ps
+   * - slew pins over 80 ps at SS
+     - 4,893
+     - 6,036
+   * - placed cells
+     - 36,148
+     - 37,734
+
+The east column's gate copies each drive up to 16 registers directly, as
+the west column's do, but the key-switch queue's registers stand farther
+apart: its copies' clock pins reach 114 ps at SS (``ks_queue/store[8]``).
+The east column's copies need fewer registers each, or a tree below them,
+before top-k3's clock can stand; its port skew and hold show the direction.
+The top's mutant draw on this RTL leaves one control survivor (108, a
+slice's drain read enable held on), 19 of 20 with the gate bench.
