@@ -84,6 +84,20 @@ them. None changes a cycle at the ports, a stage count or the slice.
        lines spread over the spine (443 ps short) and was taken out again.
      - bench, coverage 100%, mutants 28 of 30 and 19 of 20 (commit 4122f80)
 
+   * - A clk reset copy beside each slice serves the sequencer's copies for
+       that slice and the slice's two-stage reset pipeline, in place of the
+       spine's copy and one shared first stage.
+     - Run top-s6d: the spine's reset copy reached every slice copy along
+       the spine, 118.5 ps short on the global routes.
+     - bench, coverage 100%, mutants 30 of 30 and 19 of 20 (commit fa52ac9)
+   * - The stage-count assertions of the top wait for the slices' reset
+       after the first reset (check registers only; no cell changes).
+     - The slice's gate-level runs from random starts failed in every case
+       from seed 1 once power-on used the minimum reset length: a one-cycle
+       reset pulse from the synchronizer armed the checks before the slices
+       had been reset.
+     - slice gate-level runs, 20 of 20 (commit 38047c7)
+
 A newly pushed group can head the queue with a stale limb register for one
 cycle only, and it may not drain until six cycles after its push, so the
 register always holds the right limb when a drain starts. The bench's runs
