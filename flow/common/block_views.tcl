@@ -80,7 +80,14 @@ source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(VIEW_SPEF)]} {
     # read above
 } elseif {$stage >= 5} {
+    # The timer sees extracted wires only through a SPEF. Without the round
+    # trip the slice's model held no wire delay at all, and its latest clock
+    # arrival read 251.8 ps against 309.1 ps from the routed SPEF.
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $dir/${design}_$view.spef
+    read_spef $dir/${design}_$view.spef
+    file delete $dir/${design}_$view.spef
 } else {
     estimate_parasitics -placement
 }

@@ -5,6 +5,73 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
+# SLEW SWAPS
+# The reroute in eco.tcl lays some repaired nets longer again (run clean-1:
+# 35 pins over 80 ps at SS, worst 148 ps), and a driver cannot be resized
+# here without moving its neighbours. The driver of each such pin is swapped
+# to SLVT in place, which keeps every wire. At 0.63 V that variant drives
+# markedly harder.
+proc slower_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc swap_to_slvt {db_inst} {
+  set name [[$db_inst getMaster] getName]
+  if { ![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base] } {
+    return 0
+  }
+  set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if { $faster eq "NULL" } {
+    return 0
+  }
+  $db_inst swapMaster $faster
+  return 1
+}
+
+set slew_before [llength [slower_pins]]
+set slew_swapped {}
+set original {}
+foreach pin [slower_pins] {
+  set net [get_nets -quiet -of_objects [get_pins $pin]]
+  if { $net eq "" } continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set db_inst [sta::sta_to_db_inst [$driver instance]]
+    set master [$db_inst getMaster]
+    if { [swap_to_slvt $db_inst] } {
+      lappend slew_swapped $db_inst
+      dict set original $db_inst $master
+    }
+  }
+}
+
+# A faster driver shortens the paths behind it, so a swap that leaves a hold
+# miss on its own path is taken back.
+set hold_paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+set restored 0
+foreach path $hold_paths {
+  foreach point [get_property $path points] {
+    set inst [[get_property $point pin] instance]
+    if { $inst eq "NULL" } continue
+    set db_inst [sta::sta_to_db_inst $inst]
+    if { [dict exists $original $db_inst] } {
+      $db_inst swapMaster [dict get $original $db_inst]
+      dict unset original $db_inst
+      incr restored
+    }
+  }
+}
+utl::info FLW 966 "[llength $slew_swapped] drivers swapped to SLVT for slew, $restored taken back for hold,\
+  pins over the slew limit $slew_before before, [llength [slower_pins]] after."
+
 # THRESHOLD-VOLTAGE SWAPS
 # The reroute in eco.tcl still costs a few paths more than its setup margin
 # (run slice-s5a: -7.2 ps on one endpoint). The cells on each failing path
@@ -19,13 +86,7 @@ for {set round 0} {$round < 20} {incr round} {
     foreach point [get_property $path points] {
       set inst [[get_property $point pin] instance]
       if { $inst eq "NULL" } continue
-      set db_inst [sta::sta_to_db_inst $inst]
-      set name [[$db_inst getMaster] getName]
-      if { ![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base] } continue
-      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-      if { $faster eq "NULL" } continue
-      $db_inst swapMaster $faster
-      incr swapped
+      incr swapped [swap_to_slvt [sta::sta_to_db_inst $inst]]
     }
   }
   if { $swapped == $before } break
