@@ -120,6 +120,10 @@ foreach iterm $sinks {
 # buffer levels in run top-c2, and without one an ICGx4 gave 82 ps at 24
 # registers, so a copy now drives at most 16. A copy has the gate's own
 # inputs, so it passes the same clock pulses.
+# A copy's registers also stand within TOP_WEST_GATE_SPAN of each other in
+# height. The key-switch queue's registers of one entry are spread over the
+# whole east column, and copies of 13 of them reached 114 ps of clock slew at
+# SS in trial top-k3.
 # A register that legalization left just past the column's edge still counts
 # as in the column, or its gate is not copied and its registers are padded.
 # The east column's gates, which drive the result, request and pass-through
@@ -135,6 +139,7 @@ proc column_side {x} {
     return spine
 }
 set most $::env(TOP_WEST_GATE_SINKS)
+set span [expr {round($::env(TOP_WEST_GATE_SPAN) * $dbu)}]
 set west_gate_master [[ord::get_db] findMaster $::env(TOP_WEST_GATE_CELL)]
 set copies 0
 foreach inst [$block getInsts] {
@@ -155,8 +160,18 @@ foreach inst [$block getInsts] {
     set loads [lsort -integer -index 2 $loads]
     set count [expr {int(ceil(double([llength $loads]) / $most))}]
     set size [expr {int(ceil(double([llength $loads]) / $count))}]
-    for {set part 0} {$part < $count} {incr part} {
-        set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set groups {}
+    set group {}
+    foreach load $loads {
+        if {[llength $group] && ([llength $group] >= $size || [lindex $load 2] - [lindex $group 0 2] > $span)} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $load
+    }
+    lappend groups $group
+    for {set part 0} {$part < [llength $groups]} {incr part} {
+        set group [lindex $groups $part]
         if {$part == 0} {
             set gate $inst
         } else {

@@ -93,9 +93,11 @@ export TOP_TRUNK_SPAN         = 80
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export TOP_CLOCK_PAD          = BUFx2_ASAP7_75t_R
 # Each clock gate of the west column is copied, as this cell, so that no copy
-# drives more than this many registers, and the copies are fed by a buffer for
+# drives more than this many registers or registers further apart in height
+# than the span in um, and the copies are fed by a buffer for
 # each stretch of the column of this length in um (clock_trunk.tcl).
 export TOP_WEST_GATE_SINKS    = 16
+export TOP_WEST_GATE_SPAN     = 24
 export TOP_WEST_GATE_CELL     = ICGx4_ASAP7_75t_R
 export TOP_WEST_FEED_SPAN     = 25
 export TOP_WEST_EDGE_TOLERANCE = 3

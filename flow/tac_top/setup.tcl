@@ -6,11 +6,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# The top's long nets and its clock trunk run on M6 and M7 over the slices,
-# so the estimates take those layers. The platform's average (32 ohm/um for
-# data, 51 for the clock) is near M2's, about three times M6's.
+# The top's long nets run on M6 and M7 over the slices, so the data
+# estimates take those layers. The platform's average (32 ohm/um for data, 51
+# for the clock) is near M2's, about three times M6's.
 set_wire_rc -signal -layers {M6 M7}
-set_wire_rc -clock -layers {M6 M7}
+
+# The router lays the clock tree's leaf nets on M4 and M5. Sized on M6 and
+# M7, a leaf net of the tree builder spanned 128 um with one BUFx12 in trial
+# top-k3, and its far pins reached 118 ps of slew at SS.
+set_wire_rc -clock -layers {M4 M5}
 
 # GEOMETRY
 # Die, regions and slice columns in um, from the slice outline and the widths
