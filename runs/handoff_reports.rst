@@ -85,18 +85,19 @@ setup against sign-off's requirement, for the ports that sign-off lists).
 
 The 12 top outputs are the slices' scan outputs (``scan_out[0]`` to
 ``scan_out[11]``). The top's flow and its sign-off read the slice models in
-``build/tac_top/slice``, which ``top-slice-views`` writes with its own
-extraction. That extraction runs on the kit's technology LEF, which gives the
-cuts no resistance, while sign-off sets them before it extracts. These
-models are fast: the slice's latest clock arrival is 251.8 ps in them
-(``max_clock_tree_path``, no derate), 339.7 ps in the hand-off model, and
-330.2 ps in the slice's own sign-off (latest register, mean of early and
-late). A top model at SS written with the flow's slice models (in a trial session,
-before the last fix of the SDF names) matches the top's sign-off on all 753
-outputs (largest difference -21.2 ps). The top's
-sign-off and its flow therefore time every path through a slice about a
-quarter too fast. This is open; the flow's slice views were not changed,
-since that would rebuild the top.
+``build/tac_top/slice``, which ``top-slice-views`` writes. Those sessions
+extracted the slice's wires, but ``extract_parasitics`` does not annotate the
+timer, and a SPEF was never written and read back, so the models held no
+wire delay at all. The slice's latest clock arrival is 251.8 ps in them
+(``max_clock_tree_path``, no derate), 309.1 ps in a model written from the
+routed SPEF, 339.7 ps in the hand-off model with its derates, and 330.2 ps
+in the slice's own sign-off (latest register, mean of early and late). The
+top's flow and sign-off of runs up to top-s6e therefore timed every path
+through a slice too fast. An earlier reading of this gap blamed the cuts'
+resistance. A test showed that setting it, as sign-off does, leaves the
+extracted SPEF unchanged. The views script now writes the SPEF and reads it
+back (commit b20fedd), and the next top run is balanced to the corrected
+models.
 
 Transition report (excerpt)
 ---------------------------
