@@ -33,7 +33,9 @@ report_worst_slack -min
 # edge usage of 65535) in run top-s6d.
 repair_timing_helper
 detailed_placement
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+set resistance_aware {}
+append_env_var resistance_aware ENABLE_RESISTANCE_AWARE -resistance_aware 0
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt {*}$resistance_aware
 
 estimate_parasitics -global_routing
 report_tns
