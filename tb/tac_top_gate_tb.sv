@@ -1,12 +1,15 @@
 `timescale 1ns / 1fs
 
-// GATE PULSE COUNTS
+// GATE PULSE AND ARRAY READ COUNTS
 // The mutant runs flatten the whole top, so only its ports and its cells keep their names. The probes are bound
-// to the clock-gate cells and tell from their own instance path whether they sit in a slice or in one of the
-// top's stages that the ports alone time.
+// to the clock-gate cells and the SRAM macros, and tell from their own instance path whether they sit in a slice
+// or in one of the top's stages that the ports alone time, and which bank and component an array holds.
 package tac_top_gate_pkg;
 
   localparam int SLICES = 6;
+  localparam int BANKS = 2;
+  localparam int COMPONENTS = 3;
+  localparam int ARRAYS = SLICES * BANKS * COMPONENTS;
   localparam int UNITS = 4;
   localparam string UNIT_NAMES [UNITS] = '{"operand_in.input_gate", "operand_in.fanout_gate",
                                            "pass_through.west_gate", "pass_through.east_gate"};
@@ -15,6 +18,13 @@ package tac_top_gate_pkg;
   int slice_pulses [SLICES];
   int unit_gates [UNITS];
   int unit_pulses [UNITS];
+  int arrays_found [ARRAYS] = '{default: 0};
+  int array_reads [ARRAYS] = '{default: 0};
+  logic [6:0] array_addresses [ARRAYS];
+
+  function automatic int array_number(input int slice, input int bank, input int component);
+    return (slice * BANKS + bank) * COMPONENTS + component;
+  endfunction
 
   function automatic int unit_of(input string path);
     for (int u = 0; u < UNITS; u++) begin
@@ -51,18 +61,52 @@ module tac_top_gate_probe (
 
 endmodule
 
-bind ICGx1_ASAP7_75t_R tac_top_gate_probe top_gate_probe (.gated_clk(GCLK));
+// An unknown read enable counts as a read.
+module tac_top_array_probe (
+  input clk,
+  input read,
+  input [6:0] address
+);
 
-// GATE CHECKS AT THE PORTS
+  import tac_top_gate_pkg::*;
+  import tac_slice_path_pkg::*;
+
+  int array = -1;
+
+  initial begin
+    automatic int slice = slice_of($sformatf("%m"));
+    automatic int bank = path_number($sformatf("%m"), "bank_arrays[", "]");
+    automatic int component = path_number($sformatf("%m"), "component_arrays[", "]");
+    if (slice >= 0 && bank inside {[0 : BANKS - 1]} && component inside {[0 : COMPONENTS - 1]}) begin
+      array = array_number(slice, bank, component);
+      arrays_found[array]++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (array >= 0 && read !== 1'b0) begin
+      array_reads[array]++;
+      array_addresses[array] = address;
+    end
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R tac_top_gate_probe top_gate_probe (.gated_clk(GCLK));
+bind fakeregfile_128x64 tac_top_array_probe top_array_probe (.clk(rclk), .read(ren_in), .address(raddr_in));
+
+// GATE AND ARRAY READ CHECKS AT THE PORTS
 // Each edge is judged at the falling edge after it. The stages of the west column and the pass-through are timed
 // exactly from the ports. A slice gate must clock at every reset edge of the slices, which follow the top's reset
-// two edges later, and at no edge that no beat or drain read can reach; the latter are judged once the result
-// beats of the edge are known.
+// two edges later, and at no edge that no beat or drain read can reach. A partial-sum array must be read at the
+// edge of every drain read of its bank and component, and otherwise only by a later product of a group on its
+// bank. Both are judged once the result beats of the edge are known.
 module tac_top_gate_tb;
 
   import tac_top_gate_pkg::*;
 
   localparam int JUDGE_LAG = 14;
+  localparam int RESULT_FIELDS = 28 * SLICES;
 
   tac_tb bench ();
 
@@ -74,16 +118,71 @@ module tac_top_gate_tb;
   bit reset_at [int];
   bit slice_reset_at [int];
   int slice_busy_at [int];
+  int beat_index_at [int];
+  bit beat_mark_at [int];
+  int drain_bank_at [int];
+  int drain_component_at [int];
+  int drain_index_at [int];
+  bit [ARRAYS-1:0] read_at [int];
+  logic [7*ARRAYS-1:0] address_at [int];
 
   int reset_edges = 0;
   int idle_edges = 0;
   int unit_edges = 0;
   int unit_pulses_seen = 0;
+  int read_edges = 0;
+  int drain_reads = 0;
+  int accumulating_reads = 0;
 
   task automatic fail(input string message);
     $display("BENCH FAIL cycle %0d: %s", bench.cycle, message);
     $error("%s", message);
   endtask
+
+  // GROUP BANKS
+  // The sequencer's decision on each beat is rebuilt from the ports. Groups take the banks in turn, from bank 0
+  // after every reset, and a beat of a later product reads its bank at edge c + 8.
+  bit group_open = 1'b0;
+  int group_bank = 0;
+  int next_bank = 0;
+  int product = 0;
+  int reading_bank_at [int];    // by beat cycle
+  int closing_bank_at [int];    // by the cycle of the group's last beat
+  int run_number = 0;
+
+  task automatic decide_beat(input int beat_cycle);
+    automatic int index = beat_index_at[beat_cycle];
+    automatic bit mark = beat_mark_at[beat_cycle];
+    if (!group_open && index == 0 && mark) begin
+      group_open = 1'b1;
+      group_bank = next_bank;
+      next_bank = 1 - next_bank;
+      product = 1;
+    end
+    if (!group_open) return;
+    if (product > 1 && product <= 128) reading_bank_at[beat_cycle] = group_bank;
+    if (index == 127) begin
+      if (mark) begin
+        closing_bank_at[beat_cycle] = group_bank;
+        group_open = 1'b0;
+      end
+      else product++;
+    end
+  endtask
+
+  // The case's result runs name the last operand beat of each beat's group.
+  function automatic int bank_of_result(input int result_cycle);
+    logic [255:0] run;
+    int runs = int'(bench.words[bench.runs_base][31:0]);
+    while (run_number < runs) begin
+      run = bench.words[bench.runs_base + 1 + run_number];
+      if (int'(run[31:0]) + int'(run[49:41]) > result_cycle) break;
+      run_number++;
+    end
+    if (run_number >= runs || int'(run[31:0]) > result_cycle) return -1;
+    if (!closing_bank_at.exists(int'(run[159:128]))) return -1;
+    return closing_bank_at[int'(run[159:128])];
+  endfunction
 
   always @(posedge bench.clk) begin
     automatic int edge_number = bench.cycle;
@@ -94,11 +193,76 @@ module tac_top_gate_tb;
     reset_at[edge_number] = bench.clk_in_reset;
     slice_reset_at[edge_number] = bench.test_mode ? !bench.rst_n
                                                   : reset_at.exists(edge_number - 2) && reset_at[edge_number - 2];
+
+    // sequencer decision on the beat of the last cycle
+    beat_index_at[edge_number] = int'(bench.op_data[112 * SLICES +: 7]);
+    beat_mark_at[edge_number] = bench.op_data[112 * SLICES + 7];
+    if (reset_at[edge_number]) begin
+      group_open = 1'b0;
+      next_bank = 0;
+    end
+    else if (was(beat_at, edge_number - 1) && !was(reset_at, edge_number - 1)) decide_beat(edge_number - 1);
+
+    // drain read of the result beat
+    if (result_at[edge_number]) begin
+      drain_bank_at[edge_number] = bank_of_result(edge_number);
+      drain_component_at[edge_number] = int'(bench.res_data[RESULT_FIELDS +: 2]);
+      drain_index_at[edge_number] = int'(bench.res_data[RESULT_FIELDS + 2 +: 7]);
+    end
   end
 
   function automatic bit was(ref bit history [int], input int edge_number);
     return history.exists(edge_number) && history[edge_number];
   endfunction
+
+  // A drain read at edge e leaves in cycle e + 11. Reads near a reset may be cancelled or left without a result
+  // beat, so those edges are not judged.
+  function automatic bit reads_judged(input int edge_number);
+    if (!was(armed_at, edge_number - 12) || !read_at.exists(edge_number)) return 1'b0;
+    for (int e = edge_number - 3; e <= edge_number + 11; e++) begin
+      if (was(reset_at, e) || was(slice_reset_at, e)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic judge_reads(input int edge_number);
+    automatic int result_cycle = edge_number + 11;
+    automatic int beat_cycle = edge_number - 8;
+    automatic int drain_bank = -1;
+    automatic int drain_component = -1;
+    automatic int reading_bank = reading_bank_at.exists(beat_cycle) ? reading_bank_at[beat_cycle] : -1;
+    if (read_edges == 0) begin
+      for (int a = 0; a < ARRAYS; a++)
+        if (arrays_found[a] != 1) fail($sformatf("%0d SRAM arrays found for array %0d", arrays_found[a], a));
+    end
+    if (was(result_at, result_cycle)) begin
+      drain_bank = drain_bank_at[result_cycle];
+      drain_component = drain_component_at[result_cycle];
+      if (drain_bank < 0) fail($sformatf("result beat in cycle %0d has no group closed at the ports", result_cycle));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int c = 0; c < COMPONENTS; c++) begin
+          automatic int array = array_number(s, b, c);
+          automatic bit read = read_at[edge_number][array];
+          automatic logic [6:0] address = address_at[edge_number][7 * array +: 7];
+          automatic bit drained = b == drain_bank && c == drain_component;
+          automatic int expected = drained ? drain_index_at[result_cycle] : beat_index_at[beat_cycle];
+          if (drained && !read)
+            fail($sformatf("slice %0d bank %0d component %0d missed its drain read at edge %0d", s, b, c, edge_number));
+          else if (read && !drained && b != reading_bank)
+            fail($sformatf("slice %0d bank %0d component %0d read at edge %0d, %s", s, b, c, edge_number,
+                           "which no drain or accumulating read of its own addresses"));
+          else if (read && address !== 7'(expected))
+            fail($sformatf("slice %0d bank %0d component %0d read index %0d at edge %0d, expected %0d", s, b, c,
+                           address, edge_number, expected));
+          else if (read && drained) drain_reads++;
+          else if (read) accumulating_reads++;
+        end
+      end
+    end
+    read_edges++;
+  endtask
 
   // A beat in port cycle c keeps the slice busy at edges c + 2 to c + 10, and a drain read whose result leaves in
   // cycle r at edges r - 12 to r - 2. One more edge is allowed on each side. Reads in flight when a reset falls
@@ -154,6 +318,16 @@ module tac_top_gate_tb;
     end
     for (int s = 0; s < SLICES; s++) slice_pulses[s] = 0;
     for (int u = 0; u < UNITS; u++) unit_pulses[u] = 0;
+
+    // partial-sum arrays
+    for (int a = 0; a < ARRAYS; a++) begin
+      read_at[edge_number][a] = array_reads[a] != 0;
+      address_at[edge_number][7 * a +: 7] = array_addresses[a];
+      array_reads[a] = 0;
+    end
+    if (reads_judged(edge_number - JUDGE_LAG)) judge_reads(edge_number - JUDGE_LAG);
+    read_at.delete(edge_number - JUDGE_LAG);
+    address_at.delete(edge_number - JUDGE_LAG);
   end
 
   // The bench's own last line must stay its verdict, so the summary comes one cycle before its end.
@@ -163,6 +337,10 @@ module tac_top_gate_tb;
                slice_gates.min()[0], slice_gates.max()[0], reset_edges, idle_edges);
       $display("CHECK west column and pass-through gates: %0d edges, %0d pulses, each as the ports time it",
                unit_edges, unit_pulses_seen);
+      if (read_edges == 0) fail("no edge was judged for its partial-sum reads");
+      $display("CHECK partial-sum reads: %0d arrays, %0d drain reads and %0d accumulating reads at %0d edges, %s",
+               ARRAYS, drain_reads, accumulating_reads, read_edges,
+               "each only on its own bank and component, at its index");
     end
   end
 
