@@ -355,7 +355,9 @@ reset of their own. The reset term clocks them during a reset, so that they
 hold defined values after it. A partial-sum SRAM is read only for an
 accumulating product after the first of its group whose read is not killed
 (edge 8), and for a drain read of its bank and component (edge *t* + 2). Its
-read enable is low at every other edge.
+read enable is low at every other edge. The slice's enable bench counts these
+reads in each slice, and the top's gate bench checks each array of every slice
+against the bank and component that the ports give each beat and drain read.
 
 Scan chains are separate for each clock domain: two in each slice, four
 ``clk`` chains and one ``ring_clk`` chain in the top, brought out in the order

@@ -374,3 +374,132 @@ Not run or still open:
   change.
 - At a release the top's three survivors still count against the design's
   bench, which catches 28 of 30 and 19 of 20, above the bars of 26 and 14.
+
+Partial-sum reads at the top
+----------------------------
+
+Run reads-1 (``signoff run signoff/tac_top.toml --only mutants -j 4`` with the
+gate bench of commit 2eab24e, 5 min 34 s on four cores) left one survivor in
+the top's control draw::
+
+    108,control,survived,,"rtl/tac_slice.v:186: 'command_component == COMPONENT' stuck at 1, in the logic of slice[4].slice_unit.bank_arrays[1].component_arrays[2].drain_read"
+
+With it, array 5 of slice 4 (bank 1, component 2) is also read at every drain
+read of components 0 and 1 of bank 1. The drain multiplexer still picks the
+right component, so no output changes, and the gate bench looked only at clock
+gates. The slice's enable bench would count the extra read, but it serves only
+the slice's own draw.
+
+The gate bench now binds a probe to every ``fakeregfile_128x64``, which takes
+its slice, bank and component from ``slice[i].slice_unit``,
+``bank_arrays[b]`` and ``component_arrays[c]`` in its own instance path. The
+bench rebuilds the bank of each group from the operand port (groups take the
+banks in turn, from bank 0 after every reset), and finds the group of each
+result beat from the case's result runs, which give the cycle of the group's
+last operand beat. At every edge *e* with no reset edge from *e* - 3 to
+*e* + 11:
+
+- a result beat in cycle *e* + 11 requires a read of the array of its group's
+  bank and of its component in every slice, at its index,
+- any other read must fall on the bank of a later product of a group whose
+  beat was on the port in cycle *e* - 8, at that beat's index.
+
+Accumulating reads that are due are not required, because the ports do not
+show an overrun's kill when it acts. The slice's enable bench counts those.
+An array that the probes do not find exactly once fails the check.
+
+We ran the bench with Verilator as sign-off builds it, on scratch copies of
+the RTL outside the repository. The gate bench of commit 2eab24e passes
+``workload``, ``groups`` and ``ring_reset`` on the copy with mutant 108's
+change in bank 1, component 2 alone. The new check fails on it and on two more
+copies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change in ``tac_slice.v``
+     - first failure (``workload``; ``groups`` fails too)
+   * - line 186, ``command_component == COMPONENT`` forced to 1 in every array
+     - ``BENCH FAIL cycle 939: slice 0 bank 0 component 1 read at edge 924, which no drain or accumulating read of its own addresses``
+   * - line 186, the same for bank 1, component 2 alone
+     - ``BENCH FAIL cycle 1323: slice 0 bank 1 component 2 read at edge 1308, ...``
+   * - line 180, ``~beat_first[7]`` left out
+     - ``BENCH FAIL cycle 553: slice 0 bank 0 component 0 read at edge 538, ...``
+
+On the RTL all ten cases pass, and the slice's enable bench still passes
+``workload`` and ``groups`` with the shared path package:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - drain reads
+     - accumulating reads
+     - edges judged
+   * - ``workload``
+     - 32,256
+     - 69,120
+     - 6,934
+   * - ``groups``
+     - 48,384
+     - 624,384
+     - 43,428
+   * - ``queue``
+     - 46,080
+     - 0
+     - 12,127
+   * - ``overrun``
+     - 251,136
+     - 322,560
+     - 63,362
+   * - ``credits``
+     - 39,168
+     - 73,728
+     - 15,845
+   * - ``limbs``
+     - 119,808
+     - 0
+     - 24,265
+   * - ``clk_reset``
+     - 24,630
+     - 39,402
+     - 9,342
+   * - ``ring_reset``
+     - 11,520
+     - 23,040
+     - 4,364
+   * - ``reset_sweep``
+     - 117,504
+     - 13,824
+     - 44,991
+   * - ``crossings``
+     - 3,138
+     - 2,304
+     - 41,014
+
+The ten runs take 10.6 s of simulation on the RTL, against 8.1 s before.
+Run reads-2 repeated the mutant check at commit 4db271b (5 min 5 s). Mutant
+108 is caught in ``ring_reset``::
+
+    BENCH FAIL cycle 2203: slice 4 bank 1 component 2 read at edge 2188, which no drain or accumulating read of its own addresses
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``tac_top`` mutants
+     - run reads-1
+     - run reads-2
+   * - all modules
+     - 30 of 30
+     - 30 of 30 (one more proved equivalent and replaced)
+   * - control logic
+     - 19 of 20
+     - 20 of 20
+   * - by the design's bench alone
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+Only the mutant check was run. The bench, coverage and gate-level checks were
+not, and the new check has run on the RTL only.
