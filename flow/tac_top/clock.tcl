@@ -146,6 +146,39 @@ foreach {clock roots} {clk clock_\[rgwe\]*_\[0-9\]* ring_clk clock_ring} {
         $clock $spine_target $east_target $west_groups]
 }
 utl::info FLW 982 "Clock pad buffers: $pads."
+
+# EARLY REGISTERS
+# The head entry's limb register (limb_select) starts a full cycle across the
+# spine, through the limb table's multiplexer, to the constant copies beside
+# each slice, whose gated clocks are not padded. Padded with its group, it
+# launched 89 ps after the copies' clock on the global routes of trial top-t1
+# (setup -5.9 ps; -35.3 ps in top-k3's sign-off). The registers named in
+# TOP_EARLY_REGISTERS are therefore taken back above their group's pad
+# buffers. Only the limb table's read follows them, and their own input comes
+# from the queue's registers one multiplexer away.
+set early 0
+set named 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::env(TOP_EARLY_REGISTERS) [string map {\\ {}} [$inst getName]]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    incr named
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [string match clock_pad* [[$driver getInst] getName]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [$net getFirstOutput]
+    }
+    if {$net ne [$iterm getNet]} {
+        $iterm disconnect
+        $iterm connect $net
+        incr early
+    }
+}
+if {!$named} {
+    utl::error FLW 984 "No register matches TOP_EARLY_REGISTERS ($::env(TOP_EARLY_REGISTERS))."
+}
+utl::info FLW 983 "Registers taken back above their pad buffers: $early of $named."
 estimate_parasitics -placement
 report_insertion
 

@@ -264,9 +264,10 @@ utl::info FLW 975 "Column gates: $trees enable and scan enable nets given buffer
 # pin of a gate loads 2 fF, so feeds of the trunk's span, with 27 gates each,
 # gave 97 ps at the gates in run top-c2, and a feed of 30 gates still gave
 # 80 ps on the global routes of trial top-t1. A feed therefore also takes at
-# most TOP_WEST_FEED_GATES gates, and the feeds and their root are of the
-# stronger TOP_WEST_FEED_BUFFER. Neither these nets nor the gates' own are
-# given to the tree builder.
+# most TOP_WEST_FEED_GATES gates. The feeds and their root are of
+# TOP_WEST_FEED_BUFFER: as BUFx24 they put the west column's registers 34 ps
+# later in trial top-t2, and its input hold missed by 18.5 ps. Neither these
+# nets nor the gates' own are given to the tree builder.
 set feed_master [[ord::get_db] findMaster $::env(TOP_WEST_FEED_BUFFER)]
 foreach side {west east} {
     set column_gates {}

@@ -103,13 +103,15 @@ export TOP_WEST_GATE_SPAN     = 24
 export TOP_WEST_GATE_CELL     = ICGx5_ASAP7_75t_L
 export TOP_WEST_FEED_SPAN     = 25
 export TOP_WEST_FEED_GATES    = 16
-export TOP_WEST_FEED_BUFFER   = BUFx24_ASAP7_75t_L
+export TOP_WEST_FEED_BUFFER   = BUFx16f_ASAP7_75t_L
 export TOP_WEST_EDGE_TOLERANCE = 3
 # The east column's gates are copied and fed in the same way, and its
 # register groups are padded to the west column's mean arrival and this
 # many ps, so that the east port registers stand near the mean of all port
 # registers, which counts the west column's.
 export TOP_EAST_LEAD          = 20
+# These registers are not padded (clock.tcl, early registers).
+export TOP_EARLY_REGISTERS    = group_seq/limb_select*
 # The copies' enable and scan enable pins hang on buffer trees of this cell
 # and fanout.
 export TOP_WEST_GATE_BUFFER   = BUFx8_ASAP7_75t_L
