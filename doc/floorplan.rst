@@ -289,23 +289,32 @@ West column
 ~~~~~~~~~~~
 
 The input registers of the operand and pass-through buses stand in the west
-column, and their minimum input delay is 0 ps from the mean clock arrival.
-A register clocked at that mean, through about 500 ps of tree with 0.95 on
-the early path and 1.113 on the late one, misses hold by about 126 ps at SS
-(run top-c2). The delay cells that would mend it do not fit the 12 um column,
-so the column's registers are clocked ahead of the mean instead:
+column, and their minimum input delay is 0 ps from the mean clock arrival of
+the port registers. A register clocked at that mean, through about 500 ps
+of tree with 0.95 on the early path and 1.113 on the late one, misses hold
+by about 126 ps at SS (run top-c2). The column therefore gets a clock of its
+own, which is not padded to the rest of the top:
 
-- Each clock gate of the column is copied, and each copy (an ICGx4) drives at
-  most 16 registers directly, taken in order of height. The copies have the
-  gate's own inputs.
+- Each clock gate of the column is copied, and each copy (an ICGx4) drives
+  at most 16 registers directly, taken in order of height and within 24 um
+  of each other. The copies have the gate's own inputs.
 - The copies are fed by a root in the column at the spine, driven from the
-  nearest tap, and one buffer for each 25 um of the column.
-- Their registers are not padded to the rest of the top.
+  nearest tap, and one BUFx16f for each 25 um of the column.
+- The east column's gates are copied and fed in the same way.
 
-The column's registers then arrive about 100 ps ahead of the mean, which the
-sign-off configuration lists as a clock offset for pin timing. Paths out of
-the column run to the slices and the east column over long wires, so they
-keep their hold. Setup at the inputs gains the same 100 ps.
+The lead that the column keeps over the mean follows from the east column.
+Sign-off takes the port-skew bound (45.5 ps) from the mean of all port
+registers, the west column's 1,218 included. The east column's 748 judged
+registers are padded to the west column's mean plus a lead of
+``TOP_EAST_LEAD`` (20 ps), so the mean of all port registers lies
+20 x 748 / 1,966 = 7.6 ps after the west column's mean, and the east column
+12.4 ps after the mean. A larger east lead would move the west column's lead
+by only 0.38 ps for each ps, while the east column's spread of about 45 ps
+already uses most of the bound. The column therefore leads the mean by
+about 8 to 15 ps, and its input hold is met by hold buffers in the column:
++11.5 ps on the global routes of trial top-t1, whose column registers
+averaged 387.6 ps against a mean of 401.0 ps. The sign-off configuration
+still lists the column's registers as a clock offset for pin timing.
 
 .. list-table::
    :header-rows: 1

@@ -262,13 +262,11 @@ utl::info FLW 975 "Column gates: $trees enable and scan enable nets given buffer
 # tap, and one buffer for each stretch of at most TOP_WEST_FEED_SPAN of the
 # column, which drives the clock pins of the gates in that stretch. A clock
 # pin of a gate loads 2 fF, so feeds of the trunk's span, with 27 gates each,
-# gave 97 ps at the gates in run top-c2, and a feed of 30 gates still gave
-# 80 ps on the global routes of trial top-t1. A feed therefore also takes at
-# most TOP_WEST_FEED_GATES gates. The feeds and their root are of
-# TOP_WEST_FEED_BUFFER: as BUFx24 they put the west column's registers 34 ps
-# later in trial top-t2, and its input hold missed by 18.5 ps. Neither these
-# nets nor the gates' own are given to the tree builder.
-set feed_master [[ord::get_db] findMaster $::env(TOP_WEST_FEED_BUFFER)]
+# gave 97 ps at the gates in run top-c2. A feed of 30 gates still reads 80 ps
+# on the global routes (trial top-t1), but feeds of at most 16 gates put the
+# west column 28 to 34 ps later (trials top-t2 and top-t3), which cost the
+# paths that leave the column up to 70 ps of setup. Neither these nets nor
+# the gates' own are given to the tree builder.
 foreach side {west east} {
     set column_gates {}
     foreach inst [$block getInsts] {
@@ -297,29 +295,25 @@ foreach side {west east} {
     set low [lindex $column_gates 0 2]
     set high [lindex $column_gates end 2]
     set feed_span [expr {round($::env(TOP_WEST_FEED_SPAN) * $dbu)}]
-    set feed_gates $::env(TOP_WEST_FEED_GATES)
-    set groups {}
-    set group {}
-    foreach gate $column_gates {
-        if {[llength $group] && ([llength $group] >= $feed_gates || [lindex $gate 2] - [lindex $group 0 2] > $feed_span)} {
-            lappend groups $group
-            set group {}
+    set feeds [expr {max(1, int(ceil(double($high - $low) / $feed_span)))}]
+    set column_root [add_buffer $master clock_${side}_$nearest $feed_x $spine_y $tap($nearest)]
+    for {set feed 0} {$feed < $feeds} {incr feed} {
+        set bottom [expr {$low + $feed * ($high - $low) / $feeds}]
+        set top [expr {$low + ($feed + 1) * ($high - $low) / $feeds}]
+        set group {}
+        foreach gate $column_gates {
+            set y [lindex $gate 2]
+            if {$y >= $bottom && ($y < $top || ($feed == $feeds - 1 && $y <= $top))} { lappend group $gate }
         }
-        lappend group $gate
-    }
-    lappend groups $group
-    set column_root [add_buffer $feed_master clock_${side}_$nearest $feed_x $spine_y $tap($nearest)]
-    set feed 0
-    foreach group $groups {
+        if {![llength $group]} continue
         set feed_y [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 2}]] / [llength $group]}]
-        set net [add_buffer $feed_master clock_feed_${side}_$feed $feed_x $feed_y $column_root]
+        set net [add_buffer $master clock_feed_${side}_$feed $feed_x $feed_y $column_root]
         foreach gate $group {
             [lindex $gate 0] disconnect
             [lindex $gate 0] connect $net
         }
-        incr feed
     }
-    utl::info FLW 974 [format "%s column gates: %d gates on %d feeds from tap %d." $side [llength $column_gates] $feed $nearest]
+    utl::info FLW 974 [format "%s column gates: %d gates on %d feeds from tap %d." $side [llength $column_gates] $feeds $nearest]
 }
 
 # RING CLOCK

@@ -94,16 +94,12 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export TOP_CLOCK_PAD          = BUFx2_ASAP7_75t_R
 # Each clock gate of the west column is copied, as this cell, so that no copy
 # drives more than this many registers or registers further apart in height
-# than the span in um. The copies are fed by a buffer of the feed cell for
-# each stretch of the column of this length in um, or this many gates
-# (clock_trunk.tcl). The copy cell is the LVT ICGx5, whose clock output at SS
-# is 34 ps into 11.5 fF against 48 ps for the RVT ICGx4.
+# than the span in um, and the copies are fed by a buffer for
+# each stretch of the column of this length in um (clock_trunk.tcl).
 export TOP_WEST_GATE_SINKS    = 16
 export TOP_WEST_GATE_SPAN     = 24
-export TOP_WEST_GATE_CELL     = ICGx5_ASAP7_75t_L
+export TOP_WEST_GATE_CELL     = ICGx4_ASAP7_75t_R
 export TOP_WEST_FEED_SPAN     = 25
-export TOP_WEST_FEED_GATES    = 16
-export TOP_WEST_FEED_BUFFER   = BUFx16f_ASAP7_75t_L
 export TOP_WEST_EDGE_TOLERANCE = 3
 # The east column's gates are copied and fed in the same way, and its
 # register groups are padded to the west column's mean arrival and this
@@ -134,6 +130,11 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
+# Both global routes assign layers by resistance. The long nets out of the
+# west column (operand valid to the spine, the pass-through to the east
+# column) missed setup by up to 72 ps on the global routes without it
+# (trials top-t2 and top-t3), and by none with it (top-t1).
+export ENABLE_RESISTANCE_AWARE = 1
 
 # FINISHING
 # The slice's GDS comes from the project Makefile. Its SRAMs have no layout.
