@@ -73,13 +73,27 @@ Results on the global routes
      - 0 of 748
      - 533.2 ps
 
+   * - top-t3 (top-t2 with BUFx16f feeds, ``limb_select`` unpadded)
+     - -71.6 ps (16), ``beat_valid`` to the spine and the pass-through
+     - +21.2 ps
+     - 4,881
+     - 124 (worst 106.3 ps)
+     - 0 of 748
+     - 536.4 ps
+
 The clock pin counts are read on the global routes, which ran about half
 again above the routed figures in top-k3 (1,668 against 1,122).
 
 Top-t2's feeds of BUFx24 put the west column's registers 34 ps later
 (mean 421.2 ps against 387.6 ps), which cost the paths that leave the
-column their setup and its inputs their hold. Top-t3 goes back to BUFx16f
-feeds and keeps the limit of 16 gates.
+column their setup and its inputs their hold. Top-t3 went back to BUFx16f
+feeds and kept the limit of 16 gates, and its column was still 28 ps later
+(415.4 ps). Top-t2 and top-t3 were also routed without resistance-aware
+layer assignment, and their long nets out of the west column missed setup
+by up to 72 ps, where top-t1 had none. The flow therefore keeps top-t1's
+column feeds and ICGx4 copies, with resistance-aware global routing and the
+limb registers unpadded (commit 6201147), and the clock pins of the column
+feeds stay open.
 
 Slews
 -----
