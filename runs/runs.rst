@@ -464,6 +464,33 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - 37,734 cells
+   * - top-t1
+     - 4bd595d, trial
+     - on the slice of clean-1 and its corrected models: gate copies within 24 um, clock estimates on M4 and M5, resistance-aware global routing; to global routing and its repair
+     - -5.9 (global route, functional constraints)
+     - -21
+     - +11.5
+     - 0
+     - --
+     - --
+   * - top-t2
+     - 73769fa, trial
+     - top-t1 with ICGx5 copies and feeds of 16 gates on BUFx24, without resistance-aware routing; to global routing and its repair
+     - -29.0 (global route, functional constraints)
+     - -70
+     - -18.5
+     - 0
+     - --
+     - --
+   * - top-t3
+     - 3c19a38, trial
+     - top-t2 with BUFx16f feeds and the limb registers unpadded; to global routing and its repair
+     - -71.6 (global route, functional constraints)
+     - -590
+     - +21.2
+     - 0
+     - --
+     - --
 
 Records of the runs that decided something:
 
@@ -486,5 +513,6 @@ Records of the runs that decided something:
 - ``instance_count.rst``: the placed instances of run clean-1 by kind and stage, against the planned size.
 - ``top_fourth_route.rst``: the top's RTL and flow changes after clean-1, the runs that stopped, the routed and signed-off run top-s6e, and the clock trials at global routing.
 - ``slice_reproducibility.rst``: why run clean-1 did not reproduce slice-s5, the first stage that differs and the floorplan stamp that missed the clock tree's margins.
-- ``handoff_reports.rst``: the hand-off views of run clean-1, the derates their timing models lacked, the top's slice models that miss the cut resistance, and excerpts of the transition and trunk-layer reports.
+- ``handoff_reports.rst``: the hand-off views of run clean-1, the derates their timing models lacked, the top's slice models that held no wire delay, and excerpts of the transition and trunk-layer reports.
 - ``slice_eco_incremental.rst``: the slice's forked clock roots, trunk rule and registers off trunk nets, and the ECO stage that routes only what it changes.
+- ``top_fifth_route.rst``: the slice models without wires, the column gates' clock trials top-t1 to top-t3, and why the long buses' slews did not move.
