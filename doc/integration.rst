@@ -13,8 +13,8 @@ accepts six tensor coefficients per cycle on ``clk`` (1.1 GHz).
 These notes give what integration receives and what it must provide. The
 ports, fields, protocols and latencies are specified in the interface note,
 and the behaviour behind them in the design plan. Figures are from run
-clean-1, ``make signoff`` from a clean checkout of commit af7e110, and
-``make views`` after it. Figures that involve the SRAM rest on its
+clean-2, ``make signoff`` from a clean checkout of commit be35d9f (release
+1.0), and ``make views`` after it. Figures that involve the SRAM rest on its
 typical-only model and are estimates.
 
 Views
@@ -159,23 +159,24 @@ slices' netlists and parasitics:
      - range (ps)
      - mean (ps)
    * - slices of the first and second columns
-     - 421 to 563
-     - 500 to 515
+     - 470 to 586
+     - 510 to 521
    * - slices of the third column
-     - 476 to 605
-     - 555 to 557
+     - 539 to 643
+     - 578
    * - top
-     - 303 to 653
-     - 518
+     - 331 to 531
+     - 457
 
-The port budgets count from the mean clock arrival at the top's registers,
-not from the ``clk`` pin, so that the insertion cancels for setup. The
-chip's clock tree must therefore clock a neighbour's launching or capturing
-register at the same time as that mean. With sign-off's derates the mean
-is 466.1 ps after the ``clk`` pin at SS, 342.5 ps at TT, 279.9 ps at FF and
-286.9 ps at FF with aged clock cells. For ``ring_clk`` it is 246.9, 187.0
-and 156.6 ps. The timing models give the same relation without derates,
-referred to the pin:
+The port budgets count from the mean clock arrival at the top's port
+registers, not from the ``clk`` pin, so that the insertion cancels for
+setup. The chip's clock tree must therefore clock a neighbour's launching or
+capturing register at the same time as that mean. With sign-off's derates
+the mean is 414.7 ps after the ``clk`` pin at SS, 304.1 ps at TT, 248.5 ps
+at FF and 254.6 ps at FF with aged clock cells. For ``ring_clk`` it is
+239.7, 179.1 and 148.4 ps. The timing models give the relation to the pin,
+with the grade's derates of their corner, at the tables' smallest input
+slew and, for outputs, at 10 fF:
 
 .. list-table::
    :header-rows: 1
@@ -184,59 +185,61 @@ referred to the pin:
    * - ports, SS model
      - setup (ps)
      - hold (ps)
-     - clock to output at 10 fF (ps)
+     - clock to output (ps)
    * - ``op_valid``, ``op_data``
-     - -173 to -23
-     - 135 to 215
+     - -257 to 29
+     - 216 to 341
      -
    * - ``pt_in_valid``, ``pt_in_data``
-     - -198 to -39
-     - 135 to 234
+     - -250 to -34
+     - 216 to 342
      -
    * - ``res_credit``
-     - -137 to -90
-     - 137 to 178
+     - -218 to -196
+     - 298 to 313
      -
    * - ``ks_ready``
-     - -109 to -94
-     - 246 to 253
+     - -118 to -116
+     - 330 to 356
      -
    * - ``pt_out_valid``, ``pt_out_data``
      -
      -
-     - 441 to 642
+     - 575 to 820
    * - ``res_valid``, ``res_data``
      -
      -
-     - 449 to 491
+     - 566 to 721
    * - ``ks_valid``, ``ks_data``
      -
      -
-     - 449 to 505
+     - 575 to 624
    * - ``ring_in_*``, on ``ring_clk``
-     - -18 to 72
-     - 31 to 83
+     - -34 to 98
+     - 67 to 146
      -
    * - ``ring_out_*``, on ``ring_clk``
      -
      -
-     - 298 to 350
+     - 505 to 559
 
-At FF the input holds are 84 to 151 ps and the clock-to-output delays 249 to
-347 ps.
+At FF the input holds are 135 to 233 ps and the clock-to-output delays 335
+to 451 ps.
 
-The west column's input registers are clocked ahead of the mean on purpose.
-Their minimum input delay of 0 ps from the mean would otherwise miss hold
-behind the tree's late derate (by 126 ps at SS in run top-c2), and the column
-has no room for hold cells (floorplan note, section West column). In run
-clean-1 these registers clock 273 to 368 ps after the pin at SS, against the
-mean of 466 ps, and the east column's output registers 498 to 546 ps. The
-NTT cluster must then guarantee a minimum input delay of 0 ps from the mean
-arrival at every corner on ``op_*`` and ``pt_in_*``. With that, hold at the
-west inputs is met by 57.1 ps at SS and by 11.4 ps at FF with aged clock
-cells, so the cluster's own hold budget must not count on more. ``res_credit``
-is met by 2.6 ps there. ``ks_ready`` misses hold by 31.3 ps with a 0 ps
-minimum delay (see `Open at this release`_).
+The west column's input registers are clocked through their own gate
+copies, unpadded. Their minimum input delay of 0 ps from the mean would
+otherwise miss hold behind the tree's late derate (by 126 ps at SS in run
+top-c2). The east column is padded to the west column's mean and 20 ps, so
+the mean of all port registers lies only some 8 to 15 ps after the west
+column's registers, and their hold is met by hold cells in the column
+(floorplan note, section West column). The NTT cluster must guarantee a
+minimum input delay of 0 ps from the mean arrival at every corner on
+``op_*`` and ``pt_in_*``. With that, hold at the west inputs is met in run
+clean-2's sign-off at every corner. At the east edge, ``res_credit`` misses
+hold by 5.0 ps at FF with aged clock cells, and ``ks_ready`` by 4.5 ps at
+SS and 25.4 ps at FF with aged clock cells, with a 0 ps minimum delay, so the
+key-switch engine must give it a minimum delay of at least 26 ps until this
+is repaired (see `Open at this release`_).
 
 Interfaces
 ----------
@@ -363,7 +366,7 @@ Power
 -----
 
 Power on the sustained workload at TT and 1.1 GHz, from sign-off in run
-clean-1, without glitch power (estimates):
+clean-2, without glitch power (estimates):
 
 .. list-table::
    :header-rows: 1
@@ -373,13 +376,13 @@ clean-1, without glitch power (estimates):
      - power (mW)
      - of it SRAM (mW)
    * - one slice
-     - 74.0
+     - 74.5
      - 48.4
-   * - one block: six slices and the top's own 21.7 mW
-     - 465.6
+   * - one block: six slices and the top's own 21.1 mW
+     - 467.8
      - 290.6
    * - four blocks
-     - 1,862
+     - 1,871
      - 1,162
 
 The block draws about 3.9 W/mm2 over its die. The SRAM has only a typical
@@ -397,25 +400,27 @@ the SRAM's 8.1 mW from its Liberty view, not the 2 mW of the specification.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - static IR drop (run clean-1)
+   * - static IR drop (run clean-2)
      - limit
      - VDD
      - VSS
    * - slice, sign-off
      - 1.0%
-     - 0.47%
-     - 0.50%
+     - 0.64%
+     - 0.60%
    * - top, sign-off (each slice's current on one node)
      - 2.0%
-     - 5.79%
-     - 9.67%
+     - 5.82%
+     - 6.35%
    * - top, ``make ir-top`` (slice current spread over its supply vias)
      - 2.0%
-     - 2.07%
-     - 9.70%
+     - 2.16%
+     - 2.24%
 
-The VSS figure comes from the spine's first row, whose rail reaches no M5
-strap. It is a fault of the top's grid and is open.
+Sign-off's top figures rest on its model of a slice as one current source
+at its centre node. Spread over the slice's supply vias, the worst node of
+both rails is a repeater in the first channel (172.9 um, 181.2 um). The
+channels' grid has not been strengthened, and this is open.
 
 Test
 ----
@@ -438,7 +443,7 @@ of the reset synchronizers are not scanned.
      - ``clk``
    * - ``scan_*[12]`` to ``scan_*[15]``
      - the top's ``clk`` chains
-     - 1,536, 1,537, 1,537, 1,537
+     - 1,657, 1,658, 1,657, 1,658
      - ``clk``
    * - ``scan_*[16]``
      - the ring node's chain
@@ -446,41 +451,43 @@ of the reset synchronizers are not scanned.
      - ``ring_clk``
 
 Every scan flip-flop passes its inverted output (QN) to the next, so a chain
-of odd length inverts: the first chain of each slice and the top's chains 13
-to 15. A tester must expect the data at ``scan_out`` inverted on those.
+of odd length inverts: the first chain of each slice and the top's chains 12
+and 14. A tester must expect the data at ``scan_out`` inverted on those.
 
 In shift mode ``scan_en`` and ``test_mode`` are high, both resets are held
 high, and both clocks run at 100 MHz, so the longest chain loads in 2,028
 shifts (20.3 us). ``scan_en`` also enables every clock gate. ``test_mode``
 passes the reset ports straight to the internal resets, which then act in
 the cycle in which the port is low. A shift simulation through every chain
-of both levels passes on run clean-1 (``make scan-slice``, ``make
+of both levels passes on run clean-2 (``make scan-slice``, ``make
 scan-top``). The repository generates no test patterns.
 
 Open at this release
 --------------------
 
-The block is not signed off. Both levels' sign-off ends OPEN in run clean-1
-(commit af7e110), and these items are open:
+The block is not signed off. Both levels' sign-off ends OPEN in run clean-2
+(commit be35d9f, release 1.0), and these items are open:
 
-- setup at SS misses by 168.6 ps (the reset into the west column, the
-  pass-through, the drain control into the slices), and by 37.9 ps on
-  ``op_valid``, 17.0 ps on ``pt_in_valid`` and 6.2 ps on ``ks_ready``
-- hold misses by 33.9 ps at SS and 65.8 ps at FF with aged clock cells inside
-  the top, and on ``ks_ready`` by 31.3 ps, so the key-switch engine must
-  give it a minimum delay of at least 32 ps until this is repaired
-- 5,127 pins of the top and 35 of each slice over 80 ps at SS
-- clock transition over 50 ps at SS on 370 pins of the top and 38 of each
-  slice, 11 of the top's 13 trunk nets partly below M6, and 4 of the slice's
-  177 with less than 90% of their wire on M4 and M5
-- insertion 652.8 ps at SS for the latest register, against 600 ps
-- port skew of the east column against the mean (599 of 752 port registers
-  more than 45.5 ps from it)
-- IR drop of the top, 2.07% on VDD and 9.70% on VSS with the slice current
-  spread
-- LVS wells of the slices counted as untapped at the top (a fault of the
-  sign-off command's model of a hardened block, the slice's own LVS passes)
+- setup at SS misses by 83.1 ps on 96 endpoints in the top, most of them the
+  copies of the drain's modulus and Barrett constant read from the limb
+  table, and by 24.5 ps inside the slices in flat timing
+- hold misses on ``ks_ready`` by 4.5 ps at SS and 25.4 ps at FF with aged
+  clock cells, so the key-switch engine must give it a minimum delay of at
+  least 26 ps until this is repaired; at FF with aged clock cells also on
+  ``res_credit`` (5.0 ps), on ``scan_in`` into a slice and on scan shifts
+  inside the top, and by 5.8 ps inside the slices in flat timing
+- 6,234 pins of the top and 26 of each slice over 80 ps at SS, 279 of the
+  top's over the Liberty's own 320 ps
+- clock transition over 50 ps at SS on 585 pins of the top and 3 of each
+  slice, 5 of the top's 13 trunk nets with some wire below M6 (2.7% of the
+  trunk wire), and 1 trunk and 1 leaf net of the slice off M4 and M5
+- insertion 643.1 ps at SS for the latest register, against 600 ps
+- port skew: 2 of the top's 753 port registers and 87 of each slice's 312
+  more than 45.5 ps from the mean
+- IR drop of the top, 2.16% on VDD and 2.24% on VSS with the slice current
+  spread over its supply vias (sign-off's own model reads 5.82% and 6.35%)
+- the top's Liberty views time the slices' scan outputs 72 ps later than
+  the top's sign-off, which reads slice models without derates
+- LVS of the top counts the slices' own row wells as untapped
 
-The full list, with the cause of each, stands in the sign-off configuration's
-open items and in the README. These figures will change with the next
-clean-checkout run.
+Each stands in ``signoff/pending`` with its cause.

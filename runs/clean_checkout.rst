@@ -1,5 +1,128 @@
-Sign-off from a clean checkout (run clean-1)
-============================================
+Sign-off from a clean checkout
+==============================
+
+Run clean-2 (release 1.0)
+-------------------------
+
+``make signoff`` and then ``make views`` on a fresh clone with an empty
+build folder. The slice's stages ran first, at commit b20fedd, under ``make
+signoff-slice`` on eight threads (``NUM_CORES=8``). Its sign-off run was
+stopped once the slice's GDS was written, the clone was brought to commit
+be35d9f, whose changes after b20fedd touch no input of the slice's stages
+(the top's flow, the testbench, documents), and ``make signoff NUM_CORES=8
+TOP_CORES=12`` then found the slice's stages up to date by their content,
+signed the slice off, built the top from synthesis to GDS and signed it off,
+and ran the project's own checks. Trials at global routing shared the
+machine during the slice's stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - slice, synthesis to GDS on eight threads (detailed routing 46 min, ECO stage 62 min; global-route trials of the top shared the machine)
+     - 2 h 14 min
+   * - slice sign-off
+     - 6 min
+   * - slice views, top synthesis to GDS on twelve threads (global routing 14 min, repair and second global route 5 min, detailed routing 29 min, 0 violations)
+     - 1 h 7 min
+   * - top sign-off
+     - 15 min
+   * - own checks (floorplan, scan, SLVT, clock, flat timing, IR, four-state reset)
+     - 21 min
+   * - ``make signoff`` at be35d9f in all, the slice's stages already built
+     - 1 h 49 min
+   * - ``make views`` after it, beside the own checks (views and their checks)
+     - 23 min
+
+Verdicts. In the ``make signoff`` run the slice ended FAIL on its port skew,
+which had no pending row, and the top FAIL on its record only, since its
+figures had moved from run top-s6e's. With the pending rows brought to this
+run (commit 016e0fa), ``signoff run --record`` on the same build folder ended
+SLICE_VERDICT for the slice and TOP_VERDICT for the top, and recorded both
+levels' figures. ``make views`` wrote every view, and its checks passed but
+for the top's Liberty on the slices' twelve scan outputs (72 ps later than
+sign-off, see the hand-off record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice figure
+     - run clean-2
+     - run clean-1
+   * - setup, hold (ps)
+     - +5.7, +9.9 (FF, aged clock cells)
+     - +4.1, +3.7
+   * - slew pins over 80 ps at SS (worst)
+     - 26 (125.0 ps)
+     - 35 (148.0 ps)
+   * - port skew at SS (limit 45.5 ps)
+     - 60.3 ps, 87 of 312 registers over
+     - 41.2 ps
+   * - clock pin slew at TT (sign-off)
+     - 25.9 ps
+     - 24.0 ps
+   * - placed cells, utilization routed
+     - 47,216, 57.9%
+     - 47,156, 57.7%
+   * - power at TT, IR drop
+     - 74.46 mW, 0.64%
+     - 73.98 mW, 0.50%
+   * - SLVT share (own check)
+     - 2.56%
+     - 2.24%
+   * - clock transition over 50 ps at SS (own check)
+     - 3 pins, worst 53.4 ps
+     - 38 pins, worst 92.2 ps
+   * - trunk-layer check (own)
+     - 1 trunk net, 1 leaf net
+     - 4 trunk nets, 5 leaf nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - top figure
+     - run clean-2
+     - run top-s6e (e14b64e)
+   * - setup at SS (endpoints)
+     - -83.1 ps (96)
+     - -25.4 ps (31)
+   * - hold at SS, at FF with aged clock cells
+     - -4.5, -25.4 ps
+     - -43.6, -42.9 ps
+   * - slew pins over 80 ps at SS (worst)
+     - 6,234 (661.8 ps)
+     - 4,893 (489.7 ps)
+   * - port registers off the mean by more than 45.5 ps
+     - 2 of 753
+     - 343 of 753
+   * - IR drop, VDD and VSS (sign-off; ``make ir-top``)
+     - 5.82%, 6.35%; 2.16%, 2.24%
+     - 5.79%, 6.31%; 1.95%, 2.10%
+   * - placed cells, power
+     - 37,255, 467.8 mW
+     - 36,148, 463.7 mW
+   * - flat timing setup (top, into the slices), latest register
+     - -83.4, -24.5 ps, 643.1 ps
+     - -27.0, +5.1 ps, 609.5 ps
+   * - clock pins over 50 ps at SS, trunk nets with wire below M6
+     - 585, 5 of 13
+     - 311, 11 of 13
+
+Run top-s6e's sign-off read slice models without wire delay, so its top
+figures are not fully comparable. The east column, now padded to the west
+column's mean, brought the port skew and ``ks_ready``'s hold at SS within
+reach. The top's setup is worse: the limb table's read into the far
+constant copies lost 58 ps between global and detailed routing, and the
+west column's valid into the sequencer's slice copies now misses too. The
+slice's forked clock tree mended its clock pins and trunk nets but costs its
+port skew one buffer stage. The record of trials top-t1 to top-t3 gives
+the causes.
+
+.. image:: top_routed_clean2.png
+
+Run clean-1
+-----------
 
 ``make signoff`` and then ``make views`` on a fresh clone of commit af7e110
 with an empty build folder: both levels from their sources to GDS, the
@@ -32,7 +155,7 @@ corners, netlist, SPEF and SDC of both levels into ``build/views``, and its
 view checks passed.
 
 Verdicts
---------
+~~~~~~~~
 
 The slice's sign-off in this run ended FAIL on one item only: its port skew
 now passes (41.2 ps against 45.5 ps), so the pending row kept for it from
@@ -48,7 +171,7 @@ the same build folder ended OPEN (ir, lvs, slack, clocks, electrical and
 levels open, 24 checks passed) and recorded the top's figures.
 
 Slice
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +213,7 @@ floorplan, whose setup repair in that folder still ran with the clock tree's
 earlier margins. The record "Slice reproducibility" traces it.
 
 Top
----
+~~~
 
 .. list-table::
    :header-rows: 1

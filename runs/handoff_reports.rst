@@ -1,5 +1,97 @@
-Hand-off views and reports of run clean-1
-=========================================
+Hand-off views and reports
+==========================
+
+Release 1.0 (run clean-2)
+-------------------------
+
+``make views NUM_CORES=4 TOP_CORES=4`` ran on run clean-2's build folder
+once both levels were routed and signed off, beside the project's own
+checks, and took 23 min. It wrote every view of both levels into
+``build/views`` and the transition and trunk-layer reports into
+``build/views/LEVEL/reports``. The top's slice models, which its flow and
+sign-off read, now carry the routed slice's wires (commit b20fedd). Every
+view check passes but the top's Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - tolerance (ps)
+     - outputs off
+     - inputs off
+     - verdict
+   * - ``tac_slice_slow``, ``_fast``, ``_typical``, ``_fast_aged``
+     - 34.7, 14.2, 16.3, 19.8
+     - 0 of 31
+     - 0
+     - pass
+   * - ``tac_top_slow``, ``_fast``, ``_typical``, ``_fast_aged``
+     - 44.7, 18.4, 21.2, 26.8
+     - 12 of 753 (``scan_out[0]`` to ``[11]``, +72.5 ps at SS)
+     - 0 of 1,236
+     - FAIL
+
+The twelve outputs are the slices' scan outputs, whose paths lie almost
+wholly inside a slice. The top's view reads the slices' hand-off models,
+which carry the grade's derates as annotated delays. The top's sign-off
+reads the flow's slice models, which carry none, and its arrival at these
+outputs comes out 72.5 ps earlier at SS (958.1 ps against 1,030.6 ps), about
+the grade's late derate on the part of the path inside the slice. Paths
+through a slice are therefore timed optimistically in the top's sign-off.
+Flat timing, which derates every cell of both netlists, is the reference
+for them until the flow's models carry the derates too. The mechanism in
+sign-off was not traced further.
+
+Transition report (excerpt)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``build/views/LEVEL/reports/transition.rpt``; the three modes give the same
+figures. Clock limit 50 ps and data limit 80 ps at SS; the Liberty's own
+limit is 320 ps on every cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - clock pins, worst (ps), over 50
+     - data pins, worst (ps), over 80
+     - over the Liberty's limit
+   * - slice, SS
+     - 5,026, 53.4, 3
+     - 139,300, 124.9, 26
+     - 0
+   * - slice, TT / FF
+     - 49.3 / 48.3
+     - 113.8 / 108.4
+     - 0 / 0
+   * - top, SS
+     - 8,466, 97.1, 585
+     - 100,616, 661.8, 6,218
+     - 279 data pins
+   * - top, TT / FF
+     - 93.4 / 92.5
+     - 644.4 / 636.8
+     - 245 / 225 data pins
+
+Trunk-layer report (excerpt)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``build/views/LEVEL/reports/trunk_layers.rpt``; it reads the layout only.
+
+::
+
+    tac_slice trunk nets, 213, at least 90% of the wire beyond the stubs on M4, M5:
+      wire of all 213 trunk nets: M2 51.5, M3 184.8, M4 3272.7, M5 3083.0 um (3.6% below M4, stubs included)
+      FAIL  75.3%  trunk   52.0  stubs   7.0  off   17.1 um    4 loads  clock_split_net_43
+    tac_slice leaf nets, 548: M2 3246.2, M3 3240.9, M4 398.0, M5 28.2 um (93.8% below M4)
+      FAIL  21.8%  trunk    6.5  stubs   4.8  off   23.4 um    2 loads  clock_split_net_47
+    tac_top trunk nets, 13, all wire beyond the stubs on M6, M7:
+      wire of all 13 trunk nets: M2 1.6, M3 3.6, M4 5.6, M5 10.7, M6 564.3, M7 207.5 um (2.7% below M6, stubs included)
+      FAIL  36.6%  trunk    0.5  stubs   2.1  off    0.9 um    1 loads  clk
+      FAIL  91.3%  trunk   25.9  stubs   2.4  off    2.5 um    1 loads  clock_arm_1_2
+
+Run clean-1
+-----------
 
 ``make views TOP_CORES=2 NUM_CORES=2`` ran on a copy of run clean-1's build
 folder (both levels routed and signed off at af7e110), from this branch. The
@@ -25,7 +117,7 @@ unchecked, so ``make views`` no longer starts the flow.
      - 1 min 51 s
 
 Derates in the timing models
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first slice models came out 43 ps faster than sign-off on the outputs
 and 50 to 70 ps short on the input setup arcs, and the fast and fast-aged
@@ -39,7 +131,7 @@ ports, the slices' own arcs, and 513 clock-tree buffers whose names carry an
 escaped slash and bracket, which the SDF reader does not find (open).
 
 Liberty against sign-off
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Largest differences, model less sign-off, in ps (outputs: arrival; inputs:
 setup against sign-off's requirement, for the ports that sign-off lists).
@@ -100,7 +192,7 @@ back (commit b20fedd), and the next top run is balanced to the corrected
 models.
 
 Transition report (excerpt)
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``build/views/LEVEL/reports/transition.rpt``; the three modes give the same
 figures. Clock limit 50 ps and data limit 80 ps at SS; the Liberty's own
@@ -141,7 +233,7 @@ little differently. Histogram of the slice's data pins at SS:
     40729    69896    28504    194      14       16       2        0        0
 
 Trunk-layer report (excerpt)
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``build/views/LEVEL/reports/trunk_layers.rpt``; it reads the layout only.
 
@@ -160,7 +252,7 @@ and its trunk rule on 4 trunk and 5 leaf nets, the top's on 371 clock pins
 and 11 of 13 trunk nets. The top's trunk carries no M7 at all.
 
 Checks seen to fail
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +283,7 @@ Checks seen to fail
      - FAIL, as above
 
 Not checked
------------
+~~~~~~~~~~~
 
 - Hold arcs of the models are not compared with sign-off, and only the input
   ports that start an endpoint's worst path in sign-off are compared.

@@ -491,6 +491,24 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - --
      - --
+   * - clean-2
+     - b20fedd (slice), be35d9f (top)
+     - ``make signoff`` from a clean checkout, both levels to GDS and signed off (release 1.0); slice
+     - +5.7 (sign-off)
+     - 0
+     - +9.9 (FF aged)
+     - 0
+     - 0
+     - 6,327.3 cells + 1,685.4 SRAM
+   * - clean-2
+     - be35d9f
+     - top of the same run, routed (0 violations), GDS, sign-off
+     - -83.1 (sign-off)
+     - -2,812
+     - -4.5 (SS), -25.4 (FF aged)
+     - 0
+     - 0
+     - 6,203.7 cells + six slices
 
 Records of the runs that decided something:
 

@@ -114,3 +114,29 @@ tried on top-t1's databases and dropped:
 A design repair on the global routes, which reads each net on its own
 layers, had not finished after 25 minutes on top-t1 and was stopped as
 well. The slews stay open with this cause.
+
+Run clean-2
+-----------
+
+The flow of commit be35d9f (top-t1's clock structure, the limb registers
+unpadded, resistance-aware global routing) was built from a clean checkout
+as run clean-2 (``clean_checkout.rst``). On its global routes it read setup
+-12.5 ps (``limb_select`` to the constant copies, now launched at 412 ps),
+hold -13.4 ps at the west inputs and 0 of 748 port registers off the mean.
+Detailed routing took 29 minutes with 0 violations. Sign-off then read:
+
+::
+
+    fail setup/func/SS: -0.083058 ns (at least 0), group_seq/limb_select[1]$_DFF_P_/QN to
+         group_seq/slice_copy[2].q_copy[10]$_DFF_P_/D; 96 of 15394 endpoints miss
+    fail hold/func_aged/FF: -0.025398 ns (at least 0), ks_ready to ks_queue/visible_count[0]$_SDFF_PP0_/D
+    fail port_skew/func/SS/clk: 0.067611 ns (at most 0.04545),
+         group_seq/slice_copy[1].read_kill_copy$_SDFF_PP0_/CLK at 0.4823, mean 0.4147; 2 of 753 port registers over
+
+The table's read lost 58 ps from the global to the detailed routes. Its
+data path is 944 ps at SS: 145 ps of repeated wire from the sequencer to the
+table, 570 ps through the 32-to-1 multiplexer, and 155 ps on to the copies
+beside slices 2 and 5. Unpadding the launch was worth 65 ps; the rest needs
+the register beside the table or a read one cycle ahead, which were not
+tried here. The port skew and the hold at SS, the two faults that the east
+column's padding was meant to mend, are nearly closed.
