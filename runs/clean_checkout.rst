@@ -39,8 +39,13 @@ Verdicts. In the ``make signoff`` run the slice ended FAIL on its port skew,
 which had no pending row, and the top FAIL on its record only, since its
 figures had moved from run top-s6e's. With the pending rows brought to this
 run (commit 016e0fa), ``signoff run --record`` on the same build folder ended
-SLICE_VERDICT for the slice and TOP_VERDICT for the top, and recorded both
-levels' figures. ``make views`` wrote every view, and its checks passed but
+OPEN for the slice (clocks and electrical open, 26 checks passed) and OPEN
+for the top (ir, lvs, slack, clocks, electrical and levels open, 24 passed),
+and recorded both levels' figures in ``runs/signoff.csv``. The rows' wording
+was refined after that commit, with the same keys. A first pair of these
+runs, started together, let the top read the slice's folder while it was
+being rewritten (its IR item passed and its levels item found no slice
+run), so the verdicts here come from runs made one after the other. ``make views`` wrote every view, and its checks passed but
 for the top's Liberty on the slices' twelve scan outputs (72 ps later than
 sign-off, see the hand-off record).
 
