@@ -11,27 +11,31 @@ estimate_parasitics -placement
 # that the write data meets the SRAM's setup and 50 ps hold. The read clock
 # runs 150 ps ahead of them, which the read data to the accumulate registers
 # needs. Nets behind a clock gate are not taken, since the SRAMs run free.
-set tree {}
-set nets [list [$block findNet [lindex $::sram_clock_pins 0 2]]]
-while { [llength $nets] > 0 } {
-  set nets [lassign $nets net]
-  lappend tree $net
-  foreach iterm [$net getITerms] {
-    set cell [get_cells [[$iterm getInst] getName]]
-    if { [$iterm isInputSignal] && ([get_property $cell is_buffer] || [get_property $cell is_inverter]) } {
-      set output [[[$iterm getInst] getFirstOutput] getNet]
-      if { $output != "NULL" } {
-        lappend nets $output
+proc free_tree { block } {
+  set tree {}
+  set nets [list [$block findNet [lindex $::sram_clock_pins 0 2]]]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      set cell [get_cells [[$iterm getInst] getName]]
+      if { [$iterm isInputSignal] && ([get_property $cell is_buffer] || [get_property $cell is_inverter]) } {
+        set output [[[$iterm getInst] getFirstOutput] getNet]
+        if { $output != "NULL" } {
+          lappend nets $output
+        }
       }
     }
   }
+  return $tree
 }
+set tree [free_tree $block]
 
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  lappend arrivals [get_property $pin arrival_max_rise]
+proc mean_arrival { pins } {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]]
 }
-set register_arrival [expr [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]]
+set register_arrival [mean_arrival [all_registers -clock_pins]]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set reach [expr 40 * $dbu]
 
@@ -103,19 +107,22 @@ foreach entry $::sram_clock_pins {
 detailed_placement
 estimate_parasitics -placement
 
-foreach entry $buffers {
-  lassign $entry feed iterm target
-  set input [$feed findITerm A]
-  set stage [expr [arrival $iterm] - [arrival [[$input getNet] getFirstOutput]]]
-  $input disconnect
-  $input connect [source_net $tree $iterm $target $stage $reach]
-  place_feed $feed
+proc choose_sources { buffers tree reach } {
+  foreach entry $buffers {
+    lassign $entry feed iterm target
+    set input [$feed findITerm A]
+    set stage [expr [arrival $iterm] - [arrival [[$input getNet] getFirstOutput]]]
+    $input disconnect
+    $input connect [source_net $tree $iterm $target $stage $reach]
+    place_feed $feed
+    estimate_parasitics -placement
+    utl::info FLW 932 [format "%s/%s from %s, target %.0f ps, %.0f ps." [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [[$input getNet] getName] $target [arrival $iterm]]
+  }
+  detailed_placement
   estimate_parasitics -placement
-  utl::info FLW 932 [format "%s/%s from %s, target %.0f ps, %.0f ps." [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [[$input getNet] getName] $target [arrival $iterm]]
 }
-detailed_placement
-estimate_parasitics -placement
+choose_sources $buffers $tree $reach
 
 # REGISTERS ON TRUNK NETS
 # The global router routes a clock net with a register clock pin on the
@@ -283,6 +290,7 @@ set split_reach [expr 16 * $dbu]
 set split_width [expr 20 * $dbu]
 set splits 0
 set forks {}
+set chain_ends {}
 for { set pass 0 } { $pass < 12 } { incr pass } {
   set nets {}
   foreach net [$block getNets] {
@@ -299,7 +307,8 @@ for { set pass 0 } { $pass < 12 } { incr pass } {
       continue
     }
     set siblings [llength [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
-    set root [expr {![buffer_driven $input] || $siblings == 1}]
+    set chain_end [expr {[buffer_driven $input] && $siblings == 1}]
+    set root [expr {![buffer_driven $input] || $chain_end}]
     if { $root && [dict exists $forks [$net getName]] } {
       continue
     }
@@ -327,15 +336,18 @@ for { set pass 0 } { $pass < 12 } { incr pass } {
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]]
     set long [expr { $leaf && ($span > $split_reach || $width > $split_width) }]
     if { ($worst > $split_slew || $long) && $count > ($root ? 2 : 1) } {
-      lappend nets [list $net $root]
+      lappend nets [list $net $root $chain_end]
     }
   }
   if { [llength $nets] == 0 } {
     break
   }
   foreach entry $nets {
-    lassign $entry net root
+    lassign $entry net root chain_end
     if { $root } {
+      if { $chain_end } {
+        lappend chain_ends [[[$net getFirstOutput] getInst] getName]
+      }
       fork_clock_net $block $net [dict size $forks]
       dict set forks [$net getName] 1
     } else {
@@ -347,6 +359,86 @@ for { set pass 0 } { $pass < 12 } { incr pass } {
   estimate_parasitics -placement
 }
 utl::info FLW 933 "$splits clock nets split and [dict size $forks] root nets forked in $pass passes."
+
+# CHAIN ENDS
+# A fork at the end of a delay chain adds a stage below it that no other
+# branch has. In run clean-2 the free registers' tree (104 registers, all of
+# them port registers, behind clock_fork_15_*) arrived 50 ps after the mean
+# of all registers at SS, and the slice's port skew failed (60.3 ps, 87 of
+# 312). Buffers of the chain above the fork are taken out, one at a time,
+# while the registers below the fork arrive after the mean of all registers
+# on the placement estimates. The routed tree put that branch about 20 ps
+# later than the estimates did, so the last buffer taken may leave it
+# somewhat early on the estimates.
+proc registers_below { net } {
+  set pins {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [drives_clock $inst] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif { ![[$inst getMaster] isBlock] && [get_property [clock_pin $iterm] is_register_clock] } {
+        lappend pins [clock_pin $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+proc input_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+set trimmed 0
+foreach name $chain_ends {
+  set end [$block findInst $name]
+  while { 1 } {
+    set below [registers_below [[$end getFirstOutput] getNet]]
+    set gap [expr [mean_arrival $below] - [mean_arrival [all_registers -clock_pins]]]
+    set above [[input_iterm $end] getNet]
+    set chain [$above getFirstOutput]
+    if { $gap <= 0 || $chain == "NULL" } {
+      break
+    }
+    set chain [$chain getInst]
+    set loads [llength [lmap iterm [$above getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if { $loads != 1 || ![get_property [get_cells [$chain getName]] is_buffer] } {
+      break
+    }
+    set input [[input_iterm $chain] getNet]
+    [input_iterm $end] disconnect
+    [input_iterm $end] connect $input
+    utl::info FLW 936 [format "%s: %d registers %.1f ps after the mean, %s taken out." $name [llength $below] $gap [$chain getName]]
+    odb::dbInst_destroy $chain
+    odb::dbNet_destroy $above
+    incr trimmed
+    estimate_parasitics -placement
+  }
+  utl::info FLW 937 [format "%s: %d registers below, %.1f ps from the mean." $name [llength $below] $gap]
+}
+
+# The SRAM clock feeds are chosen again on the finished tree, against the
+# registers' new mean.
+set register_arrival [mean_arrival [all_registers -clock_pins]]
+set buffers [lmap entry $buffers {
+  lassign $entry feed iterm target
+  list $feed $iterm [expr {[[$iterm getMTerm] getName] == "rclk" ? $register_arrival - 150 : $register_arrival}]
+}]
+choose_sources $buffers [free_tree $block] $reach
 
 # TRUNK WIRES
 # The tree builder gives its non-default rule (double spacing) to the upper
