@@ -22,3 +22,12 @@ set_multicycle_path -hold 10 -from [get_ports {scan_en test_mode}]
 # The tester takes a quarter of the period on each side of the scan ports.
 set scan_budget 230
 source $root/constraints/tac_top_interfaces.sdc
+
+# HOLD MARGIN AT THE EAST AND SCAN INPUTS
+# The flow alone takes these inputs' hold 20 ps earlier than sign-off does. In
+# run clean-2 the flow met hold on its global routes, and sign-off at FF with
+# aged clock cells found them short on the routed parasitics (ks_ready
+# -25.4 ps, scan_in[11] -15.3 ps, res_credit -5.0 ps): their registers are
+# clocked up to 55 ps after the reference register of the input budgets.
+set_input_delay -min -20 {*}$outside [get_ports {ks_ready res_credit}]
+set_input_delay -min -20 {*}$outside $scan_in_clk

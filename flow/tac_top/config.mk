@@ -124,7 +124,12 @@ export CLOCK_SDC_FILE         = $(SDC_FILE)
 # sink took a via stack from M1 and the latest register came 724 ps after clk
 # on the global routes (672 ps from M4).
 export MIN_CLK_ROUTING_LAYER  = M4
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired with this margin (ps) on the global routes. In run clean-2,
+# with 10, sign-off at FF with aged clock cells found internal paths up to
+# 9.6 ps short on the routed parasitics (the scan shifts from the constant
+# copies into the limb table, a west-column register into a slice copy),
+# where the flow's own last report read -0.66 ps at worst.
+export HOLD_SLACK_MARGIN      = 20
 
 # ROUTING
 # M8 and M9 carry only the supply. The flow's own repair after global
