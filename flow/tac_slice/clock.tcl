@@ -18,6 +18,9 @@ proc free_tree { block } {
     set nets [lassign $nets net]
     lappend tree $net
     foreach iterm [$net getITerms] {
+      if { [string match sram_clock_* [[$iterm getInst] getName]] } {
+        continue
+      }
       set cell [get_cells [[$iterm getInst] getName]]
       if { [$iterm isInputSignal] && ([get_property $cell is_buffer] || [get_property $cell is_inverter]) } {
         set output [[[$iterm getInst] getFirstOutput] getNet]
@@ -365,11 +368,11 @@ utl::info FLW 933 "$splits clock nets split and [dict size $forks] root nets for
 # branch has. In run clean-2 the free registers' tree (104 registers, all of
 # them port registers, behind clock_fork_15_*) arrived 50 ps after the mean
 # of all registers at SS, and the slice's port skew failed (60.3 ps, 87 of
-# 312). Buffers of the chain above the fork are taken out, one at a time,
-# while the registers below the fork arrive after the mean of all registers
-# on the placement estimates. The routed tree put that branch about 20 ps
-# later than the estimates did, so the last buffer taken may leave it
-# somewhat early on the estimates.
+# 312); the placement estimates put it 48.5 ps after the mean. Buffers of
+# the chain above the fork are taken out, one at a time, while the registers
+# below the fork arrive more than half a buffer's delay after the mean of all
+# registers on the estimates. A first version took them out while the branch
+# arrived after the mean at all, and left it 21.3 ps early.
 proc registers_below { net } {
   set pins {}
   set nets [list $net]
@@ -419,10 +422,15 @@ foreach name $chain_ends {
     if { $loads != 1 || ![get_property [get_cells [$chain getName]] is_buffer] } {
       break
     }
+    set stage [expr [arrival [$chain getFirstOutput]] - [arrival [input_iterm $chain]]]
+    if { $gap <= $stage / 2 } {
+      break
+    }
     set input [[input_iterm $chain] getNet]
     [input_iterm $end] disconnect
     [input_iterm $end] connect $input
-    utl::info FLW 936 [format "%s: %d registers %.1f ps after the mean, %s taken out." $name [llength $below] $gap [$chain getName]]
+    utl::info FLW 936 [format "%s: %d registers %.1f ps after the mean, %s (%.1f ps) taken out." $name \
+      [llength $below] $gap [$chain getName] $stage]
     odb::dbInst_destroy $chain
     odb::dbNet_destroy $above
     incr trimmed
@@ -432,7 +440,8 @@ foreach name $chain_ends {
 }
 
 # The SRAM clock feeds are chosen again on the finished tree, against the
-# registers' new mean.
+# registers' new mean, from the tree's own nets: a feed taken from another
+# SRAM's clock net, in a first version, put a read clock 179 ps late.
 set register_arrival [mean_arrival [all_registers -clock_pins]]
 set buffers [lmap entry $buffers {
   lassign $entry feed iterm target
