@@ -40,10 +40,6 @@ export TOP_CHANNEL     = 12
 export TOP_SPINE       = 20
 export TOP_MARGIN      = 5
 export TOP_CORE_MARGIN = 1.08
-# Width (um) of the limb table's placement region in the spine (floorplan.tcl):
-# the table took about 1,200 um2 of cells at placement in run clean-2, half
-# of the region over the spine's height.
-export TOP_TABLE_WIDTH = 100
 
 export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl

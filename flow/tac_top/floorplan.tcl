@@ -76,31 +76,7 @@ set area(east)  [list $east_left $core_bottom $core_right $core_top]
 set area(spine) [list $::top(west) $spine_bottom $east_left $spine_top]
 puts [format "spine %.3f um between the rows" [expr {$spine_top - $spine_bottom}]]
 
-# LIMB TABLE
-# At a drain start the limb table is read into the copies of the drain's
-# constants that stand beside each slice's drain pins. Placed by its
-# connections alone, the table sat west of the middle column (x 160 to
-# 281 um in run clean-2), 221 um from the east column's copies and 130 um
-# from the register that selects the entry (limb_select), which stayed by the
-# sequencer's head pointer; the read missed setup by 83.1 ps. The table and
-# that register get a region TOP_TABLE_WIDTH wide over the spine's height,
-# centred between the drain pins of the first and the last column, so that
-# the farthest copy is as near as the columns allow.
-set master [[$block findInst [lindex $::top(slices) 0]] getMaster]
-set pin_xs {}
-foreach mterm [$master getMTerms] {
-    if {![regexp {^drain_(q|mu)\[} [$mterm getName]]} continue
-    set box [$mterm getBBox]
-    lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-}
-if {![llength $pin_xs]} { error "[$master getName] has no drain_q or drain_mu pins" }
-set pin_x [expr {[tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs]}]
-set table_x [expr {([lindex $::top(column_x) 0] + [lindex $::top(column_x) end]) / 2.0 + $pin_x}]
-set table_half [expr {$::env(TOP_TABLE_WIDTH) / 2.0}]
-set area(table) [list [expr {$table_x - $table_half}] $spine_bottom [expr {$table_x + $table_half}] $spine_top]
-puts [format "limb table centred at x %.3f um (drain pins %.3f um into a slice)" $table_x $pin_x]
-
-foreach name {west east spine table} {
+foreach name {west east spine} {
     set region($name) [odb::dbRegion_create $block $name]
     $region($name) setRegionType INCLUSIVE
     odb::dbBox_create $region($name) {*}[lmap value $area($name) {expr {round($value * $dbu)}}]
@@ -126,10 +102,9 @@ set units {
     pass_through/*          driven
     result_out/*            east
     ks_queue/*              east
-    group_seq/limb_select*  table
-    configuration/*         table
     group_seq/*             spine
     scale_tracker/*         spine
+    configuration/*         spine
     ring_node/*             spine
     ring_bridge/*           spine
 }
@@ -176,6 +151,6 @@ while {[llength $driven]} {
     set driven $waiting
 }
 
-foreach name {west east spine table} {
+foreach name {west east spine} {
     puts "region $name: [llength [$group($name) getInsts]] cells in $area($name)"
 }
