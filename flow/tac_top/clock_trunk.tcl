@@ -39,18 +39,29 @@ set tap_x [lsort -integer [dict keys $columns]]
 
 # TRUNK
 # The root stands by the clk pin in the north margin, and the trunk runs
-# straight down the channel below it to the branch point in the spine, with a
-# buffer at least every span.
+# straight down below it to the branch point in the spine, with a buffer at
+# least every span where it crosses a channel. Over a slice there are no
+# rows, and the root drives the trunk across it alone.
 set port [$block findBTerm clk]
 set clock_net [$port getNet]
 lassign [$port getFirstPinLocation] placed root_x root_y
 set root_y [expr {$root_y - 3 * $dbu}]
 set sinks [$clock_net getITerms]
 
+proc over_slice {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
 set net [add_buffer $master clock_root $root_x $root_y $clock_net]
 set segments [expr {int(ceil(double($root_y - $spine_y) / $span))}]
 for {set step 1} {$step < $segments} {incr step} {
     set y [expr {$root_y - $step * ($root_y - $spine_y) / $segments}]
+    if {[over_slice $root_x $y]} continue
     set net [add_buffer $master clock_trunk_$step $root_x $y $net]
 }
 set branch [add_buffer $master clock_branch $root_x $spine_y $net]

@@ -73,12 +73,20 @@ foreach band $bands {
     set first [expr {$last - 1}]
 }
 
-# The clock enters at the north end of the channel nearest the die centre,
-# where its trunk comes down to the spine.
-set centre [expr {$::top(width) / 2}]
-set best {}
-for {set column 1} {$column < $::top(columns)} {incr column} {
-    set middle [expr {[lindex $::top(column_x) $column] - $::top(channel) / 2}]
-    if {$best eq "" || abs($middle - $centre) < abs($best - $centre)} { set best $middle }
+# The clock enters at the north edge above the centre of the column taps
+# (clock_trunk.tcl), where its trunk comes down to the spine, so that the arms
+# to the first and the last column are equally long. At four columns that is
+# the middle channel. At three it is above the middle column's north slice,
+# which the trunk crosses on M7: entering at the channel nearest the die
+# centre, in run clean-2, the far arm was one and a half column pitches long,
+# and the third column's slices were clocked 55 ps after the first's.
+set clk_x {}
+foreach mterm [$slice_master getMTerms] {
+    if {[$mterm getName] eq "clk"} {
+        set box [$mterm getBBox]
+        set clk_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
 }
+if {$clk_x eq ""} { error "[$slice_master getName] has no clk pin" }
+set best [expr {([lindex $::top(column_x) 0] + [lindex $::top(column_x) end]) / 2.0 + $clk_x}]
 set_io_pin_constraint -pin_names $clock -region top:[expr {$best - 1}]-[expr {$best + 1}]
