@@ -140,6 +140,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # column) missed setup by up to 72 ps on the global routes without it
 # (trials top-t2 and top-t3), and by none with it (top-t1).
 export ENABLE_RESISTANCE_AWARE = 1
+# Setup margin (ps) of route.tcl's repair on the global routes.
+export TOP_ROUTE_SETUP_MARGIN = 30
 
 # FINISHING
 # The slice's GDS comes from the project Makefile. Its SRAMs have no layout.

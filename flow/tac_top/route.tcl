@@ -31,6 +31,13 @@ report_worst_slack -min
 # The repair runs on the first routes and the whole design is routed again
 # after it. Rerouting each change incrementally stopped with GRT-0228 (an
 # edge usage of 65535) in run top-s6d.
+# The repair works to TOP_ROUTE_SETUP_MARGIN ps of setup slack. With none,
+# it stopped at -10.8 ps on the global routes of trial top-t6, and sign-off
+# on the routed top of run clean-2 read the long paths 60 to 70 ps worse than
+# the global routes (the limb table read -12.5 ps, then -83.1 ps). With
+# 30 ps it took the same routes to -2.4 ps after rerouting, with hold met at
+# FF with aged clock cells, in 50 s.
+set ::env(SETUP_SLACK_MARGIN) $::env(TOP_ROUTE_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 set resistance_aware {}
