@@ -260,19 +260,24 @@ the channel crossings, about one slice width apart.
 Clocking
 --------
 
-``clk`` enters at the north edge, at the centre of the channel nearest the
-die centre. At four columns that is the middle channel, whose centre is also
-the centre of the four column taps. At six slices it is the second channel,
-which lies between two of the three columns.
+``clk`` enters at the north edge above the centre of the column taps, so
+that the arms to the first and the last column are equally long. At four
+columns that is the middle channel. At six slices it lies above the middle
+column's north slice.
 
 - A root buffer stands by the pin in the north margin. The trunk runs on M7
-  down the channel, across the north row, to a branch buffer in the spine,
-  with a buffer at least every 80 um (one at six slices).
+  straight down, across the north row, to a branch buffer in the spine, with
+  a buffer at least every 80 um where it runs down a channel. Over a slice
+  there are no rows, and at six slices the root drives the trunk across the
+  slice alone.
 - From the branch one arm runs along the spine on M6 to each column tap.
   Every arm has as many buffers as the longest arm needs, spread evenly, so
   the short arms are padded by buffer delay and every tap is the same number
-  of stages from the pin. At six slices the far arm is one and a half column
-  pitches long and takes three buffers, and so does each short arm.
+  of stages from the pin. At six slices each outer arm is one column pitch
+  long. Until run clean-2 the pin stood at the second channel, the far arm
+  was one and a half column pitches long, and the third column's slices were
+  clocked 55 ps after the first column's; the middle column now runs about
+  50 ps ahead of the outer ones (trial top-t6, at the tree stage).
 - Each tap drives the ``clk`` pins of the two slices of its column, which
   both face the spine, and two roots for the top's own sinks nearest it: one
   for the free registers and one for the clock gates. The tree builder

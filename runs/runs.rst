@@ -509,6 +509,33 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - 6,203.7 cells + six slices
+   * - top-t4
+     - 8f47bb1, trial
+     - derated slice models, hold margins, limb table in a placement region; stopped in global routing (overflow after 30 extra iterations)
+     - -132.6 (tree stage, flow's view)
+     - --
+     - -64.6
+     - overflow
+     - --
+     - --
+   * - top-t5
+     - 0a8a02e without 8f47bb1, trial
+     - derated slice models, hold margin 20 ps, inputs' hold 20 ps early in the flow; to global routing and its repair
+     - -16.1 (global route, functional constraints)
+     - -34
+     - -14.6 (FF aged)
+     - 0
+     - --
+     - --
+   * - top-t6
+     - 8fed45b, trial
+     - top-t5 with ``clk`` above the centre of the column taps; to global routing and its repair (with a 30 ps setup margin in a separate session: -2.4 ps)
+     - -10.8 (global route, functional constraints)
+     - -36
+     - +7.35 (FF aged)
+     - 0
+     - --
+     - --
 
 Records of the runs that decided something:
 
@@ -534,3 +561,4 @@ Records of the runs that decided something:
 - ``handoff_reports.rst``: the hand-off views of run clean-1, the derates their timing models lacked, the top's slice models that held no wire delay, and excerpts of the transition and trunk-layer reports.
 - ``slice_eco_incremental.rst``: the slice's forked clock roots, trunk rule and registers off trunk nets, and the ECO stage that routes only what it changes.
 - ``top_fifth_route.rst``: the slice models without wires, the column gates' clock trials top-t1 to top-t3, and why the long buses' slews did not move.
+- ``top_sixth_route.rst``: the slice's chain-end fork and its port skew, the derated slice models, the limb table's region (top-t4), the hold margins (top-t5), the clock entry above the taps (top-t6), the repair margin on the global routes, and the buses' crowding over the slices.
