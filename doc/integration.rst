@@ -35,8 +35,8 @@ only to time or simulate the block flat.
      - layout of the routed top with the slices' layout merged in. The SRAM (``fakeregfile_128x64``) has no layout in the kit and stays a black box of its LEF.
    * - ``tac_top.lef``
      - abstract: every signal pin, VDD and VSS on M9, and an obstruction of M1 to M9 over the whole die
-   * - ``tac_top_slow.lib``, ``tac_top_fast.lib``, ``tac_top_typical.lib``
-     - timing models at SS (0.63 V, 100 C), FF and TT, from the routed top and the slice's models with the functional constraints and a propagated clock. They carry no derate and no port driver.
+   * - ``tac_top_slow.lib``, ``tac_top_fast.lib``, ``tac_top_typical.lib``, ``tac_top_fast_aged.lib``
+     - timing models at SS (0.63 V, 100 C), FF, TT and FF with aged clock cells, from the routed top and the slices' models of the same name, with the mode's constraints (``func``, ``func_aged`` for the last) and a propagated clock. Each carries the grade's derates of its corner and mode as annotated delays, so a user sets no further derate on it; none carries a port driver.
    * - ``tac_top.v``
      - netlist of the routed top, with the slices as instances of ``tac_slice``
    * - ``tac_top.spef``
@@ -141,7 +141,8 @@ The floorplan note derives the pitch from the IR-drop share of the top.
 Clocks
 ------
 
-``clk`` enters at the north pin, and its trunk runs on M7 down the channel to
+``clk`` enters at the north pin above the centre of the column taps, and its
+trunk runs on M7 straight down, across the middle column's north slice, to
 a branch buffer in the spine and along three padded arms on M6 to a tap for
 each slice column. A tap drives the clock pins of the column's two slices
 and the top's own registers nearest it. Inside a slice the tree runs on M4
