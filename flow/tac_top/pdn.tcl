@@ -7,11 +7,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # M8 and M9 carry the current from the bumps, and M9 is the pin layer. M6 and
 # M7 take it down over the slices and the top's own rows, and M5 straps reach
-# the rows only where the top has cells.
+# the rows only where the top has cells. With M5 straps 5.4 um apart, make
+# ir-top read 2.16% on VDD and 2.24% on VSS in run clean-2, worst at a
+# repeater in the channel between the first two columns. The same routed top
+# with its grid rebuilt read 1.23% and 1.28% with them 2.7 um apart, and
+# 1.88% on VDD with M7 straps twice as dense instead (runs/top_sixth_route.rst).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
