@@ -224,9 +224,44 @@ fit. The next step is to spread the buses' channel repeaters over the whole
 height of the row and let them step to their pins' height in the channels.
 Not tried in this session.
 
+IR drop of the top's own rows
+-----------------------------
+
+``make ir-top`` read 2.16% on VDD and 2.24% on VSS in run clean-2 (limit
+2.0%), worst at the channel repeater ``wire2903`` between the first two
+columns (x 172.9 um). To compare grids, the routed database of run clean-2
+had its supply wiring removed and the grid built again by ``pdngen`` from a
+changed ``pdn.tcl``; ``scripts/ir_spread.tcl`` then ran on it with run
+clean-2's instance power and slice report. Rebuilt unchanged, the grid read
+2.16% on VDD again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - grid
+     - VDD
+     - VSS
+   * - as built (M5 straps 5.4 um apart, M7 10.8 um)
+     - 2.16%
+     - 2.24%
+   * - M7 straps 5.4 um apart
+     - 1.88%
+     - --
+   * - M5 straps 2.7 um apart
+     - 1.23% (at a slice's supply via)
+     - 1.28%
+
+The M5 straps feed the top's rows from the M6 straps above, and the channel
+cells hang on the few that fit in a channel. ``pdn.tcl`` now sets them 2.7 um
+apart (commit 75eec9a), which adds M2 to M5 via stacks in the top's rows.
+Its effect on routing is seen first in run clean-3.
+
 What was not checked
 --------------------
 
 The trials were not detail-routed or signed off; their figures are the
-global router's. Run clean-3 carries commits 4cab8a4 (slice) and 793e1da
-(top) to sign-off.
+global router's. The grid comparison rebuilt only the supply wiring of a
+routed database, so signal wires overlap the new straps there; it judges
+the drop, not routability. Run clean-3 carries commits 4cab8a4 (slice) and
+75eec9a (top) to sign-off.
