@@ -1,6 +1,37 @@
 Sign-off from a clean checkout
 ==============================
 
+Run clean-3 (stopped in the slice's ECO stage)
+----------------------------------------------
+
+A clean clone of commit 4cab8a4 with an empty build folder ran ``make
+signoff-slice NUM_CORES=8``, to carry the slice's chain-end fork
+(``runs/top_sixth_route.rst``) to sign-off before the top. Synthesis,
+placement, the tree, global and detailed routing ran as in run clean-2
+(detailed routing 0 violations). The ECO stage's full reroute then stood at
+3 violations from its 19th optimization iteration to its 40th, where run
+clean-2's had reached 0 by its 30th. The whole run shared the machine with
+the global route of trial top-t4, which was taken for stopped at 11:05 but
+ran on until 14:58, and from the ECO's 25th iteration with trial top-t7's
+detailed routing; the stage took 2.5 to 10 minutes an iteration. It was stopped at the 40th iteration,
+2 h 50 min into the stage, since no top could have been built and signed
+off on it within the session. The stage's router runs deterministically at
+a fixed thread count, so a rerun on the same inputs would stop there again;
+the violations were not located, since the router writes its report only at
+the end.
+
+What the run gives: the routed slice before its ECO stage
+(``5_3_fillcell.odb``), extracted and timed at SS with sign-off's functional
+constraints in the project's own session, puts the port registers that
+sign-off judges (its list from run clean-2) within 41.2 ps of their mean, 0
+of 313 over 45.5 ps; the beat pipeline's registers average 20 ps after the
+mean. The same session on run clean-2's blocks reads 62.5 ps and 87 over
+(final) and 63.1 ps and 87 over (before the ECO), against sign-off's
+60.3 ps and 87 over, so it orders the blocks as sign-off does. This is a
+reading of the project's timer, not a sign-off figure.
+
+Release 1.0 therefore stays the build of run clean-2.
+
 Run clean-2 (release 1.0)
 -------------------------
 

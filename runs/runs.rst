@@ -536,6 +536,24 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - --
      - --
+   * - top-t7
+     - 75eec9a, trial
+     - top-t6 with the repair's 30 ps setup margin and M5 straps 2.7 um apart, on run clean-2's slice; to global routing and its repair
+     - -12.7 (global route, functional constraints)
+     - -28
+     - +7.1 (FF aged)
+     - 0
+     - --
+     - --
+   * - clean-3
+     - 4cab8a4
+     - clean checkout, tac_slice through detailed routing (0 violations); ECO reroute stopped at 3 violations after 40 iterations
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records of the runs that decided something:
 

@@ -62,8 +62,12 @@ clock net (179 ps late); it was stopped at global routing. In commit
 
 One SRAM's write clock then came 49 ps after its target (405 against
 356 ps), since no net of the tree within reach of its pin arrives nearer;
-its write data take that much more hold delay. The routed result is in run
-clean-3 (``clean_checkout.rst``).
+its write data take that much more hold delay. Run clean-3
+(``clean_checkout.rst``) routed the slice with this tree but stopped in the
+ECO stage. On its routed block before the ECO, the project's own timing
+session puts the port registers within 41.2 ps of their mean (0 of 313 over
+45.5 ps; the same session reads 62.5 ps and 87 over on run clean-2's final
+block, where sign-off read 60.3 ps and 87). Sign-off has not judged it.
 
 Top: slice models with derates
 ------------------------------
@@ -178,6 +182,36 @@ Sign-off on the routed top of run clean-2 read the long paths 60 to 70 ps
 worse than the global routes had (the limb table's read: -12.5 ps, then
 -83.1 ps), so ``route.tcl`` now repairs with 30 ps of margin
 (``TOP_ROUTE_SETUP_MARGIN``, commit 793e1da).
+
+Trial top-t7: everything together
+---------------------------------
+
+Commit 75eec9a (top-t6, the repair's 30 ps margin and M5 straps 2.7 um
+apart) from the floorplan on, on run clean-2's slice. The global router
+ended with 0 overflow (M5 at 13.7% of 768,728 resources, against 11.4% of
+814,862 in run clean-2). On the global routes, with sign-off's
+constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - top-t7
+   * - setup at SS, flow's last report
+     - -12.7 ps, TNS -28 ps (6 endpoints)
+   * - worst setup paths
+     - ``limb_select[1]`` into the copies beside slices 5 and 2 (-12.7, -10.6 ps), ``pass_through/west_valid`` into four east gate copies (down to -1.5 ps)
+   * - hold at SS / at FF with aged clock cells
+     - +34.8 ps / +7.1 ps, no endpoint short
+   * - slews over 80 ps at SS
+     - 4,823 (worst 662.1 ps)
+   * - port registers over 45.5 ps of the mean
+     - 0 of 748
+
+The repair's margin did not carry over as it had in the separate session on
+trial top-t6's routes (-2.4 ps): after the reroute the limb table's read came
+back at -12.7 ps.
 
 Slews: the buses over the slices
 --------------------------------
