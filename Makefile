@@ -247,18 +247,11 @@ $(TOP_WORK)/slice/source: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "slice views: $(SLICE_VIEW_SOURCE) changed"; fi
 
 # The north row is placed mirrored (MX), which a LEF allows only with
-# SYMMETRY X. Each model carries the grade's derates of its corner, as the
-# hand-off views do, and the top's constraints leave the slice's arcs
-# as the models give them. The fast model takes func_aged, whose aged clock cells delay the
-# slice's capture clock: the worse of the two modes for hold at its inputs,
-# and the same as func for its outputs' early arcs. Sign-off reads it for
-# func at FF too.
-$(TOP_WORK)/slice/tac_slice.lef: $(TOP_WORK)/slice/source $(ROOT)/flow/common/block_views.tcl $(GRADE_SETUP)
+# SYMMETRY X.
+$(TOP_WORK)/slice/tac_slice.lef: $(TOP_WORK)/slice/source $(ROOT)/flow/common/block_views.tcl
 	@$(SLICE_ORFS) WORK_HOME=$(TOP_WORK)/slice_env vars >/dev/null
 	for corner in slow fast typical; do \
-	  mode=$$( [ $$corner = fast ] && echo func_aged || echo func ); \
-	  VIEW_CORNER=$$corner VIEW_ROLE=$$corner VIEW_MODE=$$mode VIEW_GRADE=$(GRADE_SETUP) \
-	  VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(@D) VIEW_SYMMETRY=X \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(@D) VIEW_SYMMETRY=X \
 	    bash -c 'source $(SLICE_VIEW_ENV) && cd $(@D) && \
 	      openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(ROOT)/flow/common/block_views.tcl' \
 	    > $(@D)/views_$$corner.log; \

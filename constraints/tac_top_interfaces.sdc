@@ -1,14 +1,3 @@
-# SLICE DERATES
-# The slice's timing models carry the grade's derates of their corner and mode
-# as annotated delays, so the top's derates leave the slice's arcs as they
-# stand; derated again here, they would count the grade twice. Until run
-# clean-2 the models carried no derates, and the top's cell derate alone stood
-# for the slice's (runs/handoff_reports.rst).
-foreach cell [get_lib_cells -quiet */tac_slice] {
-    set_timing_derate -cell_delay -early 1.0 $cell
-    set_timing_derate -cell_delay -late 1.0 $cell
-}
-
 # PORT ELECTRICALS
 set_driving_cell -lib_cell $::grade(driver) -pin $::grade(driver_pin) [all_inputs]
 set_load $::grade(load) [all_outputs]

@@ -105,11 +105,6 @@ set_clock_latency -source 0 [all_clocks]
 # tables still follow the port's slew and load, and the wires from input
 # ports keep their calculated delay. These go into the view underated.
 if {[info exists ::env(VIEW_MODE)]} {
-    # A database's own constraints hold the derates but not the grade's
-    # procedures, which VIEW_GRADE then gives.
-    if {[info commands grade_derate] eq ""} {
-        source $::env(VIEW_GRADE)
-    }
     set factors {}
     rename set_timing_derate set_timing_derate_kept
     proc set_timing_derate {args} {
