@@ -84,6 +84,16 @@ constraints set the derate of the slice's cell to 1 (commit 773e891). The
 latest slice register behind a column tap moved from 599.2 ps to 632.0 ps in
 the tree stage's report.
 
+Sign-off does not allow that: its sdc check fails every derate under 5%
+(``tac_slice -early, tac_slice -late: under 5% (depth-based derates need
+timing.depth_derates)``, in every mode, in CI's early check of the top on
+commit f360697). Derated models without that setting would count the grade
+twice. Commit 4edb179 therefore returns to models without derates, which
+sign-off derates as cells; trials top-t4 to top-t7 below were built on the
+derated models. A model whose delay arcs carry no derate (the top's cell
+derate then applies) and whose setup and hold arcs carry the grade's (the
+top derates no check arcs) would be right under both; it is not written yet.
+
 Trial top-t4: a placement region for the limb table
 ---------------------------------------------------
 
