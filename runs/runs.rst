@@ -538,12 +538,12 @@ the SRAM rest on its typical-only model and are estimates.
      - --
    * - top-t7
      - 75eec9a, trial
-     - top-t6 with the repair's 30 ps setup margin and M5 straps 2.7 um apart, on run clean-2's slice; to global routing and its repair
-     - -12.7 (global route, functional constraints)
-     - -28
-     - +7.1 (FF aged)
+     - top-t6 with the repair's 30 ps setup margin and M5 straps 2.7 um apart, on run clean-2's slice; routed (0 violations), timed extracted in the project's own session (global routes: -12.7 ps, hold +7.1 ps FF aged)
+     - -42.5 (routed, functional constraints)
+     - -1,302
+     - +25.5 (SS), +7.9 (FF aged)
      - 0
-     - --
+     - 0
      - --
    * - clean-3
      - 4cab8a4
@@ -579,4 +579,4 @@ Records of the runs that decided something:
 - ``handoff_reports.rst``: the hand-off views of run clean-1, the derates their timing models lacked, the top's slice models that held no wire delay, and excerpts of the transition and trunk-layer reports.
 - ``slice_eco_incremental.rst``: the slice's forked clock roots, trunk rule and registers off trunk nets, and the ECO stage that routes only what it changes.
 - ``top_fifth_route.rst``: the slice models without wires, the column gates' clock trials top-t1 to top-t3, and why the long buses' slews did not move.
-- ``top_sixth_route.rst``: the slice's chain-end fork and its port skew, the derated slice models, the limb table's region (top-t4), the hold margins (top-t5), the clock entry above the taps (top-t6), the repair margin on the global routes, and the buses' crowding over the slices.
+- ``top_sixth_route.rst``: the slice's chain-end fork and its port skew, the derated slice models and why sign-off refuses them, the limb table's region (top-t4), the hold margins (top-t5), the clock entry above the taps (top-t6), the repair margin on the global routes, the denser M5 grid, the routed trial top-t7, and the buses' crowding over the slices.

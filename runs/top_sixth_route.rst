@@ -1,4 +1,4 @@
-Top, sixth route (trials top-t4 to top-t6) and the slice's chain-end fork
+Top, sixth route (trials top-t4 to top-t7) and the slice's chain-end fork
 =========================================================================
 
 Run clean-2 left the slice's port skew open (60.3 ps, 87 of 312 registers),
@@ -223,6 +223,39 @@ The repair's margin did not carry over as it had in the separate session on
 trial top-t6's routes (-2.4 ps): after the reroute the limb table's read came
 back at -12.7 ps.
 
+Detailed routing (six threads) ended with 0 violations. The routed database
+(``5_2_route.odb``, before fill) was then extracted and timed in the
+project's own session with sign-off's constraints, writing and reading the
+SPEF as ``block_views.tcl`` does. The same session on run clean-2's final
+top reads hold at FF with aged clock cells exactly as sign-off did (-25.4 ps
+on 12 endpoints, ``ks_ready`` worst). Not signed off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - routed, extracted
+     - clean-2 (sign-off)
+     - top-t7 (own session)
+   * - setup at SS
+     - -83.1 ps, 96 endpoints, TNS -2,812 ps
+     - -42.5 ps, 68 endpoints, TNS -1,302 ps
+   * - worst setup paths
+     - the limb table's read into the constant copies
+     - ``operand_in/beat[672]`` into the first column's sequencer copies (-42.5 ps), the limb table's read (-38.9 ps)
+   * - hold at SS
+     - -4.5 ps
+     - +25.5 ps
+   * - hold at FF, aged clock cells
+     - -25.4 ps, 12 endpoints
+     - +7.9 ps, none short
+   * - port registers over 45.5 ps of the mean
+     - 2 of 753
+     - 0 of 748 (the session's own port list)
+
+From the global routes to the routed top, setup lost about 30 ps on these
+paths (-12.7 to -42.5 ps), against some 70 ps in run clean-2.
+
 Slews: the buses over the slices
 --------------------------------
 
@@ -304,8 +337,8 @@ Its effect on routing is seen first in run clean-3.
 What was not checked
 --------------------
 
-The trials were not detail-routed or signed off; their figures are the
-global router's. The grid comparison rebuilt only the supply wiring of a
+The trials were not signed off, and only top-t7 was detail-routed; the
+figures of the others are the global router's. The grid comparison rebuilt only the supply wiring of a
 routed database, so signal wires overlap the new straps there; it judges
 the drop, not routability. Run clean-3 carries commits 4cab8a4 (slice) and
 75eec9a (top) to sign-off.
