@@ -248,13 +248,26 @@ $(TOP_WORK)/slice/source: FORCE
 
 # The north row is placed mirrored (MX), which a LEF allows only with
 # SYMMETRY X.
-$(TOP_WORK)/slice/tac_slice.lef: $(TOP_WORK)/slice/source $(ROOT)/flow/common/block_views.tcl
+# The top derates a slice model's delay arcs as a cell, but no setup or hold
+# arc, so each model takes those from a second one written with the grade's
+# derates of its corner (model_checks.tcl). The fast model takes func_aged's,
+# whose aged clock cells give the longer hold arcs.
+$(TOP_WORK)/slice/tac_slice.lef: $(TOP_WORK)/slice/source $(ROOT)/flow/common/block_views.tcl \
+                                 $(ROOT)/flow/common/model_checks.tcl
 	@$(SLICE_ORFS) WORK_HOME=$(TOP_WORK)/slice_env vars >/dev/null
 	for corner in slow fast typical; do \
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(@D) VIEW_SYMMETRY=X \
 	    bash -c 'source $(SLICE_VIEW_ENV) && cd $(@D) && \
 	      openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(ROOT)/flow/common/block_views.tcl' \
-	    > $(@D)/views_$$corner.log; \
+	    > $(@D)/views_$$corner.log || exit 1; \
+	  mode=$$( [ $$corner = fast ] && echo func_aged || echo func ); \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(@D) VIEW_NAME=$${corner}_derated \
+	    VIEW_OUTPUTS=lib VIEW_MODE=$$mode VIEW_ROLE=$$corner VIEW_SDC=$(ROOT)/constraints/tac_slice.sdc TAC_ROOT=$(ROOT) \
+	    bash -c 'source $(SLICE_VIEW_ENV) && cd $(@D) && \
+	      openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(ROOT)/flow/common/block_views.tcl' \
+	    > $(@D)/views_$${corner}_derated.log || exit 1; \
+	  tclsh $(ROOT)/flow/common/model_checks.tcl $(@D)/tac_slice_$$corner.lib $(@D)/tac_slice_$${corner}_derated.lib \
+	    $(@D)/tac_slice_$$corner.lib.new && mv $(@D)/tac_slice_$$corner.lib.new $(@D)/tac_slice_$$corner.lib || exit 1; \
 	done
 
 top-slice-views: $(TOP_WORK)/slice/tac_slice.lef
