@@ -80,7 +80,7 @@ SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) TAC_R
 slice_run = bash -c 'source $(SLICE_OBJECTS)/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
                      cd $(ROOT) && TAC_ROOT=$(ROOT) $(OPENROAD) $(1)'
 
-.PHONY: slice-synth slice-floorplan slice-place-gp slice-place slice-cts slice-grt slice-route slice-final \
+.PHONY: slice-synth slice-floorplan slice-place-gp slice-place slice-cts slice-grt slice-eco-route slice-route slice-final \
         slice-vars slice-timing slice-clock slice-final-timing slice-check slice-image slice-routed-image ci-slice-place
 
 # stamps
@@ -105,9 +105,15 @@ $(SLICE_STAMPS)/route: $(SLICE_STAMPS)/cts FORCE
 	$(call stage_stamp,$(SLICE_CONFIG),ROUTING,$< $(wildcard $(SLICE_FLOW)/route.tcl))
 
 $(SLICE_STAMPS)/eco: $(SLICE_STAMPS)/route FORCE
-	$(call stage_stamp,$(SLICE_CONFIG),ROUTING|ECO,$< $(SLICE_FLOW)/eco.tcl $(SLICE_FLOW)/eco_swap.tcl)
+	$(call stage_stamp,$(SLICE_CONFIG),ROUTING|ECO,$< $(SLICE_FLOW)/eco.tcl)
 
-$(SLICE_STAMPS)/final: $(SLICE_STAMPS)/eco FORCE
+$(SLICE_STAMPS)/eco_clean: $(SLICE_STAMPS)/eco FORCE
+	$(call stage_stamp,$(SLICE_CONFIG),ECO CLEANUP,$< $(SLICE_FLOW)/eco_clean.tcl $(SLICE_FLOW)/eco_route.tcl)
+
+$(SLICE_STAMPS)/eco_swap: $(SLICE_STAMPS)/eco_clean FORCE
+	$(call stage_stamp,/dev/null,,$< $(SLICE_FLOW)/eco_swap.tcl)
+
+$(SLICE_STAMPS)/final: $(SLICE_STAMPS)/eco_swap FORCE
 	$(call stage_stamp,$(SLICE_CONFIG),FINISHING,$<)
 
 # stages
@@ -137,11 +143,20 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/route $(SLICE_RESULTS)/4_cts.odb
 $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell
 
-# The routed slice is repaired once more on extracted parasitics (eco.tcl),
-# and the last setup misses by threshold-voltage swaps (eco_swap.tcl).
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/eco $(SLICE_RESULTS)/5_3_fillcell.odb
+# The routed slice is repaired once more on extracted parasitics and routed
+# again (eco.tcl), what that reroute leaves is routed again net by net
+# (eco_clean.tcl), and the last setup misses are mended by threshold-voltage
+# swaps (eco_swap.tcl). Each step has a stage of its own.
+$(SLICE_RESULTS)/5_4_eco_route.odb: $(SLICE_STAMPS)/eco $(SLICE_RESULTS)/5_3_fillcell.odb
 	@$(SLICE_ORFS) vars >/dev/null
 	$(call slice_run,$(SLICE_FLOW)/eco.tcl) > $(SLICE_WORK)/logs/asap7/tac_slice/base/5_4_eco.log
+
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_STAMPS)/eco_clean $(SLICE_RESULTS)/5_4_eco_route.odb
+	@$(SLICE_ORFS) vars >/dev/null
+	$(call slice_run,$(SLICE_FLOW)/eco_clean.tcl) > $(SLICE_WORK)/logs/asap7/tac_slice/base/5_4_eco_clean.log
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/eco_swap $(SLICE_RESULTS)/5_4_eco.odb
+	@$(SLICE_ORFS) vars >/dev/null
 	$(call slice_run,$(SLICE_FLOW)/eco_swap.tcl) > $(SLICE_WORK)/logs/asap7/tac_slice/base/5_5_eco_swap.log
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_STAMPS)/final $(SLICE_RESULTS)/5_route.odb
@@ -156,6 +171,7 @@ slice-place-gp: $(SLICE_RESULTS)/3_3_place_gp.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-eco-route: $(SLICE_RESULTS)/5_4_eco_route.odb
 slice-route: $(SLICE_RESULTS)/5_route.odb
 slice-final: $(SLICE_RESULTS)/6_final.gds
 
