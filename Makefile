@@ -107,10 +107,10 @@ $(SLICE_STAMPS)/route: $(SLICE_STAMPS)/cts FORCE
 $(SLICE_STAMPS)/eco: $(SLICE_STAMPS)/route FORCE
 	$(call stage_stamp,$(SLICE_CONFIG),ROUTING|ECO,$< $(SLICE_FLOW)/eco.tcl)
 
-$(SLICE_STAMPS)/eco_clean: $(SLICE_STAMPS)/eco FORCE
-	$(call stage_stamp,$(SLICE_CONFIG),ECO CLEANUP,$< $(SLICE_FLOW)/eco_clean.tcl $(SLICE_FLOW)/eco_route.tcl)
+$(SLICE_STAMPS)/eco_finish: $(SLICE_STAMPS)/eco FORCE
+	$(call stage_stamp,/dev/null,,$< $(SLICE_FLOW)/eco_finish.tcl)
 
-$(SLICE_STAMPS)/eco_swap: $(SLICE_STAMPS)/eco_clean FORCE
+$(SLICE_STAMPS)/eco_swap: $(SLICE_STAMPS)/eco_finish FORCE
 	$(call stage_stamp,/dev/null,,$< $(SLICE_FLOW)/eco_swap.tcl)
 
 $(SLICE_STAMPS)/final: $(SLICE_STAMPS)/eco_swap FORCE
@@ -144,16 +144,16 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell
 
 # The routed slice is repaired once more on extracted parasitics and routed
-# again (eco.tcl), what that reroute leaves is routed again net by net
-# (eco_clean.tcl), and the last setup misses are mended by threshold-voltage
-# swaps (eco_swap.tcl). Each step has a stage of its own.
+# again (eco.tcl), then filled and extracted (eco_finish.tcl), and the last
+# setup misses are mended by threshold-voltage swaps (eco_swap.tcl). Each
+# step has a stage of its own.
 $(SLICE_RESULTS)/5_4_eco_route.odb: $(SLICE_STAMPS)/eco $(SLICE_RESULTS)/5_3_fillcell.odb
 	@$(SLICE_ORFS) vars >/dev/null
 	$(call slice_run,$(SLICE_FLOW)/eco.tcl) > $(SLICE_WORK)/logs/asap7/tac_slice/base/5_4_eco.log
 
-$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_STAMPS)/eco_clean $(SLICE_RESULTS)/5_4_eco_route.odb
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_STAMPS)/eco_finish $(SLICE_RESULTS)/5_4_eco_route.odb
 	@$(SLICE_ORFS) vars >/dev/null
-	$(call slice_run,$(SLICE_FLOW)/eco_clean.tcl) > $(SLICE_WORK)/logs/asap7/tac_slice/base/5_4_eco_clean.log
+	$(call slice_run,$(SLICE_FLOW)/eco_finish.tcl) > $(SLICE_WORK)/logs/asap7/tac_slice/base/5_4_eco_finish.log
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/eco_swap $(SLICE_RESULTS)/5_4_eco.odb
 	@$(SLICE_ORFS) vars >/dev/null

@@ -83,9 +83,4 @@ export ECO_SETUP_MARGIN = 40
 # Iterations of the ECO's detailed routing (eco.tcl, eco_clean.tcl)
 export ECO_ROUTE_ITERATIONS = 30
 
-# ECO CLEANUP
-# Halos in um of the rounds that route the nets of the reroute's last
-# markers again (eco_clean.tcl)
-export ECO_CLEANUP_HALOS = 0.25 0.5 1.0
-
 # FINISHING
