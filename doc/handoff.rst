@@ -72,6 +72,18 @@ there:
   reader does not find. Each session logs the annotated share
   (``report_annotated_delay``).
 
+The top's own flow and sign-off read other slice models, written by
+``make top-slice-views`` into ``build/tac_top/slice``. Sign-off's sdc check
+wants a derate of at least 5% on every cell, the slice's included, so the
+top derates those models as cells, and their delay arcs carry no derate of
+their own. The top derates no timing check, though, so each model's setup
+and hold arcs are taken from a second model of the same corner written with
+the grade's derates as above (``func``; ``func_aged`` for the fast model),
+by ``flow/common/model_checks.tcl``, which stops on any difference between
+the two models but their values. The top's cell factor on a delay arc
+stands for the slice's cell, wire and clock derates together, which on
+``scan_out[0]`` in run clean-2 came to 1.144 against the top's 1.113.
+
 Parasitics
 ~~~~~~~~~~
 

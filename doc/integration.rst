@@ -13,9 +13,12 @@ accepts six tensor coefficients per cycle on ``clk`` (1.1 GHz).
 These notes give what integration receives and what it must provide. The
 ports, fields, protocols and latencies are specified in the interface note,
 and the behaviour behind them in the design plan. Figures are from run
-clean-2, ``make signoff`` from a clean checkout of commit be35d9f (release
-1.0), and ``make views`` after it. Figures that involve the SRAM rest on its
-typical-only model and are estimates.
+clean-4 (release 1.1), the build of a clean checkout, its sign-off and
+``make views`` after it (``runs/clean_checkout.rst``), where a section says
+so; the clock and port tables of the timing sections are still those of
+run clean-2 (release 1.0, commit be35d9f) and were not read again on run
+clean-4's views. Figures that involve the SRAM rest on its typical-only
+model and are estimates.
 
 Views
 -----
@@ -236,11 +239,10 @@ column's registers, and their hold is met by hold cells in the column
 (floorplan note, section West column). The NTT cluster must guarantee a
 minimum input delay of 0 ps from the mean arrival at every corner on
 ``op_*`` and ``pt_in_*``. With that, hold at the west inputs is met in run
-clean-2's sign-off at every corner. At the east edge, ``res_credit`` misses
-hold by 5.0 ps at FF with aged clock cells, and ``ks_ready`` by 4.5 ps at
-SS and 25.4 ps at FF with aged clock cells, with a 0 ps minimum delay, so the
-key-switch engine must give it a minimum delay of at least 26 ps until this
-is repaired (see `Open at this release`_).
+clean-2's sign-off at every corner. In run clean-4's sign-off every input's
+hold is met with a 0 ps minimum delay at every corner, ``ks_ready`` and
+``res_credit`` at the east edge included (they missed by up to 25.4 ps at
+FF with aged clock cells in run clean-2).
 
 Interfaces
 ----------
@@ -367,7 +369,7 @@ Power
 -----
 
 Power on the sustained workload at TT and 1.1 GHz, from sign-off in run
-clean-2, without glitch power (estimates):
+clean-4, without glitch power (estimates):
 
 .. list-table::
    :header-rows: 1
@@ -377,13 +379,13 @@ clean-2, without glitch power (estimates):
      - power (mW)
      - of it SRAM (mW)
    * - one slice
-     - 74.5
+     - 74.4
      - 48.4
-   * - one block: six slices and the top's own 21.1 mW
-     - 467.8
+   * - one block: six slices and the top's own 21.8 mW
+     - 468.1
      - 290.6
    * - four blocks
-     - 1,871
+     - 1,872
      - 1,162
 
 The block draws about 3.9 W/mm2 over its die. The SRAM has only a typical
@@ -401,22 +403,22 @@ the SRAM's 8.1 mW from its Liberty view, not the 2 mW of the specification.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - static IR drop (run clean-2)
+   * - static IR drop (run clean-4)
      - limit
      - VDD
      - VSS
    * - slice, sign-off
      - 1.0%
-     - 0.64%
-     - 0.60%
+     - 0.60% (the worse rail)
+     -
    * - top, sign-off (each slice's current on one node)
      - 2.0%
      - 5.82%
-     - 6.35%
+     - 6.34%
    * - top, ``make ir-top`` (slice current spread over its supply vias)
      - 2.0%
-     - 2.16%
-     - 2.24%
+     - 1.23%
+     - 1.27%
 
 Sign-off's top figures rest on its model of a slice as one current source
 at its centre node. Spread over the slice's supply vias, the worst node of
@@ -460,35 +462,38 @@ high, and both clocks run at 100 MHz, so the longest chain loads in 2,028
 shifts (20.3 us). ``scan_en`` also enables every clock gate. ``test_mode``
 passes the reset ports straight to the internal resets, which then act in
 the cycle in which the port is low. A shift simulation through every chain
-of both levels passes on run clean-2 (``make scan-slice``, ``make
+of both levels passes on run clean-4 (``make scan-slice``, ``make
 scan-top``). The repository generates no test patterns.
 
 Open at this release
 --------------------
 
-The block is not signed off. Both levels' sign-off ends OPEN in run clean-2
-(commit be35d9f, release 1.0), and these items are open:
+The block is not signed off. Both levels' sign-off ends OPEN in run clean-4
+(release 1.1; ``runs/clean_checkout.rst`` gives the commit of each stage),
+and these items are open:
 
-- setup at SS misses by 83.1 ps on 96 endpoints in the top, most of them the
-  copies of the drain's modulus and Barrett constant read from the limb
-  table, and by 24.5 ps inside the slices in flat timing
-- hold misses on ``ks_ready`` by 4.5 ps at SS and 25.4 ps at FF with aged
-  clock cells, so the key-switch engine must give it a minimum delay of at
-  least 26 ps until this is repaired; at FF with aged clock cells also on
-  ``res_credit`` (5.0 ps), on ``scan_in`` into a slice and on scan shifts
-  inside the top, and by 5.8 ps inside the slices in flat timing
-- 6,234 pins of the top and 26 of each slice over 80 ps at SS, 279 of the
+- setup at SS misses by 73.5 ps on 51 endpoints in the top: the west
+  column's beat register into the first column's sequencer copies, and the
+  limb table's read into the drain constants' copies; inside the slices it
+  is met (+2.4 ps in flat timing)
+- hold is met in sign-off in every mode and corner (+0.9 ps at FF with aged
+  clock cells at the top, +4.9 ps in the slice); flat timing reads -0.1 ps
+  at FF on the output ``res_data[42]``
+- 6,267 pins of the top and 69 of each slice over 80 ps at SS, 282 of the
   top's over the Liberty's own 320 ps
-- clock transition over 50 ps at SS on 585 pins of the top and 3 of each
-  slice, 5 of the top's 13 trunk nets with some wire below M6 (2.7% of the
-  trunk wire), and 1 trunk and 1 leaf net of the slice off M4 and M5
-- insertion 643.1 ps at SS for the latest register, against 600 ps
-- port skew: 2 of the top's 753 port registers and 87 of each slice's 312
-  more than 45.5 ps from the mean
-- IR drop of the top, 2.16% on VDD and 2.24% on VSS with the slice current
-  spread over its supply vias (sign-off's own model reads 5.82% and 6.35%)
-- the top's Liberty views time the slices' scan outputs 72 ps later than
-  the top's sign-off, which reads slice models without derates
+- clock transition over 50 ps at SS on 468 pins of the top and 5 of each
+  slice, and 3 of the top's 9 trunk nets with some wire below M6 (2.4% of
+  the trunk wire)
+- port skew: 1 of the top's 753 port registers 48.0 ps from the mean
+- IR drop of the top in sign-off's own model, 5.82% on VDD and 6.34% on
+  VSS, which puts each slice's current on one node; with it spread over
+  the slice's supply vias (``make ir-top``) 1.23% and 1.27%, within 2.0%
+- the top's Liberty views time the slices' scan outputs 66 ps later at SS
+  than the top's sign-off, whose slice models carry no derate on their
+  delay arcs but the top's cell factor
 - LVS of the top counts the slices' own row wells as untapped
+
+The latest register stands 568.8 ps from ``clk`` at SS (within 600 ps), and
+the slices' registers arrive within 43.8 ps of one another.
 
 Each stands in ``signoff/pending`` with its cause.

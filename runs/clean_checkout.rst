@@ -1,6 +1,140 @@
 Sign-off from a clean checkout
 ==============================
 
+Run clean-4
+-----------
+
+The clean clone of run clean-3 (commit 4cab8a4, built from an empty build
+folder; its slice's stages had run up to detailed routing) was moved to
+commit 9e040f3, and ``make slice-eco-route NUM_CORES=8`` found every stage
+up to the routed block unchanged by its content and ran only the ECO's
+repair and reroute (``slice_eco_markers.rst``). The clone was then moved to
+commit a82bf68, whose changes touch only the stages after the reroute, and
+``make slice-final NUM_CORES=8`` filled, extracted, swapped and finished
+the slice. The slice's sign-off (``signoff run signoff/tac_slice.toml``)
+and ``make top-final TOP_CORES=12`` then ran side by side, which is what
+``make signoff`` runs one after the other; the slice was signed off again
+at commit 5be8210, whose only change is its pending rows. A trial ECO at
+another slew margin shared the machine on three threads from the top's
+placement on (run slice-f4).
+
+.. image:: top_routed_clean4.png
+
+Top (``build/signoff/tac_top``, SIGNOFF OPEN with the pending rows of the
+release commit; the first run, before the figures were recorded, failed
+only its record check, on the new hold slack and cell area):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run clean-2
+     - run clean-4
+   * - setup at SS
+     - -83.1 ps, 96 endpoints, TNS -2,812 ps
+     - -73.5 ps, 51 endpoints, TNS -971.5 ps
+   * - hold, worst corner and mode
+     - -25.4 ps (FF, aged clock cells), 12 endpoints
+     - +0.9 ps (FF, aged clock cells); +16.1 ps at SS, +10.0 ps at FF
+   * - pins over 80 ps at SS, TT, FF
+     - 6,234, 2,417, 2,195
+     - 6,267, 2,571, 2,342 (worst 660.7 ps)
+   * - port registers over 45.5 ps from the mean
+     - 2 of 753
+     - 1 of 753 (48.0 ps)
+   * - clock slew at TT (sign-off's 60 ps)
+     - 41.2 ps
+     - 41.8 ps
+   * - router violations, DRC
+     - 0, pass
+     - 0 after 9 iterations, pass
+   * - IR drop in sign-off's model (tool rows)
+     - 5.82% VDD, 6.35% VSS
+     - 5.82% VDD, 6.34% VSS
+   * - LVS wells (tool row)
+     - 1,896
+     - 1,890
+   * - placed cells, cell area
+     - 37,255, 6,203.7 um2
+     - 40,617, 6,537.6 um2
+   * - power at TT on the workload, block
+     - 467.8 mW
+     - 468.1 mW (an estimate)
+
+The top's worst setup paths at SS (flat timing, ``build/checks/flat``)::
+
+    -73.8  operand_in/beat[675]$_DFF_P_ -> group_seq/slice_copy[3].acc_bank_copy$_SDFF_PP0_
+    -68.7  operand_in/beat[675]$_DFF_P_ -> group_seq/slice_copy[0].acc_bank_copy$_SDFF_PP0_
+    -60.3  operand_in/beat[675]$_DFF_P_ -> group_seq/slice_copy[0].acc_first_copy$_SDFF_PP0_
+    -45.8  group_seq/limb_select[2]$_DFF_P_ -> group_seq/slice_copy[2].q_copy[3]$_DFF_P_ (the modulus copy beside slice 2)
+
+On the global routes after the repair, the project's own session with
+sign-off's constraints read -9.8 ps of setup (17 endpoints,
+``pass_through/west_valid`` into the east gate copies' enables), +19.2 ps
+of hold at SS and -5.8 ps at FF with aged clock cells (``ks_ready``), so
+the routed top read about 64 ps worse in setup and 6.7 ps better in hold.
+
+The project's own checks (``make signoff-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run clean-4
+   * - floorplan, scan shift, SLVT share, four-state reset
+     - pass at both levels (SLVT 2.48% and 2.88%)
+   * - clock transition (50 ps at SS)
+     - FAIL: slice 5 pins (worst 66.7 ps), top 468 (worst 95.0 ps)
+   * - trunk layers
+     - slice pass; top FAIL, 3 of 9 trunk nets (``clk``, ``clock_tap_2``, ``clock_branch``; 2.4% of the trunk wire below M6)
+   * - flat timing
+     - FAIL: setup -73.8 ps in the top, +2.4 ps in the slices; hold -0.1 ps at FF (``res_data[42]``); insertion 568.8 ps, skew across the slices 43.8 ps (both met)
+   * - ``make ir-top``
+     - pass: VDD 1.23%, VSS 1.27% (run clean-2: 2.16%, 2.24%), on the grid with M5 straps 2.7 um apart
+   * - ``make views``, ``make views-check``
+     - views written; the checks pass but for the top's Liberty views, whose 12 slice scan outputs stand 66 ps (SS), 26 to 32 ps (other views) later than the top's sign-off (run clean-2: 72 ps)
+
+Slice (``build/signoff/tac_slice``, SIGNOFF OPEN: 28 checks pass, the
+slews open):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run clean-2
+     - run clean-4
+   * - setup at SS
+     - +5.7 ps
+     - +2.4 ps
+   * - hold, worst corner and mode
+     - +9.9 ps (FF, aged clock cells)
+     - +4.9 ps (FF, aged clock cells)
+   * - port skew at SS
+     - 60.3 ps, 87 of 312 over 45.5 ps
+     - 25.0 ps, none over (pending row taken out)
+   * - pins over 80 ps at SS, TT, FF
+     - 26, 22, 20 (worst 125.0 ps)
+     - 69, 41, 35 (worst 163.8 ps at ``place24898/A``)
+   * - clock slew at TT (sign-off's 60 ps)
+     - 25.9 ps
+     - 21.7 ps
+   * - router violations, DRC
+     - 0, pass
+     - 0, pass
+   * - IR drop
+     - 0.64%
+     - 0.60%
+   * - placed cells, utilization
+     - 47,216, 57.9%
+     - 46,884, 57.7%
+   * - power at TT on the workload
+     - 74.5 mW
+     - 74.4 mW (48.4 mW in the SRAMs; an estimate)
+
+The ECO's reroute was clean after 8 iterations. Its SLVT swaps took the
+slews on the flow's constraints from 77 to 69 pins (27 drivers), and 76 cells
+on paths that missed setup were swapped, which ended at +2.4 ps.
+
 Run clean-3 (stopped in the slice's ECO stage)
 ----------------------------------------------
 

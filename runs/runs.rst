@@ -554,6 +554,69 @@ the SRAM rest on its typical-only model and are estimates.
      - --
      - --
      - --
+   * - slice-f1
+     - 4cab8a4, trial
+     - run clean-3's ECO stage again on its routed slice with a marker report every iteration, stopped after six: 70 of 77 markers at one SRAM's north-west corner
+     - --
+     - --
+     - --
+     - --
+     - 77
+     - --
+   * - slice-f2
+     - 9e040f3, trial
+     - slew repair on run clean-2's ECO result routing only the 20 changed nets: 991 markers after the first iteration, 849 of them M1 and M2 spacing (not kept)
+     - --
+     - --
+     - --
+     - --
+     - 991
+     - --
+   * - slice-f3
+     - 9e040f3, trial
+     - one net of run clean-2's ECO result routed again alone: 326 markers at 40% of the first iteration (stopped)
+     - --
+     - --
+     - --
+     - --
+     - 326
+     - --
+   * - top-u1
+     - b7c9f1b, trial
+     - slice models with derated setup and hold arcs, on run clean-2's slice; global routes and repair, sign-off's constraints
+     - -1.4
+     - -1.4
+     - +26.4 (SS), +7.0 (FF aged)
+     - 0
+     - --
+     - --
+   * - top-u2
+     - b7c9f1b + spreading, trial
+     - top-u1 with the crossing nets' far-end buffers spread in height (not kept): slews 4,861 against 4,824
+     - +2.4
+     - 0
+     - +24.7 (SS), -2.1 (FF aged)
+     - 0
+     - --
+     - --
+   * - slice-f4
+     - 9e040f3 + 25% slew margin, trial
+     - run clean-4's ECO stage with the routing stage's slew and capacitance margins (80 slew violations, 72 buffers); stopped in its reroute's third iteration (9,012 and 1,021 markers) to free the machine
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - clean-4
+     - 4cab8a4, 9e040f3, a82bf68
+     - clean checkout: tac_slice ECO, finishing and sign-off (OPEN: slews); tac_top synthesis to GDS and sign-off (OPEN); own checks; views (release 1.1)
+     - slice +2.4, top -73.5
+     - top -971.5
+     - slice +4.9, top +0.9 (FF aged)
+     - 0
+     - 0
+     - slice 6,303.4 + 1,685.4 SRAM; top 6,537.6 cells + six slices
 
 Records of the runs that decided something:
 
@@ -580,3 +643,5 @@ Records of the runs that decided something:
 - ``slice_eco_incremental.rst``: the slice's forked clock roots, trunk rule and registers off trunk nets, and the ECO stage that routes only what it changes.
 - ``top_fifth_route.rst``: the slice models without wires, the column gates' clock trials top-t1 to top-t3, and why the long buses' slews did not move.
 - ``top_sixth_route.rst``: the slice's chain-end fork and its port skew, the derated slice models and why sign-off refuses them, the limb table's region (top-t4), the hold margins (top-t5), the clock entry above the taps (top-t6), the repair margin on the global routes, the denser M5 grid, the routed trial top-t7, and the buses' crowding over the slices.
+- ``slice_eco_markers.rst``: where the slice ECO's reroute stalled, the new global route that let it converge, and why routing a few nets again was left out.
+- ``top_seventh_route.rst``: the slice models' derated setup and hold arcs (top-u1), and the crossing buses spread in height (top-u2), which showed that one slice width of M6 between two repeaters misses the slew limit.
