@@ -80,7 +80,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route.tcl
 # ECO
 # Setup margin in ps of the repair on the routed block (eco.tcl)
 export ECO_SETUP_MARGIN = 40
-# Iterations of the ECO's detailed routing (eco.tcl, eco_clean.tcl)
+# Iterations of the ECO's detailed routing (eco.tcl)
 export ECO_ROUTE_ITERATIONS = 30
 
 # FINISHING
