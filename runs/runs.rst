@@ -601,12 +601,12 @@ the SRAM rest on its typical-only model and are estimates.
      - --
    * - slice-f4
      - 9e040f3 + 25% slew margin, trial
-     - run clean-4's ECO stage with the routing stage's slew and capacitance margins (80 slew violations, 72 buffers); stopped in its reroute's third iteration (9,012 and 1,021 markers) to free the machine
+     - run clean-4's ECO stage with the routing stage's slew and capacitance margins (80 slew violations, 72 buffers); its reroute stood at 33 markers after its 5th and 6th iterations (eight threads) and was stopped at the session's end
      - --
      - --
      - --
      - --
-     - --
+     - 33
      - --
    * - clean-4
      - 4cab8a4, 9e040f3, a82bf68

@@ -215,5 +215,8 @@ the repair after global routing): 80 slew violations, 72 buffers in 78
 nets, 199 setup endpoints within the margin, 541 cells new, resized or
 moved. Its detailed routing stood at 9,012 and 1,021 markers after its
 first two iterations when it was stopped, to leave the machine to run
-clean-4's sign-off and views. Whether the wider margin lowers the slews
-after the reroute is not known.
+clean-4's sign-off and views. Run again on eight threads afterwards, it
+read 9,012, 1,021, 644, 75, 33 and 33 markers in its first six iterations
+(run clean-4: 8,880, 998, 545, 12, 8, 8) and was stopped at the session's
+end. Whether the wider margin lowers the slews after the reroute, and
+whether that reroute converges, is not known.
