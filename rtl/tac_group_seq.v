@@ -77,8 +77,9 @@ module tac_group_seq #(
     assign open_now = beat_valid && !group_open && start_beat;
     assign member = beat_valid && (group_open || start_beat);
 
+    wire products_empty = products_done == 8'd0;
     wire beat_bank = open_now ? !group_bank : group_bank;
-    wire beat_first = open_now || products_done == 8'd0;
+    wire beat_first = open_now || products_empty;
     wire beat_extra = !open_now && products_done[7];
     wire beat_dropped = !open_now && dropped[beat_bank];
 
@@ -401,6 +402,27 @@ module tac_group_seq #(
             reg        write_kill_copy;
             reg        drain_valid_copy;
 
+            // The copy decodes the beat itself from the beat register and
+            // the group's registers, so that the decode sits beside its
+            // slice and not beside the shared registers.
+            wire       copy_acc_valid;
+            wire       copy_beat_first;
+            wire       copy_beat_bank;
+
+            tac_beat_decode beat_decode (
+                .beat_valid     (beat_valid),
+                .beat_index     (beat_index),
+                .beat_mark      (beat_mark),
+                .group_open     (group_open),
+                .group_bank     (group_bank),
+                .products_empty (products_empty),
+                .products_full  (products_done[7]),
+                .dropped        (dropped),
+                .next_acc_valid (copy_acc_valid),
+                .beat_first     (copy_beat_first),
+                .beat_bank      (copy_beat_bank)
+            );
+
             (* keep *)
             always @(posedge clk) begin
                 if (copy_reset[copy]) begin
@@ -412,9 +434,9 @@ module tac_group_seq #(
                     write_kill_copy <= 1'b0;
                     drain_valid_copy <= 1'b0;
                 end else begin
-                    acc_valid_copy <= next_acc_valid;
-                    acc_first_copy <= beat_first;
-                    acc_bank_copy <= beat_bank;
+                    acc_valid_copy <= copy_acc_valid;
+                    acc_first_copy <= copy_beat_first;
+                    acc_bank_copy <= copy_beat_bank;
                     acc_index_copy <= beat_index;
                     read_kill_copy <= next_read_kill;
                     write_kill_copy <= next_write_kill;

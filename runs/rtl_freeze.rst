@@ -97,6 +97,19 @@ them. None changes a cycle at the ports, a stage count or the slice.
        reset pulse from the synchronizer armed the checks before the slices
        had been reset.
      - slice gate-level runs, 20 of 20 (commit 38047c7)
+   * - Each slice copy of the sequencer decodes the beat itself
+       (``tac_beat_decode``: the group's start, the bank, the first product,
+       an extra or dropped beat) from the beat register and the group's
+       registers, and loads what the shared accumulating registers load in
+       the same cycle. The shared decode stays for the sequencer's own
+       registers.
+     - Run clean-4: sign-off read setup -73.5 ps from
+       ``operand_in/beat[675]`` in the west column through the shared decode
+       in the spine and back to the first column's copies (``acc_bank``,
+       ``acc_first``, ``acc_valid``; 7 endpoints, -53.2 to -73.5 ps), where
+       the global routes had read +18.3 ps.
+     - equivalence with commit 878fefb (``scripts/rtl_change_equiv.sh``),
+       bench, coverage 100%, mutants 28 of 30 and 19 of 20 (commit dedb418)
 
 A newly pushed group can head the queue with a stale limb register for one
 cycle only, and it may not drain until six cycles after its push, so the
@@ -106,3 +119,14 @@ pass on every version above. The mutant draw of commit 4122f80 leaves a
 slice clock gate's test enable (7), one slice's reset copy stuck low (11, a
 new survivor that the copies bring) and the west column fan-out gate's enable
 held open (96).
+
+The beat decode's copies were proven equal to the shared decode of commit
+878fefb with ``scripts/rtl_change_equiv.sh 878fefb rtl/tac_group_seq.v
+tac_group_seq SLICES=6 rtl/tac_beat_decode.v`` (every output and every
+register's next state, 2,410 equivalence cells proven). The script was seen
+to fail on a bad input: with the copy's first-product term changed from OR
+to AND it left 12 cells unproven and exited 1. The top's mutant draw of the
+change leaves no survivor with the enable bench; by the design's own bench
+alone it catches 28 of 30 and 19 of 20 (run clean-4's draw: 28 of 30 and
+18 of 20).
+

@@ -70,6 +70,7 @@ files = [
   "rtl/tac_reset_sync.v",
   "rtl/tac_sync.v",
   "rtl/tac_config.v",
+  "rtl/tac_beat_decode.v",
   "rtl/tac_group_seq.v",
   "rtl/tac_ks_queue.v",
   "rtl/tac_operand_in.v",
