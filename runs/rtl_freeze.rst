@@ -109,7 +109,7 @@ them. None changes a cycle at the ports, a stage count or the slice.
        ``acc_first``, ``acc_valid``; 7 endpoints, -53.2 to -73.5 ps), where
        the global routes had read +18.3 ps.
      - equivalence with commit 878fefb (``scripts/rtl_change_equiv.sh``),
-       bench, coverage 100%, mutants 28 of 30 and 19 of 20 (commit dedb418)
+       bench, coverage 100%, mutants 28 of 30 and 19 of 20 (commit 877bf82)
 
 A newly pushed group can head the queue with a stale limb register for one
 cycle only, and it may not drain until six cycles after its push, so the
