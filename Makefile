@@ -247,7 +247,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TOP_CORES) T
 top_run = bash -c 'source $(TOP_OBJECTS)/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
                    cd $(ROOT) && TAC_ROOT=$(ROOT) openroad -exit -no_init -no_splash -threads $(TOP_CORES) $(1)'
 
-.PHONY: top-slice-views top-synth top-floorplan top-place-gp top-place top-cts top-grt top-route top-final \
+.PHONY: top-slice-views top-synth top-floorplan top-place-gp top-place top-cts top-grt top-eco-route top-route top-final \
         top-vars top-timing top-clock top-image top-bumps ci-top-place
 
 # slice views
@@ -310,7 +310,13 @@ $(TOP_STAMPS)/cts: $(TOP_STAMPS)/place FORCE
 $(TOP_STAMPS)/route: $(TOP_STAMPS)/cts FORCE
 	$(call stage_stamp,$(TOP_CONFIG),ROUTING,$< $(wildcard $(TOP_FLOW)/route.tcl))
 
-$(TOP_STAMPS)/final: $(TOP_STAMPS)/route FORCE
+$(TOP_STAMPS)/eco: $(TOP_STAMPS)/route FORCE
+	$(call stage_stamp,$(TOP_CONFIG),ROUTING|ECO,$< $(TOP_FLOW)/eco.tcl $(ROOT)/flow/common/eco_reroute.tcl)
+
+$(TOP_STAMPS)/eco_finish: $(TOP_STAMPS)/eco FORCE
+	$(call stage_stamp,/dev/null,,$< $(SLICE_FLOW)/eco_finish.tcl)
+
+$(TOP_STAMPS)/final: $(TOP_STAMPS)/eco_finish FORCE
 	$(call stage_stamp,$(TOP_CONFIG),FINISHING,$<)
 
 # stages
@@ -342,8 +348,22 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route $(TOP_RESULTS)/4_cts.odb
 	@$(TOP_ORFS) vars >/dev/null
 	$(call top_run,$(TOP_FLOW)/route.tcl) > $(TOP_WORK)/logs/asap7/tac_top/base/5_1_grt_repair.log || { rm -f $@; exit 1; }
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
+
+# As in the slice, the routed top is repaired once more on its extraction
+# and routed again (eco.tcl, which routes with flow/common/eco_reroute.tcl),
+# then filled and extracted by the slice's eco_finish.tcl, whose result is
+# the top's routed database.
+$(TOP_RESULTS)/5_4_eco_route.odb: $(TOP_STAMPS)/eco $(TOP_RESULTS)/5_3_fillcell.odb
+	@$(TOP_ORFS) vars >/dev/null
+	$(call top_run,$(TOP_FLOW)/eco.tcl) > $(TOP_WORK)/logs/asap7/tac_top/base/5_4_eco.log
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco_finish $(TOP_RESULTS)/5_4_eco_route.odb
+	@$(TOP_ORFS) vars >/dev/null
+	$(call top_run,$(SLICE_FLOW)/eco_finish.tcl) > $(TOP_WORK)/logs/asap7/tac_top/base/5_4_eco_finish.log
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_4_eco.odb $@
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
@@ -359,6 +379,7 @@ top-place-gp: $(TOP_RESULTS)/3_3_place_gp.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-eco-route: $(TOP_RESULTS)/5_4_eco_route.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 

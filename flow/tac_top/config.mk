@@ -143,6 +143,13 @@ export ENABLE_RESISTANCE_AWARE = 1
 # Setup margin (ps) of route.tcl's repair on the global routes.
 export TOP_ROUTE_SETUP_MARGIN = 30
 
+# ECO
+# Setup margin in ps of the repair on the routed top (eco.tcl), as in the
+# slice, whose reroute cost it up to 38 ps.
+export ECO_SETUP_MARGIN = 40
+# Iterations of the ECO's detailed routing (flow/common/eco_reroute.tcl)
+export ECO_ROUTE_ITERATIONS = 30
+
 # FINISHING
 # The slice's GDS comes from the project Makefile. Its SRAMs have no layout.
 export ADDITIONAL_GDS  = $(SLICE_GDS)
