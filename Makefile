@@ -316,7 +316,10 @@ $(TOP_STAMPS)/eco: $(TOP_STAMPS)/route FORCE
 $(TOP_STAMPS)/eco_finish: $(TOP_STAMPS)/eco FORCE
 	$(call stage_stamp,/dev/null,,$< $(SLICE_FLOW)/eco_finish.tcl)
 
-$(TOP_STAMPS)/final: $(TOP_STAMPS)/eco_finish FORCE
+$(TOP_STAMPS)/eco_swap: $(TOP_STAMPS)/eco_finish FORCE
+	$(call stage_stamp,/dev/null,,$< $(TOP_FLOW)/eco_swap.tcl)
+
+$(TOP_STAMPS)/final: $(TOP_STAMPS)/eco_swap FORCE
 	$(call stage_stamp,$(TOP_CONFIG),FINISHING,$<)
 
 # stages
@@ -353,17 +356,19 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 # As in the slice, the routed top is repaired once more on its extraction
 # and routed again (eco.tcl, which routes with flow/common/eco_reroute.tcl),
-# then filled and extracted by the slice's eco_finish.tcl, whose result is
-# the top's routed database.
+# filled and extracted by the slice's eco_finish.tcl, and its slew and setup
+# misses are mended by threshold-voltage swaps (eco_swap.tcl).
 $(TOP_RESULTS)/5_4_eco_route.odb: $(TOP_STAMPS)/eco $(TOP_RESULTS)/5_3_fillcell.odb
 	@$(TOP_ORFS) vars >/dev/null
 	$(call top_run,$(TOP_FLOW)/eco.tcl) > $(TOP_WORK)/logs/asap7/tac_top/base/5_4_eco.log
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco_finish $(TOP_RESULTS)/5_4_eco_route.odb
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco_finish $(TOP_RESULTS)/5_4_eco_route.odb
 	@$(TOP_ORFS) vars >/dev/null
 	$(call top_run,$(SLICE_FLOW)/eco_finish.tcl) > $(TOP_WORK)/logs/asap7/tac_top/base/5_4_eco_finish.log
-	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
-	cp $(TOP_RESULTS)/5_4_eco.odb $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco_swap $(TOP_RESULTS)/5_4_eco.odb
+	@$(TOP_ORFS) vars >/dev/null
+	$(call top_run,$(TOP_FLOW)/eco_swap.tcl) > $(TOP_WORK)/logs/asap7/tac_top/base/5_5_eco_swap.log
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish
