@@ -1,6 +1,103 @@
 Sign-off from a clean checkout
 ==============================
 
+Run clean-5
+-----------
+
+A clean clone of commit 216b86a ran in a copy of run clean-4's build
+folder, so that only the stages whose inputs' content had changed ran
+again. ``make slice-final NUM_CORES=8`` reran the slice's ECO stage and
+those after it (run clean-4's build predates commit ed173c7, which changed a
+comment in the ECO section of the slice's settings); its reroute took the
+same iterations as run clean-4's, and the routed database and netlist came
+out byte for byte the same. ``make top-final TOP_CORES=7`` ran beside it
+and built the top from synthesis on the same slice views (regenerated
+afterwards from the new slice database, also unchanged). The clone was
+then moved to commit 0206b69 (pending rows and records) for the slice's
+sign-off, and to commit 2895043, which adds the top's threshold-voltage
+swaps, for the top's last stages and sign-off (``signoff run
+signoff/tac_top.toml --record``); the project's own checks and ``make
+views`` followed. The records commit after it changes only the reasons of
+the pending rows, not their keys. ``runs/top_eighth_route.rst`` reads the
+top's run.
+
+.. image:: top_routed_clean5.png
+
+Top (``build/signoff/tac_top``, SIGNOFF OPEN with the pending rows of commit
+2895043: 25 checks pass; ir, lvs, clocks, electrical and levels are open):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run clean-4
+     - run clean-5
+   * - setup at SS
+     - -73.5 ps, 51 endpoints, TNS -971.5 ps
+     - +8.6 ps, met
+   * - hold, worst corner and mode
+     - +0.9 ps (FF, aged clock cells); +16.1 ps at SS
+     - +6.8 ps (FF, aged clock cells); +17.1 ps at SS, +15.9 ps at FF
+   * - pins over 80 ps at SS, TT, FF
+     - 6,267, 2,571, 2,342 (worst 660.7 ps)
+     - 3,013, 2,182, 2,137 (worst 693.1 ps, at ``slice[2].slice_unit/acc_data[109]``)
+   * - port registers over 45.5 ps from the mean
+     - 1 of 753 (48.0 ps)
+     - 1 of 753 (50.4 ps, ``configuration/table_entry[24].constants[57]``)
+   * - clock slew at TT (sign-off's 60 ps)
+     - 41.8 ps
+     - 64.5 ps on 2 of 6,936 pins (one leaf net)
+   * - router violations, DRC
+     - 0 after 9 iterations, pass
+     - 0 after 7 iterations, and after 6 in the ECO's reroute; DRC pass
+   * - IR drop in sign-off's model (tool rows)
+     - 5.82% VDD, 6.34% VSS
+     - 5.82% VDD, 6.34% VSS (tried again; the same)
+   * - LVS wells (tool row)
+     - 1,890
+     - 1,890 (tried again; the same)
+   * - placed cells, SLVT share
+     - 40,617, 2.88%
+     - 40,117, 9.27%
+   * - power at TT on the workload, block
+     - 468.1 mW
+     - 468.3 mW (an estimate)
+
+The project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run clean-5
+   * - floorplan, scan shift, SLVT share, four-state reset
+     - pass at both levels (SLVT 2.48% and 9.27%)
+   * - clock transition (50 ps at SS)
+     - FAIL: slice 5 pins (worst 66.7 ps), top 362 (worst 76.0 ps)
+   * - trunk layers
+     - slice pass; top FAIL, 3 of 9 trunk nets (``clk``, ``clock_tap_1``, ``clock_branch``; 1.8% of the trunk wire below M6)
+   * - flat timing
+     - FAIL: setup -44.9 ps at SS on 11 endpoints, all from input ports (``ks_ready``, ``res_credit``, ``pt_in_data[349]``), +2.4 ps inside the slices; hold +1.0 ps at FF, +1.3 ps with aged clock cells; insertion 573.8 ps, skew across the slices 50.7 ps (both met)
+   * - ``make ir-top``
+     - pass: VDD 1.23%, VSS 1.27%, as in run clean-4
+   * - ``make views``, ``make views-check``
+     - views written; the checks pass but for the top's Liberty views, whose 12 slice scan outputs stand 68 ps (SS), 27 to 35 ps (other views) later than the top's sign-off, as in run clean-4 (66 ps)
+
+Flat timing counts the input budgets from the mean clock arrival of all
+31,000 registers at SS (429.7 ps), the slices' included, and sign-off from
+the top's own registers (372.0 ps), so the inputs have 57.7 ps less in the
+flat session. The worst input path, ``ks_ready`` into
+``ks_queue/read_pointer[3]``, passes two hold buffers of the flow's
+repairs (``hold19252``, and ``hold25552``, a ``HB1xp67`` delay cell), put
+in for a hold miss on ``ks_queue`` that only the flow's own sessions, with
+both corners loaded, read (-15.1 ps in the ECO; sign-off's worst hold is
++6.8 ps).
+
+The slice (``build/signoff/tac_slice``, SIGNOFF OPEN on its slews alone, at
+commit 0206b69) reads every figure of run clean-4: setup +2.4 ps, hold
++4.9 ps at FF with aged clock cells, port skew 25.0 ps, 69 pins over 80 ps
+at SS (worst 163.8 ps), IR 0.60%, 74.4 mW, and its record check passes.
+
 Run clean-4
 -----------
 

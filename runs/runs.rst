@@ -617,6 +617,51 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - slice 6,303.4 + 1,685.4 SRAM; top 6,537.6 cells + six slices
+   * - slice-g1
+     - 878fefb + reroute layers, trial
+     - run clean-4's ECO stage with the reroute's global route at 0.5 on M2, 0.45 on M3 and 0.15 on M4 and M5 (not kept): the SRAM strip's nets longer, 130 slew pins before the swaps and 110 after (run clean-4: 77 and 69)
+     - +1.1 (flow)
+     - --
+     - --
+     - 0
+     - 0
+     - --
+   * - slice-g2
+     - 878fefb + reroute layers + 25% slew margin, trial
+     - slice-g1's change with the ECO's repair at the routing stage's margins (80 slew violations, 72 buffers); stopped at 762 markers after two iterations once slice-g1 had read worse
+     - --
+     - --
+     - --
+     - 0
+     - 762
+     - --
+   * - top-v1
+     - 877bf82 (+ the ECO's first draft), trial
+     - top with the beat decode in each sequencer copy, on run clean-4's slice, to global routing and its repair (four threads): 0 endpoints under 0 on sign-off's constraints at SS, worst +1.9 ps (run clean-4's global routes: -9.8 ps on 17); slews 4,852; its detailed routing was stopped for the release run
+     - +1.9
+     - 0
+     - +36.1 (SS)
+     - 0
+     - --
+     - --
+   * - top-e1
+     - 216b86a's eco.tcl, trial
+     - the top's ECO stage on run clean-4's routed top (six threads), to its repair: setup -73.5 to +40.4 ps on the ECO's extraction (292 cells resized, 228 of them to a lower threshold voltage); stopped before its reroute. Its first draft stopped with a segmentation fault in the global router during the repair's cell swaps
+     - +40.4 (flow)
+     - 0
+     - -15.7 (flow, both corners)
+     - --
+     - --
+     - --
+   * - clean-5
+     - 216b86a, 0206b69, 2895043
+     - clean clone in a copy of run clean-4's build folder: tac_slice ECO to sign-off (OPEN: slews; the routed database as run clean-4's); tac_top synthesis to GDS with its new ECO and swaps, sign-off (OPEN: slews, clock slew at TT, port skew, tool rows); own checks; views (release 1.2)
+     - slice +2.4, top +8.6
+     - 0
+     - slice +4.9, top +6.8 (FF aged)
+     - 0
+     - 0
+     - slice 6,303.4 + 1,685.4 SRAM; top 6,483.5 cells + six slices
 
 Records of the runs that decided something:
 
@@ -645,3 +690,5 @@ Records of the runs that decided something:
 - ``top_sixth_route.rst``: the slice's chain-end fork and its port skew, the derated slice models and why sign-off refuses them, the limb table's region (top-t4), the hold margins (top-t5), the clock entry above the taps (top-t6), the repair margin on the global routes, the denser M5 grid, the routed trial top-t7, and the buses' crowding over the slices.
 - ``slice_eco_markers.rst``: where the slice ECO's reroute stalled, the new global route that let it converge, and why routing a few nets again was left out.
 - ``top_seventh_route.rst``: the slice models' derated setup and hold arcs (top-u1), and the crossing buses spread in height (top-u2), which showed that one slice width of M6 between two repeaters misses the slew limit.
+- ``slice_eco_layers.rst``: where the slice's last slew pins are (nets that cross an SRAM pair round its north end), and the reroute's layers (slice-g1, slice-g2), which lengthened them.
+- ``top_eighth_route.rst``: the beat decode in each sequencer copy, the top's ECO stage on its extraction, and run clean-5.
