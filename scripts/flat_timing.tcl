@@ -452,6 +452,53 @@ if { [llength $loaded] } {
   stop "[llength $loaded] loaded nets are not annotated, such as [lindex $loaded 0]"
 }
 
+proc level {name} {
+  foreach slice $::slices {
+    if { [string first $slice/ $name] == 0 } {
+      return $slice
+    }
+  }
+  return top
+}
+
+# PORT BUDGET REFERENCE
+# The SDC sources sign-off's sdc.tcl, whose at_mean_arrival counts the port
+# budgets from the register nearest the mean clock arrival of every register
+# that the session sees. Flat, that would count the slices' registers too,
+# which the top's sign-off reads as views and leaves out: in run clean-5 their
+# mean (429.7 ps at SS over 31,000 registers) stood 57.7 ps after the top's
+# own (372.0 ps over 6,634), and every input budget of the flat session moved
+# by that much against sign-off's. So each time sdc.tcl has been sourced, its
+# register list is narrowed to the top's own registers, and the budgets count
+# from the same mean as sign-off's top run. The report below gives both means.
+rename source flat_source_kept
+proc source {args} {
+  set result [uplevel 1 [list flat_source_kept {*}$args]]
+  if { [file tail [lindex $args end]] eq "sdc.tcl" } {
+    if { [info commands ::clock_arrival::latencies] eq "" } {
+      stop "sourcing [lindex $args end] defined no ::clock_arrival::latencies"
+    }
+    if { [info commands ::clock_arrival::all_latencies] ne "" } {
+      rename ::clock_arrival::all_latencies {}
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [all_latencies $skip] {
+        dict for {pin corners} $pins {
+          if { [::level [sta::get_full_name $pin]] eq "top" } {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+    incr ::narrowed
+  }
+  return $result
+}
+set ::narrowed 0
+
 # CONSTRAINTS
 # The grade's derates take the corner's role as sign-off names it. The tree
 # is built, so the port budgets count from its mean arrival.
@@ -468,23 +515,16 @@ puts $text
 if { $status } {
   stop "reading $sdc"
 }
+if { !$::narrowed } {
+  stop "$sdc did not source sign-off's sdc.tcl, so the port budgets' registers were not narrowed to the top's"
+}
 set_propagated_clock [all_clocks]
 puts "constraints read after [expr { [clock seconds] - $started }] s"
 
-proc level {name} {
-  foreach slice $::slices {
-    if { [string first $slice/ $name] == 0 } {
-      return $slice
-    }
-  }
-  return top
-}
-
 # PORT REFERENCE
-# at_mean_arrival takes the mean over every register that it sees. Flat, that
-# includes the slices' registers, which sign-off's top run does not see, so
-# the chosen pin is set beside the mean of the top's own registers.
-set arrivals [::clock_arrival::latencies]
+# The chosen pin is set beside the mean of all registers and of the top's
+# own, the one that the budgets now count from (see PORT BUDGET REFERENCE).
+set arrivals [::clock_arrival::all_latencies]
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock label
   set all {}
