@@ -56,7 +56,44 @@ proc find_groups {net} {
             lappend free [dict get $::tree_pins $iterm]
         }
     }
-    if {[llength $free]} { lappend ::tree_groups [list $free $free] }
+    foreach part [split_by_span $free] { lappend ::tree_groups [list $part $part] }
+}
+
+# Free registers that stand further apart than TOP_PAD_GROUP_SPAN (um) in
+# either direction are split into groups west to east, so that no pad buffer
+# drives a leaf wider than that. In run clean-5 one BUFx12 of a pad chain
+# drove seven registers over 137 um (two slice copies' and the configuration's)
+# and its clock pins read 64.5 ps at TT, over sign-off's 60 ps.
+proc split_by_span {pins} {
+    set span [expr {$::env(TOP_PAD_GROUP_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set placed {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend placed [list [get_full_name $pin] $x $y $pin]
+    }
+    set parts {}
+    set part {}
+    foreach entry [lsort -integer -index 1 [lsort -index 0 $placed]] {
+        lassign $entry name x y pin
+        if {[llength $part]} {
+            set low [expr {min($y0, $y)}]
+            set high [expr {max($y1, $y)}]
+            if {$x - $x0 > $span || $high - $low > $span} {
+                lappend parts $part
+                set part {}
+            }
+        }
+        if {![llength $part]} {
+            set x0 $x
+            set y0 $y
+            set y1 $y
+        }
+        lappend part $pin
+        set y0 [expr {min($y0, $y)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    if {[llength $part]} { lappend parts $part }
+    return $parts
 }
 
 proc late_mean {pins} {

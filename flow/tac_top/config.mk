@@ -92,6 +92,9 @@ export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_SPAN         = 80
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export TOP_CLOCK_PAD          = BUFx2_ASAP7_75t_R
+# Free registers on one leaf net are padded in groups no wider or taller than
+# this (um), each with its own tree buffer (clock.tcl).
+export TOP_PAD_GROUP_SPAN     = 60
 # Each clock gate of the west column is copied, as this cell, so that no copy
 # drives more than this many registers or registers further apart in height
 # than the span in um, and the copies are fed by a buffer for
