@@ -1,6 +1,8 @@
 ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+# Routing results follow the thread count: the slice's routed database of
+# runs clean-4 to clean-6 came from eight threads.
+NUM_CORES ?= 8
 export FLOW_HOME
 
 SHELL       := /bin/bash
@@ -219,8 +221,8 @@ TOP_REPORTS = $(TOP_WORK)/reports/asap7/tac_top/base
 TOP_OBJECTS = $(TOP_WORK)/objects/asap7/tac_top/base
 TOP_STAMPS  = $(TOP_WORK)/stamps
 # Routing results follow the thread count. Runs up to top-r2b used eight,
-# top-r3 and later twelve.
-TOP_CORES  ?= 12
+# top-r3 to clean-4 twelve, clean-5 seven, clean-6 eight.
+TOP_CORES  ?= 8
 
 # The slice is a black box, known by its views, so the top's RTL tree stops at
 # it. The views are written from the slice's database, one corner a session.
