@@ -662,6 +662,60 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - slice 6,303.4 + 1,685.4 SRAM; top 6,483.5 cells + six slices
+   * - slice-h1
+     - 5c30a44 + channel fences, trial
+     - run clean-5's slice from its floorplan with an exclusive fence over each SRAM channel for its own pair's cells during global placement (not kept): 16 crossing nets (518); placement 221,886 um (156,665); global route 327,502 um (278,140); its repair stopped in the router (GRT-0183)
+     - +8.1 (clock tree)
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - slice-h2 to slice-h4
+     - 5c30a44 + channel fences, trials
+     - fences of more cells, of the channels' lower half, or kept through the flow (not kept): placement 279,578, 220,262 and 289,639 um; stopped at the clock tree or global route
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - slice-h5
+     - 5c30a44 + wall buffers before global routing, trial
+     - 492 buffers at the walls' north ends on run clean-5's clock-tree database (not kept): global route 302,885 um; its repair stopped in the router (GRT-0183)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - slice-h6
+     - 3561ed5 + wall buffers in the ECO, trial
+     - run clean-5's ECO stage with 226 wall buffers after its repairs (not kept): 180 slew pins before the swaps, 122 after (run clean-5: 77, 69), setup -50.0 ps after 438 swaps
+     - -50.0 (flow)
+     - --
+     - --
+     - 0
+     - 0
+     - --
+   * - slice-h7
+     - 3561ed5 + wall buffers and a second repair in the ECO, trial
+     - slice-h6 with the repairs run again after the split (not kept): 125 slew pins before the swaps, 95 after, setup +1.6 ps after 146 swaps
+     - +1.6 (flow)
+     - --
+     - --
+     - 0
+     - 0
+     - --
+   * - top-w1
+     - 9e1d279, trial
+     - the top's floorplan to clock tree on run clean-5's slice views with pad groups at most 60 um wide: widest pad net 59.1 um (run clean-5: 136.7 um), 396 pad buffers (376)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records of the runs that decided something:
 
@@ -692,3 +746,5 @@ Records of the runs that decided something:
 - ``top_seventh_route.rst``: the slice models' derated setup and hold arcs (top-u1), and the crossing buses spread in height (top-u2), which showed that one slice width of M6 between two repeaters misses the slew limit.
 - ``slice_eco_layers.rst``: where the slice's last slew pins are (nets that cross an SRAM pair round its north end), and the reroute's layers (slice-g1, slice-g2), which lengthened them.
 - ``top_eighth_route.rst``: the beat decode in each sequencer copy, the top's ECO stage on its extraction, and run clean-5.
+- ``slice_strip_walls.rst``: fences over the SRAM strip's channels and buffers at its walls (slice-h1 to slice-h7), none of which beat run clean-5's slews.
+- ``top_ninth_route.rst``: the pad chains' leaf span (top-w1), flat timing's port budgets counted from the top's own registers, and run clean-6's top.
