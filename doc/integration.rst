@@ -13,7 +13,7 @@ accepts six tensor coefficients per cycle on ``clk`` (1.1 GHz).
 These notes give what integration receives and what it must provide. The
 ports, fields, protocols and latencies are specified in the interface note,
 and the behaviour behind them in the design plan. Figures are from run
-clean-5 (release 1.2), the build of a clean checkout, its sign-off and
+clean-6 (release 1.3), the build of a clean checkout, its sign-off and
 ``make views`` after it (``runs/clean_checkout.rst``), where a section says
 so; the clock and port tables of the timing sections are still those of
 run clean-2 (release 1.0, commit be35d9f) and were not read again on later
@@ -239,8 +239,8 @@ column's registers, and their hold is met by hold cells in the column
 (floorplan note, section West column). The NTT cluster must guarantee a
 minimum input delay of 0 ps from the mean arrival at every corner on
 ``op_*`` and ``pt_in_*``. With that, hold at the west inputs is met in run
-clean-2's sign-off at every corner. In the sign-off of runs clean-4 and
-clean-5 every input's hold is met with a 0 ps minimum delay at every corner,
+clean-2's sign-off at every corner. In the sign-off of runs clean-4 to
+clean-6 every input's hold is met with a 0 ps minimum delay at every corner,
 ``ks_ready`` and ``res_credit`` at the east edge included (they missed by up
 to 25.4 ps at FF with aged clock cells in run clean-2).
 
@@ -369,7 +369,7 @@ Power
 -----
 
 Power on the sustained workload at TT and 1.1 GHz, from sign-off in run
-clean-5, without glitch power (estimates):
+clean-6, without glitch power (estimates):
 
 .. list-table::
    :header-rows: 1
@@ -381,11 +381,11 @@ clean-5, without glitch power (estimates):
    * - one slice
      - 74.4
      - 48.4
-   * - one block: six slices and the top's own 22.0 mW
-     - 468.3
+   * - one block: six slices and the top's own 21.6 mW
+     - 467.9
      - 290.6
    * - four blocks
-     - 1,873
+     - 1,872
      - 1,162
 
 The block draws about 3.9 W/mm2 over its die. The SRAM has only a typical
@@ -403,7 +403,7 @@ the SRAM's 8.1 mW from its Liberty view, not the 2 mW of the specification.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - static IR drop (run clean-5)
+   * - static IR drop (run clean-6)
      - limit
      - VDD
      - VSS
@@ -418,11 +418,12 @@ the SRAM's 8.1 mW from its Liberty view, not the 2 mW of the specification.
    * - top, ``make ir-top`` (slice current spread over its supply vias)
      - 2.0%
      - 1.23%
-     - 1.27%
+     - 1.24%
 
 Sign-off's top figures rest on its model of a slice as one current source
-at its centre node. Spread over the slice's supply vias, the worst node of
-both rails is a repeater in the first channel (172.9 um, 181.2 um). The
+at its centre node. Spread over the slice's supply vias, the worst nodes
+in run clean-6 are a slice load pin on VDD (108.3 um, 12.8 um) and a
+repeater on VSS (18.6 um, 59.9 um). The
 channels' grid has not been strengthened, and this is open.
 
 Test
@@ -462,38 +463,35 @@ high, and both clocks run at 100 MHz, so the longest chain loads in 2,028
 shifts (20.3 us). ``scan_en`` also enables every clock gate. ``test_mode``
 passes the reset ports straight to the internal resets, which then act in
 the cycle in which the port is low. A shift simulation through every chain
-of both levels passes on run clean-5 (``make scan-slice``, ``make
+of both levels passes on run clean-6 (``make scan-slice``, ``make
 scan-top``). The repository generates no test patterns.
 
 Open at this release
 --------------------
 
-The block is not signed off. Both levels' sign-off ends OPEN in run clean-5
-(release 1.2; ``runs/clean_checkout.rst`` gives the commit of each stage).
+The block is not signed off. Both levels' sign-off ends OPEN in run clean-6
+(release 1.3; ``runs/clean_checkout.rst`` gives the commit of each stage).
 Setup and hold are met in every mode and corner at both levels (setup
-+8.6 ps at SS at the top and +2.4 ps in the slice, hold +6.8 ps and
-+4.9 ps at FF with aged clock cells). These items are open:
++11.6 ps at SS at the top and +2.4 ps in the slice, hold +5.0 ps and
++4.9 ps at FF with aged clock cells), and so are the top's clock slew at
+TT and its port skew (the worst port register 45.4 ps from the mean, within
+45.5 ps). These items are open:
 
-- 3,013 pins of the top and 69 of each slice over 80 ps at SS, 222 of the
+- 2,864 pins of the top and 69 of each slice over 80 ps at SS, 123 of the
   top's over the Liberty's own 320 ps
-- two clock pins of the top at 64.5 ps at TT against sign-off's 60 ps, on
-  one leaf net of the tree
-- clock transition over 50 ps at SS on 362 pins of the top and 5 of each
-  slice, and 3 of the top's 9 trunk nets with some wire below M6 (1.8% of
+- clock transition over 50 ps at SS on 391 pins of the top and 5 of each
+  slice, and 2 of the top's 9 trunk nets with some wire below M6 (1.9% of
   the trunk wire)
-- port skew: 1 of the top's 753 port registers 50.4 ps from the mean
 - IR drop of the top in sign-off's own model, 5.82% on VDD and 6.34% on
   VSS, which puts each slice's current on one node; with it spread over
-  the slice's supply vias (``make ir-top``) 1.23% and 1.27%, within 2.0%
-- flat timing misses setup by up to 44.9 ps on 11 of the top's input
-  paths, because the flat session counts the input budgets from the mean
-  arrival of every register, the slices' included; sign-off meets them
-- the top's Liberty views time the slices' scan outputs 68 ps later at SS
-  than the top's sign-off, whose slice models carry no derate on their
-  delay arcs but the top's cell factor
+  the slice's supply vias (``make ir-top``) 1.23% and 1.24%, within 2.0%
+- the top's Liberty views time the slices' scan outputs later at SS than
+  the top's sign-off, whose slice models carry no derate on their delay
+  arcs but the top's cell factor
 - LVS of the top counts the slices' own row wells as untapped
 
-The latest register stands 573.8 ps from ``clk`` at SS (within 600 ps), and
-the slices' registers arrive within 50.7 ps of one another.
+The latest register stands 581.3 ps from ``clk`` at SS (within 600 ps), and
+the slices' registers arrive within 55.5 ps of one another; flat timing
+across both netlists meets setup and hold.
 
 Each stands in ``signoff/pending`` with its cause.

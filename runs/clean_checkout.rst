@@ -1,6 +1,92 @@
 Sign-off from a clean checkout
 ==============================
 
+Run clean-6
+-----------
+
+A clean clone of commit 3561ed5 ran in a copy of run clean-5's build
+folder. The slice's stages found their inputs unchanged and did not run:
+its databases are run clean-5's (and so run clean-4's). Its sign-off was
+run again on them (``signoff run signoff/tac_slice.toml --record``) with
+run clean-5's figures. ``make top-final`` (eight threads, the new default)
+built the top again from its floorplan, since commit 9e1d279 changed the
+clock-tree section of its settings (the pad groups of at most 60 um); its
+synthesis and the slice views, whose content was unchanged, were kept. The
+top's first sign-off found nothing under two pending rows (clock slew at
+TT, port skew) and so failed its clocks check on the rows alone; commit
+ac0efcb removed them and the top's sign-off was run again on the same
+databases (``--record``). The project's own checks, ``make ir-top`` and
+``make views`` followed. ``runs/top_ninth_route.rst`` reads the top's run.
+
+.. image:: top_routed_clean6.png
+
+Top (``build/signoff/tac_top``, SIGNOFF OPEN with the pending rows of commit
+ac0efcb: 26 checks pass; ir, lvs, electrical and levels are open):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run clean-5
+     - run clean-6
+   * - setup at SS
+     - +8.6 ps
+     - +11.6 ps (``ks_ready`` to ``ks_queue/ks_valid``)
+   * - hold, worst corner and mode
+     - +6.8 ps (FF, aged clock cells)
+     - +5.0 ps (FF, aged clock cells); +20.2 ps at SS, +14.3 ps at FF
+   * - pins over 80 ps at SS, TT, FF
+     - 3,013, 2,182, 2,137 (worst 693.1 ps)
+     - 2,864, 2,057, 1,987 (worst 504.4 ps, at ``pass_through/wire16844/A``; 123 over the Liberty's 320 ps)
+   * - port registers over 45.5 ps from the mean
+     - 1 of 753 (50.4 ps)
+     - 0 of 753 (worst 45.4 ps, the same register, ``configuration/table_entry[24].constants[57]``)
+   * - clock slew at TT (sign-off's 60 ps)
+     - 64.5 ps on 2 pins
+     - 40.6 ps, pass
+   * - router violations, DRC
+     - 0, pass
+     - 0 in the routing stage and in the ECO's reroute; DRC pass
+   * - IR drop in sign-off's model (tool rows)
+     - 5.82% VDD, 6.34% VSS
+     - 5.82% VDD, 6.34% VSS (tried again; the same)
+   * - LVS wells (tool row)
+     - 1,890
+     - 1,890 (tried again; the same)
+   * - placed cells, SLVT share
+     - 40,117, 9.27%
+     - 40,192, 9.01%
+   * - power at TT (estimate)
+     - 468.3 mW
+     - 467.9 mW
+
+The ECO's slew swaps took the flow's count from 5,330 pins to 2,869 (2,181
+drivers), and its setup swaps changed 9 cells.
+
+Slice (``build/signoff/tac_slice``, SIGNOFF OPEN: electrical): as run
+clean-5, 69 pins over 80 ps at SS (worst 163.8 ps), setup +2.4 ps, hold
++4.9 ps at FF with aged clock cells.
+
+The project's own checks on run clean-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan, scan (17 chains, 1,722 shifts), SLVT (top 9.01%)
+     - pass
+   * - flat timing (``make flat-timing``)
+     - pass: setup +2.4 ps at SS (inside the slices), hold +3.5 ps at FF with aged clock cells, +19.8 ps at SS; latest register 581.3 ps from clk, skew across the slices 55.5 ps
+   * - clock transition
+     - FAIL: top 391 pins over 50 ps at SS (worst 79.3 ps), slice 5 (run clean-5: 362 and 5)
+   * - trunk layers
+     - FAIL at the top: 2 of 9 trunk nets (``clk``, 0.9 um off M6 and M7 beyond the pin stubs; ``clock_branch``, 0.9 um), 1.9% of the trunk wire below M6; slice pass
+   * - ``make ir-top``
+     - pass: 1.23% VDD, 1.24% VSS
+   * - ``make views`` (views-check)
+     - FAIL only on the top's Liberty views: the slices' 12 scan outputs 69 ps later at SS than the top's sign-off (run clean-5: 68 ps)
+
 Run clean-5
 -----------
 

@@ -662,6 +662,15 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - slice 6,303.4 + 1,685.4 SRAM; top 6,483.5 cells + six slices
+   * - clean-6
+     - 3561ed5, ac0efcb
+     - clean clone in a copy of run clean-5's build folder: tac_slice as run clean-5 (not rebuilt), sign-off again (OPEN: slews); tac_top from floorplan with the pad groups at most 60 um wide, to GDS and sign-off (OPEN: slews, tool rows, the slice's level); own checks; views (release 1.3)
+     - slice +2.4, top +11.6
+     - 0
+     - slice +4.9, top +5.0 (FF aged)
+     - 0
+     - 0
+     - slice 6,303.4 + 1,685.4 SRAM; top 6,490.7 cells + six slices
    * - slice-h1
      - 5c30a44 + channel fences, trial
      - run clean-5's slice from its floorplan with an exclusive fence over each SRAM channel for its own pair's cells during global placement (not kept): 16 crossing nets (518); placement 221,886 um (156,665); global route 327,502 um (278,140); its repair stopped in the router (GRT-0183)

@@ -90,4 +90,17 @@ The latest register stays 573.8 ps from clk at SS and the skew across the
 slices 50.7 ps, as before. The guard that stops the check when the SDC does
 not source ``sdc.tcl`` was not run on a damaged input.
 
-RESULTS_CLEAN6
+Run clean-6
+-----------
+
+Run clean-6 (``clean_checkout.rst``) built the top of commit 3561ed5 from
+its floorplan on run clean-5's slice. Its tree step padded the groups to
+the same targets as top-w1. Sign-off's clock slew at TT is 40.6 ps at
+worst (60 ps; run clean-5: 64.5 ps on two pins), and no port register is
+over the bound: the worst is the same register as in run clean-5,
+``configuration/table_entry[24].constants[57]``, 45.4 ps after the mean at
+SS against 45.45 ps, so it passes by 0.05 ps and can move over again with
+any change to the tree. Flat timing passes on the run (+2.4 ps setup, +3.5
+ps hold at FF with aged clock cells). The project's clock-transition
+report reads 391 pins over 50 ps at SS (run clean-5: 362); the pad split
+was not aimed at it.
