@@ -145,6 +145,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ENABLE_RESISTANCE_AWARE = 1
 # Setup margin (ps) of route.tcl's repair on the global routes.
 export TOP_ROUTE_SETUP_MARGIN = 30
+# Spacing (um) on M6 of the nets that cross a slice (crossing.tcl): three
+# times the minimum, so that the next track on either side stays free.
+export TOP_CROSSING_SPACING = 0.096
 
 # ECO
 # Setup margin in ps of the repair on the routed top (eco.tcl), as in the

@@ -64,6 +64,8 @@ report_worst_slack -min
 detailed_placement
 
 # REROUTE
+# The repair's new nets across a slice get the spacing rule as well.
+source $::env(TAC_ROOT)/flow/tac_top/crossing.tcl
 # The top is routed again as a whole from a new global route
 # (flow/common/eco_reroute.tcl).
 source $::env(TAC_ROOT)/flow/common/eco_reroute.tcl

@@ -89,4 +89,34 @@ foreach mterm [$slice_master getMTerms] {
 }
 if {$clk_x eq ""} { error "[$slice_master getName] has no clk pin" }
 set best [expr {([lindex $::top(column_x) 0] + [lindex $::top(column_x) end]) / 2.0 + $clk_x}]
-set_io_pin_constraint -pin_names $clock -region top:[expr {$best - 1}]-[expr {$best + 1}]
+
+# The pin is on M7, the trunk's own layer, on the M7 track nearest that
+# point that clears the grid's M7 straps. On M5, as the pin placer had put
+# it, the wire from the pin to the root buffer ran on M4 and M5 (runs
+# clean-5 and clean-6).
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+set clearance [expr {round(0.2 * $dbu)}]
+set straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] eq $m7} { lappend straps [list [$box xMin] [$box xMax]] }
+        }
+    }
+}
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin track_count track_pitch
+set track [expr {round(($best * $dbu - $track_origin) / double($track_pitch))}]
+for {set step 0} {$step < 200} {incr step} {
+    set x [expr {$track_origin + ($track + ($step % 2 ? -($step + 1) / 2 : $step / 2)) * $track_pitch}]
+    set clear 1
+    foreach strap $straps {
+        lassign $strap low high
+        if {$x > $low - $clearance && $x < $high + $clearance} { set clear 0 }
+    }
+    if {$clear} break
+}
+if {!$clear} { error "no M7 track near [format %.2f $best] um clears the straps" }
+place_pin -pin_name clk -layer M7 -location [list [expr {double($x) / $dbu}] [expr {double([[$block getDieArea] yMax]) / $dbu}]] \
+    -pin_size {0.032 0.6} -force_to_die_boundary
