@@ -2,7 +2,9 @@
 # Sourced by the top's eco.tcl after its repair on the routed block's
 # extraction. It expects $block and the dict $placed (each cell's master,
 # location and orientation before the repair), and writes
-# 5_4_eco_route.odb and .sdc. The slice's eco.tcl holds the same steps
+# 5_4_eco_route.odb and .sdc. Where the sourcing script defines the procs
+# eco_after_global_route and eco_after_detailed_route, they run after each
+# router. The slice's eco.tcl holds the same steps
 # inline: moving them here would change that stage's inputs and route the
 # slice again.
 #
@@ -42,6 +44,9 @@ pin_access {*}$access_args
 set resistance_aware {}
 append_env_var resistance_aware ENABLE_RESISTANCE_AWARE -resistance_aware 0
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$resistance_aware -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+if { [llength [info procs eco_after_global_route]] } {
+  eco_after_global_route
+}
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -54,5 +59,8 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # every fifth iteration, as the flow's routing stage does.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -drc_report_iter_step 5 -verbose 1 {*}$route_args
+if { [llength [info procs eco_after_detailed_route]] } {
+  eco_after_detailed_route
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_route.sdc

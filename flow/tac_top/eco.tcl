@@ -64,8 +64,18 @@ report_worst_slack -min
 detailed_placement
 
 # REROUTE
-# The repair's new nets across a slice get the spacing rule as well.
+# The crossing nets, the repair's new ones too, are routed as in route.tcl
+# (crossing.tcl).
 source $::env(TAC_ROOT)/flow/tac_top/crossing.tcl
+remove_track_blockages
+assign_crossing_rule
+proc eco_after_global_route {} {
+  clear_crossing_rule
+  block_alternate_tracks
+}
+proc eco_after_detailed_route {} {
+  remove_track_blockages
+}
 # The top is routed again as a whole from a new global route
 # (flow/common/eco_reroute.tcl).
 source $::env(TAC_ROOT)/flow/common/eco_reroute.tcl

@@ -41,9 +41,12 @@ set ::env(SETUP_SLACK_MARGIN) $::env(TOP_ROUTE_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 source $::env(TAC_ROOT)/flow/tac_top/crossing.tcl
+assign_crossing_rule
 set resistance_aware {}
 append_env_var resistance_aware ENABLE_RESISTANCE_AWARE -resistance_aware 0
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt {*}$resistance_aware
+clear_crossing_rule
+block_alternate_tracks
 
 estimate_parasitics -global_routing
 report_tns
