@@ -313,7 +313,7 @@ $(TOP_STAMPS)/route: $(TOP_STAMPS)/cts FORCE
 	$(call stage_stamp,$(TOP_CONFIG),ROUTING,$< $(wildcard $(TOP_FLOW)/route.tcl) $(TOP_FLOW)/crossing.tcl)
 
 $(TOP_STAMPS)/eco: $(TOP_STAMPS)/route FORCE
-	$(call stage_stamp,$(TOP_CONFIG),ROUTING|ECO,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/crossing.tcl $(ROOT)/flow/common/eco_reroute.tcl)
+	$(call stage_stamp,$(TOP_CONFIG),ROUTING|ECO,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/crossing.tcl $(ROOT)/flow/common/eco_reroute.tcl)
 
 $(TOP_STAMPS)/eco_finish: $(TOP_STAMPS)/eco FORCE
 	$(call stage_stamp,/dev/null,,$< $(SLICE_FLOW)/eco_finish.tcl)
@@ -357,12 +357,14 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 
 # As in the slice, the routed top is repaired once more on its extraction
-# and routed again (eco.tcl, which routes with flow/common/eco_reroute.tcl),
+# and routed again (eco.tcl, which routes globally with
+# flow/common/eco_reroute.tcl, then eco_route.tcl in a session of its own),
 # filled and extracted by the slice's eco_finish.tcl, and its slew and setup
 # misses are mended by threshold-voltage swaps (eco_swap.tcl).
 $(TOP_RESULTS)/5_4_eco_route.odb: $(TOP_STAMPS)/eco $(TOP_RESULTS)/5_3_fillcell.odb
 	@$(TOP_ORFS) vars >/dev/null
 	$(call top_run,$(TOP_FLOW)/eco.tcl) > $(TOP_WORK)/logs/asap7/tac_top/base/5_4_eco.log
+	$(call top_run,$(TOP_FLOW)/eco_route.tcl) > $(TOP_WORK)/logs/asap7/tac_top/base/5_4_eco_route.log
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco_finish $(TOP_RESULTS)/5_4_eco_route.odb
 	@$(TOP_ORFS) vars >/dev/null

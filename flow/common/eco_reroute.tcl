@@ -1,10 +1,11 @@
 # ECO REROUTE
 # Sourced by the top's eco.tcl after its repair on the routed block's
 # extraction. It expects $block and the dict $placed (each cell's master,
-# location and orientation before the repair), and writes
-# 5_4_eco_route.odb and .sdc. Where the sourcing script defines the procs
-# eco_after_global_route and eco_after_detailed_route, they run after each
-# router. The slice's eco.tcl holds the same steps
+# location and orientation before the repair), routes the block globally
+# and writes 5_4_eco_grt.odb and .sdc, which flow/tac_top/eco_route.tcl
+# routes in detail. Where the sourcing script defines the proc
+# eco_after_global_route, it runs after the global router. The slice's
+# eco.tcl holds the same steps
 # inline: moving them here would change that stage's inputs and route the
 # slice again.
 #
@@ -48,19 +49,5 @@ if { [llength [info procs eco_after_global_route]] } {
   eco_after_global_route
 }
 
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-# The router stops after ECO_ROUTE_ITERATIONS: run clean-2's full reroute
-# was clean after its 29th iteration, and run clean-3's went on from its
-# 19th to its 44th without clearing its last markers. It writes its markers
-# every fifth iteration, as the flow's routing stage does.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-  -drc_report_iter_step 5 -verbose 1 {*}$route_args
-if { [llength [info procs eco_after_detailed_route]] } {
-  eco_after_detailed_route
-}
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc

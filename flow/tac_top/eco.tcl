@@ -73,9 +73,6 @@ proc eco_after_global_route {} {
   clear_crossing_rule
   block_alternate_tracks
 }
-proc eco_after_detailed_route {} {
-  remove_track_blockages
-}
 # The top is routed again as a whole from a new global route
 # (flow/common/eco_reroute.tcl).
 source $::env(TAC_ROOT)/flow/common/eco_reroute.tcl
