@@ -205,7 +205,7 @@ every region, and the repeaters that repair adds belong to none.
      - M4, M6
    * - north
      - ``ring_*``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - M5, M7
+     - M5, M7 (``clk`` on M7)
 
 Over a slice the top routes east-west on M6 alone, and the global router
 counts fewer than half of its tracks there. The operand bus crosses each row
@@ -256,6 +256,18 @@ about 85 um apart (35 ps read by timing), and the 80 ps limit is then met on
 the rest. A repeater that would land on a slice is moved west or east, along
 its bus, to the nearest channel or column, so the long buses are repeated at
 the channel crossings, about one slice width apart.
+
+Routed, that span still missed the limit in run clean-6: net3132, 150 um of
+M6 from a BUFx12f, read 120 ps at SS, because 17.4 fF of its 28.0 fF was
+coupling to the bus bit on the next track. Nets that cross a slice
+therefore take three M6 tracks in the global route (a spacing rule of
+0.096 um, ``TOP_CROSSING_SPACING``), which also keeps them out of the
+spine's M2 and M4, and during detailed routing every other M6 track over
+the slices is blocked, so that no two wires there run on neighbouring
+tracks (``flow/tac_top/crossing.tcl``). The rule itself is not kept for
+detailed routing, which it slowed about fivefold. In run clean-7 the
+crossing nets read a median of 96 ps at SS before the ECO's swaps (run
+clean-6: 136 ps), so most still miss by a few picoseconds.
 
 Clocking
 --------

@@ -93,7 +93,7 @@ Positions are in um from the south-west corner, along the edge.
    * - north
      - ``clk``
      - M5
-     - x 169.632, above the first channel between slice columns
+     - x 246.732, above the middle column's north slice (M7 at x 245.84 from commit 82658df, run clean-7, not released)
    * - north
      - ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_out_valid``, ``ring_out_data[31:0]``
      - M5, M7
@@ -144,9 +144,9 @@ The floorplan note derives the pitch from the IR-drop share of the top.
 Clocks
 ------
 
-``clk`` enters at the north pin above the centre of the column taps, and its
-trunk runs on M7 straight down, across the middle column's north slice, to
-a branch buffer in the spine and along three padded arms on M6 to a tap for
+``clk`` enters at the north pin above the centre of the column taps, and
+its trunk runs on M7 straight down, across the middle
+column's north slice, to a branch buffer in the spine and along three padded arms on M6 to a tap for
 each slice column. A tap drives the clock pins of the column's two slices
 and the top's own registers nearest it. Inside a slice the tree runs on M4
 and M5. ``ring_clk`` drives only the ring node and its bridge in the spine.

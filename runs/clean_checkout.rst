@@ -1,6 +1,98 @@
 Sign-off from a clean checkout
 ==============================
 
+Run clean-7
+-----------
+
+A clean clone of commit 82658df ran in a copy of run clean-6's build
+folder. The slice did not change and was not rebuilt; its sign-off is run
+clean-6's (run clean-5's databases). ``make top-final`` (eight threads)
+built the top again from its floorplan, since that commit adds the crossing
+rule to the routing section of the top's settings and puts the clk pin on
+M7; its synthesis and the slice views, whose content was unchanged, were
+kept. Detailed routing with the rule was stopped (run clean-7a), and the
+clone was moved to commit c6dd3e3, which reran the top from its routing
+stage; that run's ECO was stopped in its detailed routing (run clean-7b),
+and commit 6bb1b47, which routes the ECO in a session of its own, ran the
+ECO and the stages after it. The top's sign-off ran at commit 8150437,
+whose only change is its pending rows (``signoff run
+signoff/tac_top.toml --record``), then the project's own checks,
+``make ir-top`` and ``make views``. ``runs/top_tenth_route.rst`` reads
+the run.
+
+.. image:: top_routed_clean7.png
+
+Top (``build/signoff/tac_top``, SIGNOFF OPEN with the pending rows of commit
+8150437: 23 checks pass; ir, lvs, slack, clocks, electrical and levels are
+open):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run clean-6
+     - run clean-7
+   * - setup at SS
+     - +11.6 ps
+     - +22.9 ps
+   * - hold, worst corner and mode
+     - +5.0 ps (FF, aged clock cells); +20.2 ps at SS, +14.3 ps at FF
+     - -11.6 ps (FF, aged clock cells; ``ks_ready`` into ``ks_queue/visible_count[0]``, 2 endpoints), -0.8 ps at FF; +11.2 ps at SS
+   * - pins over 80 ps at SS, TT, FF
+     - 2,864, 2,057, 1,987 (worst 504.4 ps)
+     - 2,355, 1,777, 1,613 (worst 348.8 ps, at ``pass_through/wire15230/A``)
+   * - port registers over 45.5 ps from the mean
+     - 0 of 753 (worst 45.4 ps)
+     - 1 of 753 (46.8 ps, the same register, ``configuration/table_entry[24].constants[57]``)
+   * - clock slew at TT (sign-off's 60 ps)
+     - 40.6 ps
+     - 43.5 ps, pass
+   * - router violations, DRC
+     - 0, pass
+     - 0 in the routing stage (8 iterations, 43 minutes) and in the ECO's reroute; DRC pass
+   * - routed wire
+     - 733,679 um
+     - 694,056 um (325,464 um on M6)
+   * - IR drop in sign-off's model (tool rows)
+     - 5.82% VDD, 6.34% VSS
+     - 5.82% VDD, 6.34% VSS (tried again; the same)
+   * - LVS wells (tool row)
+     - 1,890
+     - 1,890 (tried again; the same)
+   * - placed cells, SLVT share
+     - 40,192, 9.01%
+     - 39,985, 8.64%
+   * - power at TT (estimate)
+     - 467.9 mW
+     - 466.0 mW
+
+The ECO's slew swaps took the flow's count from 4,543 pins to 2,363 (2,072
+drivers, one taken back for hold), and its setup swaps changed 6 cells.
+
+The project's own checks on run clean-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan, scan (17 chains, 1,722 shifts), SLVT (top 8.64%)
+     - pass
+   * - flat timing (``make flat-timing``)
+     - FAIL on hold: -11.8 ps at FF with aged clock cells and -1.3 ps fresh, the ``ks_ready`` paths of sign-off's hold row; setup +2.4 ps at SS (inside the slices), hold +10.7 ps at SS; latest register 570.0 ps from clk, skew across the slices 45.3 ps
+   * - clock transition
+     - FAIL: top 347 pins over 50 ps at SS (worst 79.0 ps), slice 5 (run clean-6: 391 and 5)
+   * - trunk layers
+     - FAIL at the top: 1 of 9 trunk nets (``clock_branch``, 0.8 um off M6 and M7 beyond the pin stubs), 1.1% of the trunk wire below M6; slice pass
+   * - ``make ir-top``
+     - pass: 1.23% VDD, 1.16% VSS
+   * - ``make views`` (views-check)
+     - FAIL only on the top's Liberty views: the slices' 12 scan outputs 70 ps later at SS than the top's sign-off (run clean-6: 69 ps)
+
+Release 1.3 stays run clean-6: run clean-7 is the better routed top on its
+slews and setup, but it misses hold at FF on two input paths that run
+clean-6 met.
+
 Run clean-6
 -----------
 

@@ -725,6 +725,33 @@ the SRAM rest on its typical-only model and are estimates.
      - --
      - --
      - --
+   * - clean-7a
+     - 82658df, stopped
+     - run clean-6's build folder with the crossing rule (0.096 um on M6, 1,883 nets) through detailed routing and the clk pin on M7: floorplan to global routing (setup -37.4 ps before the repair, +0.1 ps after); the detailed router took 8 minutes for its first tenth (run clean-6: 1.4) and was stopped
+     - +0.1 (global routes)
+     - 0
+     - -4.1 (global routes)
+     - 0
+     - --
+     - --
+   * - clean-7b
+     - c6dd3e3, stopped
+     - the rule for global routing only and every other M6 track over the slices blocked: detailed routing clean in 43 minutes, 693,624 um (run clean-6: 733,323 um in 51 minutes); the ECO's detailed routing, in the session that had loaded the design with the rule for pin access, took 33 minutes for its first 30% and was stopped
+     - -26.0 (routed, before the ECO)
+     - --
+     - --
+     - 0
+     - 0
+     - --
+   * - clean-7
+     - 6bb1b47, 8150437
+     - run clean-7b's routed top with the ECO's detailed routing in a session of its own, to GDS and sign-off (OPEN: slews, hold at FF on ks_ready, port skew, tool rows, the slice's level); own checks; views; not released
+     - top +22.9
+     - 0
+     - top -11.6 (FF aged), +11.2 (SS)
+     - 0
+     - 0
+     - top 6,469.0 cells + six slices
 
 Records of the runs that decided something:
 
@@ -757,3 +784,4 @@ Records of the runs that decided something:
 - ``top_eighth_route.rst``: the beat decode in each sequencer copy, the top's ECO stage on its extraction, and run clean-5.
 - ``slice_strip_walls.rst``: fences over the SRAM strip's channels and buffers at its walls (slice-h1 to slice-h7), none of which beat run clean-5's slews.
 - ``top_ninth_route.rst``: the pad chains' leaf span (top-w1), flat timing's port budgets counted from the top's own registers, and run clean-6's top.
+- ``top_tenth_route.rst``: what sets the slew of the nets that cross a slice, the crossing rule and blocked tracks (runs clean-7a, clean-7b, clean-7), and the clk pin on M7.
