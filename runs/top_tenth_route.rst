@@ -134,8 +134,8 @@ After the swaps, sign-off reads 2,355 pins over 80 ps at SS (run clean-6:
 2,864), 1,777 at TT and 1,613 at FF, worst 348.8 ps. Setup improved to
 +22.9 ps at SS (+11.6 ps). Before the swaps the crossing nets read a
 median of 96 ps, most of them driven by ``BUFx6f`` repeaters; stronger
-drivers were not tried in this run. The clk pin on M7 cleared the first trunk net, and
-``clock_branch`` alone stays 0.8 um off M6 and M7.
+drivers were not tried in this run. The clk pin on M7 cleared the first
+trunk net, and ``clock_branch`` alone stays 0.8 um off M6 and M7.
 
 Two items that run clean-6 met now miss. Hold at FF: ``ks_ready`` into
 ``ks_queue/visible_count[0]`` and ``[1]``, -11.6 and -2.8 ps with aged
@@ -147,9 +147,11 @@ cells, two of them SLVT. The ECO's hold repair in the flow's own session
 ended at -12.3 ps, as in run clean-6 (-13.7 ps, which sign-off then read
 as met), so the flow does not see this miss the way sign-off does. Port
 skew: ``configuration/table_entry[24].constants[57]`` is 46.8 ps after the
-mean at SS (45.5 ps allowed; run clean-6: 45.4 ps). Neither was mended in
-this session; the release stays run clean-6.
+mean at SS (45.5 ps allowed; run clean-6: 45.4 ps). Neither was mended, and
+the release stays run clean-6.
 
-What was not checked: the effect of the blocked tracks on coupling was read
-only through the slew counts and one net's extraction in run clean-6; no
-net of run clean-7 was read for its coupling.
+In run clean-7's final extraction, six crossing nets with 140 um or more
+on M6 (``net11416`` to ``net11542``) hold 16.4 to 19.2 fF each, against
+``net3132``'s 28.0 fF in run clean-6. Their nearest neighbours now run two
+tracks away and couple 6.2 to 6.9 fF each, against 17.4 fF from the next
+track before. Only these six nets were read this way.
