@@ -313,7 +313,7 @@ $(TOP_STAMPS)/route: $(TOP_STAMPS)/cts FORCE
 	$(call stage_stamp,$(TOP_CONFIG),ROUTING,$< $(wildcard $(TOP_FLOW)/route.tcl) $(TOP_FLOW)/crossing.tcl)
 
 $(TOP_STAMPS)/eco: $(TOP_STAMPS)/route FORCE
-	$(call stage_stamp,$(TOP_CONFIG),ROUTING|ECO,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/crossing.tcl $(ROOT)/flow/common/eco_reroute.tcl)
+	$(call stage_stamp,$(TOP_CONFIG),ROUTING|ECO,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/hold_branch.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/crossing.tcl $(ROOT)/flow/common/eco_reroute.tcl)
 
 $(TOP_STAMPS)/eco_finish: $(TOP_STAMPS)/eco FORCE
 	$(call stage_stamp,/dev/null,,$< $(SLICE_FLOW)/eco_finish.tcl)

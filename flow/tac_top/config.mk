@@ -155,6 +155,10 @@ export TOP_CROSSING_SPACING = 0.096
 export ECO_SETUP_MARGIN = 40
 # Iterations of the ECO's detailed routing (flow/common/eco_reroute.tcl)
 export ECO_ROUTE_ITERATIONS = 30
+# Hold margin in ps and delay cells, smallest first, of the mend on short
+# branches (hold_branch.tcl)
+export ECO_HOLD_BRANCH_MARGIN = 10
+export ECO_HOLD_BRANCH_CELLS  = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # FINISHING
 # The slice's GDS comes from the project Makefile. Its SRAMs have no layout.

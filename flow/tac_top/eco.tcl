@@ -61,6 +61,14 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_worst_slack -max
 report_worst_slack -min
 
+# The flow's fast corner read this view within 1 ps of sign-off's fast
+# corner with aged clock cells on the paths that repair_timing left (run
+# clean-7), so the short branches are mended to a smaller margin.
+source $::env(TAC_ROOT)/flow/tac_top/hold_branch.tcl
+mend_hold $::env(ECO_HOLD_BRANCH_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_BRANCH_CELLS)
+report_worst_slack -max
+report_worst_slack -min
+
 detailed_placement
 
 # REROUTE
