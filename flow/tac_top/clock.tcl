@@ -112,10 +112,11 @@ proc late_mean {pins} {
 # meet the hold of their inputs (see clock_trunk.tcl), so they are not
 # padded. Padded to the latest of them, they lost 40 ps of that lead in run
 # top-c2. The east column's groups are padded to the west column's mean
-# arrival and TOP_EAST_LEAD: sign-off's port-skew bound is taken from the
-# mean of all port registers, the west column's included, and with the east
-# column padded to the spine 748 of its 748 judged registers lay more than
-# 45.5 ps from that mean (trial top-k3: 1).
+# arrival and TOP_EAST_LEAD. Sign-off's port-skew bound is taken from the
+# mean of every register of the clock, and the judged port registers are the
+# east column's and the scan chains' ends in the spine, which arrive with the
+# spine's latest group. With the east column padded to the spine, 748 of its
+# 748 judged registers lay more than 45.5 ps from that mean (trial top-k3).
 set ::column_edge [expr {($::top(west) + $::env(TOP_WEST_EDGE_TOLERANCE)) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set ::east_edge [expr {($::top(width) - $::top(east) - $::env(TOP_WEST_EDGE_TOLERANCE)) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 proc group_side {pins} {

@@ -106,9 +106,12 @@ export TOP_WEST_FEED_SPAN     = 25
 export TOP_WEST_EDGE_TOLERANCE = 3
 # The east column's gates are copied and fed in the same way, and its
 # register groups are padded to the west column's mean arrival and this
-# many ps, so that the east port registers stand near the mean of all port
-# registers, which counts the west column's.
-export TOP_EAST_LEAD          = 20
+# many ps. Sign-off's mean counts every register, the spine's 3,381 too,
+# and in run clean-7 (lead 20 ps) the east port registers lay 0 to 38 ps
+# before it at SS and the spine's chain ends up to 46.8 ps after it. A lead
+# of 60 ps moves the east column about 32 ps closer to the mean and the mean
+# about 8 ps later, which centres both near 38 ps (doc/floorplan.rst).
+export TOP_EAST_LEAD          = 60
 # These registers are not padded (clock.tcl, early registers).
 export TOP_EARLY_REGISTERS    = group_seq/limb_select*
 # The copies' enable and scan enable pins hang on buffer trees of this cell
