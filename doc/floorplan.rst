@@ -320,18 +320,30 @@ own, which is not padded to the rest of the top:
 - The east column's gates are copied and fed in the same way.
 
 The lead that the column keeps over the mean follows from the east column.
-Sign-off takes the port-skew bound (45.5 ps) from the mean of all port
-registers, the west column's 1,218 included. The east column's 748 judged
-registers are padded to the west column's mean plus a lead of
-``TOP_EAST_LEAD`` (20 ps), so the mean of all port registers lies
-20 x 748 / 1,966 = 7.6 ps after the west column's mean, and the east column
-12.4 ps after the mean. A larger east lead would move the west column's lead
-by only 0.38 ps for each ps, while the east column's spread of about 45 ps
-already uses most of the bound. The column therefore leads the mean by
-about 8 to 15 ps, and its input hold is met by hold buffers in the column:
-+11.5 ps on the global routes of trial top-t1, whose column registers
-averaged 387.6 ps against a mean of 401.0 ps. The sign-off configuration
-still lists the column's registers as a clock offset for pin timing.
+Sign-off takes the port-skew bound (45.5 ps) from the mean arrival of every
+register of ``clk``, midway between its early and late arrival. In run
+clean-7 at SS that mean was 369.0 ps over 6,634 registers: the spine's 3,381
+at 400.0 ps on average, the west column's 1,892 at 330.2 ps and the east
+column's 1,361 at 345.8 ps. The judged port registers are the east column's
+and the scan chains' ends in the spine. The west column's are listed as a
+clock offset. The east column's groups are padded to the west column's mean
+plus ``TOP_EAST_LEAD``, so the east column's place against the mean sets
+the margin at both ends:
+
+- With a lead of 20 ps (run clean-7) the east port registers lay from 38 ps
+  before the mean to 1 ps after it, and one chain end in the spine, a
+  constant register of the limb table behind its entry's clock gate, lay
+  46.8 ps after it.
+- Each ps of lead moves the east column about 0.8 ps later against the mean,
+  and the mean itself about 0.2 ps later (1,361 of 6,634 registers). A lead
+  of 60 ps therefore puts the east column from about 7 ps before the mean
+  to 33 ps after it, and that chain end about 39 ps after it.
+
+The west column's lead over the mean grows by the same 0.2 ps for each ps,
+which its input hold welcomes. Its input hold is met by hold buffers in the
+column: +11.5 ps on the global routes of trial top-t1. The east column's
+inputs (``ks_ready``, ``res_credit``) lose about 0.8 ps of hold for each ps
+of lead, which the hold repair of the later stages restores.
 
 .. list-table::
    :header-rows: 1

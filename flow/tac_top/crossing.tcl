@@ -47,23 +47,30 @@ proc crosses_slice {net boxes} {
   return 0
 }
 
+proc crossing_nets {} {
+  set boxes [slice_boxes]
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] } {
+      continue
+    }
+    if { [crosses_slice $net $boxes] } {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 proc assign_crossing_rule {} {
   set block [ord::get_db_block]
   if { [$block findNonDefaultRule crossing] eq "NULL" } {
     create_ndr -name crossing -spacing "M6:$::env(TOP_CROSSING_SPACING)"
   }
-  set boxes [slice_boxes]
-  set count 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "SIGNAL" || [$net isSpecial] } {
-      continue
-    }
-    if { [crosses_slice $net $boxes] } {
-      assign_ndr -ndr crossing -net [$net getName]
-      incr count
-    }
+  set names [crossing_nets]
+  foreach name $names {
+    assign_ndr -ndr crossing -net $name
   }
-  utl::info FLW 995 "$count nets cross a slice and take three M6 tracks in global routing."
+  utl::info FLW 995 "[llength $names] nets cross a slice and take three M6 tracks in global routing."
 }
 
 proc clear_crossing_rule {} {

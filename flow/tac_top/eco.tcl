@@ -47,14 +47,24 @@ foreach net [$block getNets] {
   }
 }
 
-# SETUP AND HOLD REPAIR
+# SLEW REPAIR
 # The cells that the flow keeps out of repair are set again, as in
-# route.tcl. Slews are left to the repair of the earlier stages: most of the
-# top's slew pins lie on the repeater chains across the slices, which a
-# repair here cannot shorten (runs/top_seventh_route.rst). The reroute below
-# moves setup again, by up to ECO_SETUP_MARGIN ps in the slice's ECO, so
-# setup is repaired to that margin; hold to the flow's own.
+# route.tcl. The nets that cross a slice are held, since their repeaters can
+# stand only in the channels on either side (runs/top_seventh_route.rst).
+# The rest are repaired on the routed top's extraction: the detailed router
+# lays some of them longer than their global routes, and on run clean-7's
+# final database this repair took the pins over 80 ps at SS in the flow's
+# view from 2,363 to 1,444 (391 buffers on 342 nets), setup unchanged.
+source $::env(TAC_ROOT)/flow/tac_top/crossing.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set crossing [get_nets [crossing_nets]]
+set_dont_touch $crossing
+repair_design -verbose
+unset_dont_touch $crossing
+
+# SETUP AND HOLD REPAIR
+# The reroute below moves setup again, by up to ECO_SETUP_MARGIN ps in the
+# slice's ECO, so setup is repaired to that margin; hold to the flow's own.
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -74,7 +84,6 @@ detailed_placement
 # REROUTE
 # The crossing nets, the repair's new ones too, are routed as in route.tcl
 # (crossing.tcl).
-source $::env(TAC_ROOT)/flow/tac_top/crossing.tcl
 remove_track_blockages
 assign_crossing_rule
 proc eco_after_global_route {} {
