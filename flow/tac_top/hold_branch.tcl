@@ -16,8 +16,12 @@ proc hold_endpoints {margin} {
     return $ends
 }
 
+# insert_buffer takes its location in um.
 proc insert_delay_cell {cell load inst count} {
-    return [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -location [$inst getLocation] \
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    return [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name hold_branch_$count -net_name hold_branch_net_$count]
 }
 
