@@ -451,21 +451,28 @@ $(CHECK_WORK)/scan/cells.v:
 	TMPDIR=/tmp yosys -q -l $(@D)/cells.log \
 	  -p '$(foreach lib,$(SCAN_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
 
+# The ECO's swaps give some clock gates another threshold voltage (run
+# clean-8: four ICGx1 to SLVT), so the gate models are written for each.
+SCAN_GATE_MODELS = $(ROOT)/rtl/macro/ICGx1_ASAP7_75t_R.v $(ROOT)/rtl/macro/ICGx4_ASAP7_75t_R.v
+
+$(CHECK_WORK)/scan/clock_gates.v: $(SCAN_GATE_MODELS)
+	@mkdir -p $(@D)
+	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/" $^; done > $@
+
 define scan_shift
 	@test -f "$(1)" || { echo "scan: FAIL, no database '$(1)'"; exit 1; }
 	rm -rf $(3) && mkdir -p $(3)
 	SCAN_ODB=$(1) SCAN_CHAINS=$(2) SCAN_DIR=$(3) $(CHECK_OPENROAD) $(ROOT)/scripts/scan_netlist.tcl > $(3)/netlist.log
 	iverilog -g2012 -o $(3)/scan.vvp -I $(3) -s tac_scan_tb $(ROOT)/tb/tac_scan_tb.v $(3)/netlist.v $(3)/stubs.v \
-	  $(CHECK_WORK)/scan/cells.v $(ROOT)/rtl/macro/ICGx1_ASAP7_75t_R.v $(ROOT)/rtl/macro/ICGx4_ASAP7_75t_R.v \
-	  $(ROOT)/rtl/macro/fakeregfile_128x64.v
+	  $(CHECK_WORK)/scan/cells.v $(SCAN_GATE_MODELS) $(CHECK_WORK)/scan/clock_gates.v $(ROOT)/rtl/macro/fakeregfile_128x64.v
 	cd $(3) && timeout 3600 vvp -n scan.vvp | tee scan.log
 	grep -q '^scan: pass' $(3)/scan.log
 endef
 
-scan-slice: $(CHECK_WORK)/scan/cells.v
+scan-slice: $(CHECK_WORK)/scan/cells.v $(CHECK_WORK)/scan/clock_gates.v
 	$(call scan_shift,$(SCAN_SLICE_ODB),$(SLICE_REPORTS)/scan_chains.rpt,$(CHECK_WORK)/scan/tac_slice)
 
-scan-top: $(CHECK_WORK)/scan/cells.v
+scan-top: $(CHECK_WORK)/scan/cells.v $(CHECK_WORK)/scan/clock_gates.v
 	$(call scan_shift,$(SCAN_TOP_ODB),$(TOP_REPORTS)/scan_chains.rpt,$(CHECK_WORK)/scan/tac_top)
 
 # SLVT share
