@@ -57,6 +57,17 @@ foreach net [$block getNets] {
 # view from 2,363 to 1,444 (391 buffers on 342 nets), setup unchanged.
 source $::env(TAC_ROOT)/flow/tac_top/crossing.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# A net that the repair makes has no extracted parasitics, and the timer
+# takes it as a wire of no length: in run clean-8 this repair left BUFx2
+# cells up to 90 um from their loads, and 580 pins on its new nets read over
+# 80 ps at SS after the reroute. The placement estimate goes in first and the
+# extraction is read over it, so that every net the repairs make or change
+# is estimated and the others keep their extracted parasitics.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 set crossing [get_nets [crossing_nets]]
 set_dont_touch $crossing
 repair_design -verbose
