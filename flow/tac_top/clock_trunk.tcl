@@ -269,7 +269,7 @@ utl::info FLW 975 "Column gates: $trees enable and scan enable nets given buffer
 
 # The tree builder put the forty gates of the column three and four buffer
 # levels below their root, 150 ps at SS, so the gates of the column get a
-# feed of their own: a root in the column at the spine, fed from the nearest
+# feed of their own: roots in the column at the spine, fed from the nearest
 # tap, and one buffer for each stretch of at most TOP_WEST_FEED_SPAN of the
 # column, which drives the clock pins of the gates in that stretch. A clock
 # pin of a gate loads 2 fF, so feeds of the trunk's span, with 27 gates each,
@@ -307,7 +307,7 @@ foreach side {west east} {
     set high [lindex $column_gates end 2]
     set feed_span [expr {round($::env(TOP_WEST_FEED_SPAN) * $dbu)}]
     set feeds [expr {max(1, int(ceil(double($high - $low) / $feed_span)))}]
-    set column_root [add_buffer $master clock_${side}_$nearest $feed_x $spine_y $tap($nearest)]
+    set groups {}
     for {set feed 0} {$feed < $feeds} {incr feed} {
         set bottom [expr {$low + $feed * ($high - $low) / $feeds}]
         set top [expr {$low + ($feed + 1) * ($high - $low) / $feeds}]
@@ -316,15 +316,30 @@ foreach side {west east} {
             set y [lindex $gate 2]
             if {$y >= $bottom && ($y < $top || ($feed == $feeds - 1 && $y <= $top))} { lappend group $gate }
         }
-        if {![llength $group]} continue
-        set feed_y [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 2}]] / [llength $group]}]
-        set net [add_buffer $master clock_feed_${side}_$feed $feed_x $feed_y $column_root]
-        foreach gate $group {
-            [lindex $gate 0] disconnect
-            [lindex $gate 0] connect $net
+        if {[llength $group]} { lappend groups $group }
+    }
+
+    # The feeds south and north of the spine each get a root of their own,
+    # so that a root drives half of them: one root for seven feeds over
+    # 137 um read 56.6 ps at SS in run clean-8.
+    set feed 0
+    foreach half {south north} {
+        set column_root ""
+        foreach group $groups {
+            set feed_y [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 2}]] / [llength $group]}]
+            if {($half eq "south") != ($feed_y < $spine_y)} continue
+            if {$column_root eq ""} {
+                set column_root [add_buffer $master clock_${side}_${nearest}_$half $feed_x $spine_y $tap($nearest)]
+            }
+            set net [add_buffer $master clock_feed_${side}_$feed $feed_x $feed_y $column_root]
+            foreach gate $group {
+                [lindex $gate 0] disconnect
+                [lindex $gate 0] connect $net
+            }
+            incr feed
         }
     }
-    utl::info FLW 974 [format "%s column gates: %d gates on %d feeds from tap %d." $side [llength $column_gates] $feeds $nearest]
+    utl::info FLW 974 [format "%s column gates: %d gates on %d feeds from tap %d." $side [llength $column_gates] $feed $nearest]
 }
 
 # RING CLOCK

@@ -99,10 +99,13 @@ export TOP_PAD_GROUP_SPAN     = 60
 # drives more than this many registers or registers further apart in height
 # than the span in um, and the copies are fed by a buffer for
 # each stretch of the column of this length in um (clock_trunk.tcl).
+# In run clean-8 the RVT ICGx4 copies read up to 63.7 ps at their registers
+# at SS, and the SLVT cell 45.1 ps in their place. Feeds of 22 or 23 gates
+# read 62 ps, feeds of 8 or 9 gates 31 ps.
 export TOP_WEST_GATE_SINKS    = 16
 export TOP_WEST_GATE_SPAN     = 24
-export TOP_WEST_GATE_CELL     = ICGx4_ASAP7_75t_R
-export TOP_WEST_FEED_SPAN     = 25
+export TOP_WEST_GATE_CELL     = ICGx4_ASAP7_75t_SL
+export TOP_WEST_FEED_SPAN     = 12
 export TOP_WEST_EDGE_TOLERANCE = 3
 # The east column's gates are copied and fed in the same way, and its
 # register groups are padded to the west column's mean arrival and this
