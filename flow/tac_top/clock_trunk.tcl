@@ -319,19 +319,23 @@ foreach side {west east} {
         if {[llength $group]} { lappend groups $group }
     }
 
-    # The feeds south and north of the spine each get a root of their own,
-    # so that a root drives half of them: one root for seven feeds over
-    # 137 um read 56.6 ps at SS in run clean-8.
+    # The feeds south and north of the spine each get a root of their own
+    # below the column's root, so that a root drives half of them: one root
+    # for seven feeds over 137 um read 56.6 ps at SS in run clean-8. The
+    # extra stage also keeps the column near its former arrival, since
+    # sign-off's mean counts the column's registers and the port registers
+    # of the east column and the spine stand within 36.4 ps of it.
+    set column_root [add_buffer $master clock_${side}_$nearest $feed_x $spine_y $tap($nearest)]
     set feed 0
     foreach half {south north} {
-        set column_root ""
+        set half_root ""
         foreach group $groups {
             set feed_y [expr {[tcl::mathop::+ {*}[lmap gate $group {lindex $gate 2}]] / [llength $group]}]
             if {($half eq "south") != ($feed_y < $spine_y)} continue
-            if {$column_root eq ""} {
-                set column_root [add_buffer $master clock_${side}_${nearest}_$half $feed_x $spine_y $tap($nearest)]
+            if {$half_root eq ""} {
+                set half_root [add_buffer $master clock_${half}_${side}_$nearest $feed_x $spine_y $column_root]
             }
-            set net [add_buffer $master clock_feed_${side}_$feed $feed_x $feed_y $column_root]
+            set net [add_buffer $master clock_feed_${side}_$feed $feed_x $feed_y $half_root]
             foreach gate $group {
                 [lindex $gate 0] disconnect
                 [lindex $gate 0] connect $net

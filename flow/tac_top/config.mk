@@ -113,8 +113,11 @@ export TOP_WEST_EDGE_TOLERANCE = 3
 # and in run clean-7 (lead 20 ps) the east port registers lay 0 to 38 ps
 # before it at SS and the spine's chain ends up to 46.8 ps after it. A lead
 # of 60 ps moves the east column about 32 ps closer to the mean and the mean
-# about 8 ps later, which centres both near 38 ps (doc/floorplan.rst).
-export TOP_EAST_LEAD          = 60
+# about 8 ps later, which centres both near 38 ps (doc/floorplan.rst). The
+# SLVT gate copies and shorter feeds put the west column's mean 15 ps earlier
+# at the tree stage of run clean-9 (384.6 ps against 399.7 ps), so the lead
+# grows by as much and the east column stays where it was.
+export TOP_EAST_LEAD          = 75
 # These registers are not padded (clock.tcl, early registers).
 export TOP_EARLY_REGISTERS    = group_seq/limb_select*
 # The copies' enable and scan enable pins hang on buffer trees of this cell
