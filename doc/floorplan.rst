@@ -312,11 +312,13 @@ of tree with 0.95 on the early path and 1.113 on the late one, misses hold
 by about 126 ps at SS (run top-c2). The column therefore gets a clock of its
 own, which is not padded to the rest of the top:
 
-- Each clock gate of the column is copied, and each copy (an ICGx4) drives
-  at most 16 registers directly, taken in order of height and within 24 um
-  of each other. The copies have the gate's own inputs.
+- Each clock gate of the column is copied, and each copy (an SLVT ICGx4)
+  drives at most 16 registers directly, taken in order of height and within
+  24 um of each other. The copies have the gate's own inputs.
 - The copies are fed by a root in the column at the spine, driven from the
-  nearest tap, and one BUFx16f for each 25 um of the column.
+  nearest tap. Below it one root for each side of the spine drives one
+  BUFx16f for each 12 um of the column on that side. The root above the two
+  keeps the column's arrival near that of the single root it replaced.
 - The east column's gates are copied and fed in the same way.
 
 The lead that the column keeps over the mean follows from the east column.
@@ -338,6 +340,14 @@ the margin at both ends:
   and the mean itself about 0.2 ps later (1,361 of 6,634 registers). A lead
   of 60 ps therefore puts the east column from about 7 ps before the mean
   to 33 ps after it, and that chain end about 39 ps after it.
+- With a lead of 60 ps (run clean-8) the mean was 382.7 ps, the east port
+  registers lay from 32.3 ps before it to 34.0 ps after it, and the chain
+  end 36.4 ps after it.
+- The west column moves the mean by about 0.29 ps for each ps (1,894
+  registers), and so moves every judged register the other way. With SLVT
+  copies on shorter feeds the column came 15 ps earlier at the tree stage,
+  so the lead is 75 ps, which keeps the east column where it was and moves
+  the mean and the judged registers by about 4 ps.
 
 The west column's lead over the mean grows by the same 0.2 ps for each ps,
 which its input hold welcomes. Its input hold is met by hold buffers in the

@@ -13,7 +13,7 @@ accepts six tensor coefficients per cycle on ``clk`` (1.1 GHz).
 These notes give what integration receives and what it must provide. The
 ports, fields, protocols and latencies are specified in the interface note,
 and the behaviour behind them in the design plan. Figures are from run
-clean-6 (release 1.3), the build of a clean checkout, its sign-off and
+clean-8 (release 1.4), the build of a clean checkout, its sign-off and
 ``make views`` after it (``runs/clean_checkout.rst``), where a section says
 so; the clock and port tables of the timing sections are still those of
 run clean-2 (release 1.0, commit be35d9f) and were not read again on later
@@ -233,16 +233,17 @@ to 451 ps.
 The west column's input registers are clocked through their own gate
 copies, unpadded. Their minimum input delay of 0 ps from the mean would
 otherwise miss hold behind the tree's late derate (by 126 ps at SS in run
-top-c2). The east column is padded to the west column's mean and 20 ps, so
-the mean of all port registers lies only some 8 to 15 ps after the west
-column's registers, and their hold is met by hold cells in the column
+top-c2). The east column is padded to the west column's mean and a lead (60 ps in
+release 1.4), so the west column's registers run about 43 ps ahead of the
+mean of all registers (run clean-8 at SS), and their hold is met by hold cells in the column
 (floorplan note, section West column). The NTT cluster must guarantee a
 minimum input delay of 0 ps from the mean arrival at every corner on
 ``op_*`` and ``pt_in_*``. With that, hold at the west inputs is met in run
 clean-2's sign-off at every corner. In the sign-off of runs clean-4 to
-clean-6 every input's hold is met with a 0 ps minimum delay at every corner,
-``ks_ready`` and ``res_credit`` at the east edge included (they missed by up
-to 25.4 ps at FF with aged clock cells in run clean-2).
+clean-6 and clean-8 every input's hold is met with a 0 ps minimum delay at
+every corner, ``ks_ready`` and ``res_credit`` at the east edge included
+(``ks_ready`` missed by 11.6 ps at FF with aged clock cells in run clean-7,
+and both by up to 25.4 ps in run clean-2).
 
 Interfaces
 ----------
@@ -369,7 +370,7 @@ Power
 -----
 
 Power on the sustained workload at TT and 1.1 GHz, from sign-off in run
-clean-6, without glitch power (estimates):
+clean-8, without glitch power (estimates):
 
 .. list-table::
    :header-rows: 1
@@ -381,11 +382,11 @@ clean-6, without glitch power (estimates):
    * - one slice
      - 74.4
      - 48.4
-   * - one block: six slices and the top's own 21.6 mW
-     - 467.9
+   * - one block: six slices and the top's own 20.2 mW
+     - 466.5
      - 290.6
    * - four blocks
-     - 1,872
+     - 1,866
      - 1,162
 
 The block draws about 3.9 W/mm2 over its die. The SRAM has only a typical
@@ -403,7 +404,7 @@ the SRAM's 8.1 mW from its Liberty view, not the 2 mW of the specification.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - static IR drop (run clean-6)
+   * - static IR drop (run clean-8)
      - limit
      - VDD
      - VSS
@@ -418,12 +419,12 @@ the SRAM's 8.1 mW from its Liberty view, not the 2 mW of the specification.
    * - top, ``make ir-top`` (slice current spread over its supply vias)
      - 2.0%
      - 1.23%
-     - 1.24%
+     - 1.18%
 
 Sign-off's top figures rest on its model of a slice as one current source
 at its centre node. Spread over the slice's supply vias, the worst nodes
-in run clean-6 are a slice load pin on VDD (108.3 um, 12.8 um) and a
-repeater on VSS (18.6 um, 59.9 um). The
+in run clean-8 are a slice load pin on VDD (108.3 um, 12.8 um) and a
+repeater on VSS (18.6 um, 179.3 um). The
 channels' grid has not been strengthened, and this is open.
 
 Test
@@ -463,35 +464,35 @@ high, and both clocks run at 100 MHz, so the longest chain loads in 2,028
 shifts (20.3 us). ``scan_en`` also enables every clock gate. ``test_mode``
 passes the reset ports straight to the internal resets, which then act in
 the cycle in which the port is low. A shift simulation through every chain
-of both levels passes on run clean-6 (``make scan-slice``, ``make
+of both levels passes on run clean-8 (``make scan-slice``, ``make
 scan-top``). The repository generates no test patterns.
 
 Open at this release
 --------------------
 
-The block is not signed off. Both levels' sign-off ends OPEN in run clean-6
-(release 1.3; ``runs/clean_checkout.rst`` gives the commit of each stage).
+The block is not signed off. Both levels' sign-off ends OPEN in run clean-8
+(release 1.4; ``runs/clean_checkout.rst`` gives the commit of each stage).
 Setup and hold are met in every mode and corner at both levels (setup
-+11.6 ps at SS at the top and +2.4 ps in the slice, hold +5.0 ps and
++5.9 ps at SS at the top and +2.4 ps in the slice, hold +10.5 ps and
 +4.9 ps at FF with aged clock cells), and so are the top's clock slew at
-TT and its port skew (the worst port register 45.4 ps from the mean, within
+TT and its port skew (the worst port register 36.4 ps from the mean, within
 45.5 ps). These items are open:
 
-- 2,864 pins of the top and 69 of each slice over 80 ps at SS, 123 of the
+- 2,036 pins of the top and 69 of each slice over 80 ps at SS, 9 of the
   top's over the Liberty's own 320 ps
-- clock transition over 50 ps at SS on 391 pins of the top and 5 of each
-  slice, and 2 of the top's 9 trunk nets with some wire below M6 (1.9% of
-  the trunk wire)
+- clock transition over 50 ps at SS on 403 pins of the top and 5 of each
+  slice, and 1 of the top's 9 trunk nets with 0.4 um below M6 beyond its
+  pin stubs
 - IR drop of the top in sign-off's own model, 5.82% on VDD and 6.34% on
   VSS, which puts each slice's current on one node; with it spread over
-  the slice's supply vias (``make ir-top``) 1.23% and 1.24%, within 2.0%
-- the top's Liberty views time the slices' scan outputs later at SS than
-  the top's sign-off, whose slice models carry no derate on their delay
-  arcs but the top's cell factor
+  the slice's supply vias (``make ir-top``) 1.23% and 1.18%, within 2.0%
+- the top's Liberty views time the slices' scan outputs up to 70.7 ps later
+  at SS than the top's sign-off, whose slice models carry no derate on
+  their delay arcs but the top's cell factor
 - LVS of the top counts the slices' own row wells as untapped
 
-The latest register stands 581.3 ps from ``clk`` at SS (within 600 ps), and
-the slices' registers arrive within 55.5 ps of one another; flat timing
+The latest register stands 576.0 ps from ``clk`` at SS (within 600 ps), and
+the slices' registers arrive within 51.2 ps of one another; flat timing
 across both netlists meets setup and hold.
 
 Each stands in ``signoff/pending`` with its cause.

@@ -1,6 +1,106 @@
 Sign-off from a clean checkout
 ==============================
 
+Run clean-8
+-----------
+
+A clean clone of commit f1ac1e7 ran in a copy of run clean-7's build
+folder. The slice did not change and was not rebuilt; its sign-off is run
+clean-6's (run clean-5's databases). That commit changes only the east
+lead in the clock-tree section of the top's settings, which the floorplan
+stamp also holds, so the stamps were written anew and the floorplan and
+placement results, which do not read the lead, were touched in stage order:
+``make top-final`` (eight threads) ran the top from its clock tree. Its
+routing stage ran at f1ac1e7. The clone was moved to commit 893e417 before
+the ECO started, so the ECO ran with the slew repair of c736f93 and the
+branch mend of eff2256 with 893e417's fix; c736f93's change to
+``crossing.tcl`` moves a proc and finds the same 1,883 nets. Before
+sign-off the stamps were written again and the results from the routing
+stage on touched in order, so that make finds them up to date. The top's
+first sign-off failed its slack and clocks checks on two pending rows
+alone (hold and port skew), under which nothing failed; the top's sign-off
+ran again on the same databases at commit 3fc9ff6, which removes them
+(``signoff run signoff/tac_top.toml --record``). The flow changes between
+893e417 and 3fc9ff6 are not read by sign-off; the scan check's gate models
+(76d3676) are read by ``make scan-top``. The project's own checks,
+``make ir-top`` and ``make views`` followed. ``runs/top_eleventh_route.rst``
+reads the run.
+
+.. image:: top_routed_clean8.png
+
+Top (``build/signoff/tac_top``, SIGNOFF OPEN with the pending rows of commit
+3fc9ff6: 26 checks pass; ir, lvs, electrical and levels are open):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run clean-7
+     - run clean-8
+   * - setup at SS
+     - +22.9 ps
+     - +5.9 ps (``operand_in/beat[673]`` to ``group_seq/products_done[7]``)
+   * - hold, worst corner and mode
+     - -11.6 ps (FF, aged clock cells; ``ks_ready`` into ``ks_queue/visible_count[0]``, 2 endpoints), -0.8 ps at FF; +11.2 ps at SS
+     - +10.5 ps (FF, aged clock cells; ``ks_ready`` into ``ks_queue/visible_count[4]``), +13.7 ps at FF, +17.7 ps at SS
+   * - pins over 80 ps at SS, TT, FF
+     - 2,355, 1,777, 1,613 (worst 348.8 ps)
+     - 2,036, 1,699, 1,444 (worst 366.0 ps, at ``pass_through/wire15742/A``)
+   * - port registers over 45.5 ps from the mean
+     - 1 of 753 (46.8 ps, ``configuration/table_entry[24].constants[57]``)
+     - 0 of 753 (worst 36.4 ps at SS, the same register; 23.4 ps at TT, 17.7 ps at FF)
+   * - clock slew at TT (sign-off's 60 ps)
+     - 43.5 ps, pass
+     - 42.0 ps, pass
+   * - router violations, DRC
+     - 0, pass
+     - 0 in the routing stage and in the ECO's reroute; DRC pass
+   * - routed wire
+     - 694,056 um
+     - 698,248 um
+   * - IR drop in sign-off's model (tool rows)
+     - 5.82% VDD, 6.34% VSS
+     - 5.82% VDD, 6.34% VSS (tried again; the same)
+   * - LVS wells (tool row)
+     - 1,890
+     - 1,890 (tried again; the same)
+   * - placed cells, SLVT share
+     - 39,985, 8.64%
+     - 41,393, 8.70%
+   * - power at TT (estimate)
+     - 466.0 mW
+     - 466.5 mW
+
+The ECO's slew repair inserted 946 buffers on 682 nets, its branch mend 6
+delay cells, and its swaps took the flow's count from 2,648 pins to 2,038
+(1,808 drivers) and changed 204 cells for setup.
+
+The project's own checks on run clean-8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan, SLVT (top 8.70%)
+     - pass
+   * - scan
+     - FAIL at elaboration with the checks of commit 893e417: four ``ICGx1`` gates that the ECO made SLVT had no model; pass with commit 76d3676's models (17 chains, 1,722 shifts)
+   * - flat timing (``make flat-timing``)
+     - pass: setup +2.4 ps at SS (inside the slices), hold +4.4 ps at FF with aged clock cells, +17.2 ps at SS; latest register 576.0 ps from clk, skew across the slices 51.2 ps
+   * - clock transition
+     - FAIL: top 403 pins over 50 ps at SS (worst 74.3 ps), slice 5 (run clean-7: 347 and 5)
+   * - trunk layers
+     - FAIL at the top: 1 of 9 trunk nets (``clock_branch``, 0.4 um off M6 and M7 beyond the pin stubs); slice pass
+   * - ``make ir-top``
+     - pass: 1.23% VDD, 1.18% VSS
+   * - ``make views`` (views-check)
+     - FAIL only on the top's Liberty views: the slices' 12 scan outputs up to 70.7 ps later at SS than the top's sign-off (run clean-7: 70 ps). Its first run read sign-off's timing table for func at SS empty, since a diagnosis session had started sign-off's timing script in that folder and rewritten it; it was run again after the second sign-off
+
+Run clean-8 is release 1.4. Against release 1.3 (run clean-6) it meets
+hold and port skew with more margin and has 828 fewer slew pins at the top,
+for 5.7 ps less setup slack.
+
 Run clean-7
 -----------
 

@@ -752,6 +752,24 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - top 6,469.0 cells + six slices
+   * - clean-8a
+     - eff2256, failed
+     - the ECO stage alone on run clean-7's routed top with the branch mend, whose delay cells ``insert_buffer`` placed off the die (database units given as um): setup -400.8 ps; discarded
+     - -400.8
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - clean-8
+     - f1ac1e7, 893e417
+     - run clean-7's build folder from the clock tree with the east lead of 60 ps, the ECO with slew repair and the branch mend, to GDS and sign-off (OPEN: slews, tool rows, the slice's level; the first run FAIL on two pending rows under which nothing failed); own checks; views
+     - top +5.9
+     - 0
+     - top +10.5 (FF aged), +17.7 (SS)
+     - 0
+     - 0
+     - top 6,589.3 cells + six slices
 
 Records of the runs that decided something:
 
@@ -785,3 +803,4 @@ Records of the runs that decided something:
 - ``slice_strip_walls.rst``: fences over the SRAM strip's channels and buffers at its walls (slice-h1 to slice-h7), none of which beat run clean-5's slews.
 - ``top_ninth_route.rst``: the pad chains' leaf span (top-w1), flat timing's port budgets counted from the top's own registers, and run clean-6's top.
 - ``top_tenth_route.rst``: what sets the slew of the nets that cross a slice, the crossing rule and blocked tracks (runs clean-7a, clean-7b, clean-7), and the clk pin on M7.
+- ``top_eleventh_route.rst``: why the ``ks_ready`` hold paths are short and the branch mend, the mean that port skew is judged against and the east lead, the ECO's slew repair and its new nets, the column gates' clock, and runs clean-8a and clean-8.

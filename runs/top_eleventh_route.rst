@@ -1,0 +1,201 @@
+Top: short hold branches, the east column's lead, and the ECO's new nets
+=======================================================================
+
+Run clean-7 met setup but missed hold at FF on two ``ks_ready`` paths and
+the port-skew bound on one register. This record reads those misses on run
+clean-7's routed top, gives the changes that followed, the failed run
+clean-8a and run clean-8, and what run clean-8 showed about the ECO's own
+slew repair and the column gates' clock.
+
+Why the ks_ready paths are short
+--------------------------------
+
+``ks_ready`` enters at the east edge and reaches
+``ks_queue/visible_count[0]`` and ``[1]`` through five cells. Its minimum
+input delay of 0 ps counts from the register nearest the mean clock arrival
+(202.1 ps at FF with aged clock cells), while ``visible_count`` sits on the
+east column's padded leaf and is clocked at 249.7 ps. The data path takes
+48.4 ps, two of its cells SLVT, so the east column's lead over the mean is
+what the path has to cover.
+
+The record of run clean-7 said that the flow does not see this miss as
+sign-off does. That was wrong. In the ECO's session the flow's fast view
+read the path at -12.4 ps (sign-off -11.6 ps with aged clock cells), and
+``repair_timing -hold`` gave up on it:
+
+::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The endpoint's setup slack (46 ps in the flow, 67 ps in sign-off) is held by
+a second, long branch of the same cone, through ``hold18498`` (an HB4xp67,
+120 ps at SS) into the AOI21 ``_3257_``. A delay ahead of the endpoint would
+spend that slack. The short branch, from ``rebuffer25340`` into the OR3
+``_3255_``, had 112 ps of setup slack of its own.
+
+``flow/tac_top/hold_branch.tcl`` (commit eff2256) mends such endpoints after
+the ECO's hold repair. For each endpoint still within
+``ECO_HOLD_BRANCH_MARGIN`` (10 ps) of a hold miss it finds the load pin of
+the short path, tries each cell of ``ECO_HOLD_BRANCH_CELLS`` ahead of that
+pin alone, and keeps the first that clears hold while the setup through the
+pin stays above ``ECO_SETUP_MARGIN``. On run clean-7's final database, with
+its extraction, it took the worst hold in the flow's fast view from
+-12.38 ps to +3.78 ps with 9 cells, setup unchanged. That trial timed the
+new nets as wires of no length, which hid the fault of run clean-8a below.
+
+The mean that port skew is judged against
+-----------------------------------------
+
+Sign-off takes the port-skew bound (45.5 ps) from the mean of the middle of
+the early and late arrival of every register of the clock, not of the port
+registers. In run clean-7 at SS that mean was 369.0 ps over 6,634
+registers: the spine's 3,381 at 400.0 ps, the west column's 1,892 at
+330.2 ps and the east column's 1,361 at 345.8 ps. The judged port registers
+(753) are the east column's and the scan chains' ends in the spine, whose
+scan ports carry budgets in the functional mode. The east column's lay from
+38 ps before the mean to 1 ps after it, and the head of chain 14
+(``configuration/table_entry[24].constants[57]``) 46.8 ps after it.
+
+Each ps of the east column's lead over the west column's mean moves the
+east column about 0.8 ps later against the mean and the mean about 0.2 ps
+later. Commit f1ac1e7 raised ``TOP_EAST_LEAD`` from 20 to 60 ps, which
+should put the east column from about 7 ps before the mean to 33 ps after
+it and the chain end about 39 ps after it (``doc/floorplan.rst``).
+
+Slew repair in the ECO
+----------------------
+
+Commit c736f93 runs ``repair_design`` in the ECO on the routed top's
+extraction, with the nets that cross a slice held (``crossing_nets`` in
+``crossing.tcl``), before the setup and hold repair. On run clean-7's final
+database it took the pins over 80 ps at SS in the flow's view from 2,363 to
+1,444 (391 buffers on 342 nets), setup unchanged.
+
+Run clean-8a
+------------
+
+Run clean-8a ran the ECO stage alone at commit eff2256 on run clean-7's
+routed top. ``insert_buffer -location`` takes um, and ``hold_branch.tcl``
+gave it database units, so its delay cells were placed off the die and
+legalization took them to the corner: setup -400.8 ps, on the nets of
+``ks_queue`` that now ran to them (25 to 35 fF). Commit 893e417 passes um.
+
+Run clean-8
+-----------
+
+Run clean-8 (``clean_checkout.rst``) built the top again from its clock tree
+with the lead of 60 ps, and ran the ECO with the slew repair and the fixed
+branch mend. The lines of its ECO:
+
+::
+
+   worst slack max -28.18
+   worst slack min -27.59
+   [INFO RSZ-0034] Found 682 slew violations.
+   [INFO RSZ-0038] Inserted 946 buffers in 682 nets.
+   [INFO RSZ-0046] Found 287 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   worst slack min -18.29
+   [INFO FLW-0985] ks_queue/visible_count[0]$_SDFF_PP0_/D: HB2xp67_ASAP7_75t_R ahead of ks_queue/_3257_/A1, hold -18.3 to 1.4 ps, setup there 53.6 ps.
+   [INFO FLW-0986] Hold on short branches: 6 delay cells, 5 endpoints left as they are.
+   worst slack max 3.32
+   worst slack min -4.81
+   [INFO FLW-0966] 1808 drivers swapped to SLVT for slew, 0 taken back for hold, pins over the slew limit 2648 before, 2038 after.
+   [INFO FLW-0965] 204 cells swapped to SLVT, worst setup slack -28.8 ps.
+
+The flow's own view ended at -28.8 ps of setup after the reroute, and
+sign-off read +5.9 ps. Sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run clean-7
+     - run clean-8
+   * - setup at SS
+     - +22.9 ps
+     - +5.9 ps (``operand_in/beat[673]`` to ``group_seq/products_done[7]``)
+   * - hold, worst
+     - -11.6 ps (FF, aged clock cells)
+     - +10.5 ps (FF, aged clock cells, ``ks_ready`` to ``visible_count[4]``); +17.7 ps at SS, +13.7 ps at FF
+   * - port skew at SS (45.5 ps allowed)
+     - 46.8 ps
+     - 36.4 ps (the same register, 419.1 ps against a mean of 382.7 ps)
+   * - pins over 80 ps at SS, TT, FF
+     - 2,355, 1,777, 1,613 (worst 348.8 ps)
+     - 2,036, 1,699, 1,444 (worst 366.0 ps)
+
+At SS the mean moved from 369.0 to 382.7 ps: the spine's registers to
+401.1 ps, the west column's to 339.9 ps, the east column's to 396.4 ps. The
+judged east registers lie from 32.3 ps before the mean to 34.0 ps after it.
+
+What run clean-8 showed
+-----------------------
+
+Sign-off's slew pins at SS, classed by their nets' routed layers as in
+``top_tenth_route.rst``: 1,347 over 120 um on M6 and M7 (the crossing
+nets), 49 over 120 um with more than 30% on M2 to M5, 334 up to 120 um with
+more than 30% on M2 to M5 (607 in run clean-7), and 306 up to 120 um on M6
+and M7 (67). Of all 2,036, 580 lie on nets that the ECO's repair made. Its
+``wire`` buffers are mostly ``BUFx2``, placed up to 90 um from their loads,
+and ``group_seq/wire26084`` (a ``BUFx2``, 23.7 fF) heads the worst setup
+path with 104 ps of slew. The repair read the extraction for the nets that
+it found, but a net that it made has no extracted parasitics, and the timer
+took it as a wire of no length.
+
+Since commit a879b9a the ECO loads the placement estimate first and reads
+the extraction over it, so that every net that a repair makes or changes is
+estimated and the others keep their extraction. On run clean-8's ECO input
+the slew repair then chose 127 ``BUFx16f``, 62 ``BUFx12f``, 110 ``BUFx6f``,
+77 ``BUFx4f``, 226 ``BUFx3`` and 348 ``BUFx2`` (950 buffers), against 10,
+39, 15, 130 and 752 of ``BUFx12f``, ``BUFx6f``, ``BUFx4f``, ``BUFx3`` and
+``BUFx2`` before (946). Read on placement estimates for every net, the
+pins over 80 ps fell from 2,276 to 1,770.
+
+The ECO's swaps gave four ``ICGx1`` gates SLVT, which stopped the scan check
+at elaboration, since it had models of the RVT gates only. Commit 76d3676
+writes the gate models for each threshold voltage, and the check then
+passed on run clean-8 (17 chains, 1,722 shifts).
+
+The column gates' clock
+-----------------------
+
+The project's clock-transition report finds 403 clock pins over 50 ps at
+SS on run clean-8 (worst 74.3 ps). Of the 391 that its listing names, 89
+are gates on the west column's feeds, 264 registers of gate copies, 25
+leaf buffers of the east column's tree and 5 feeds on their root. Read in
+the project's session on the final extraction:
+
+- The west column's feeds of 22 and 23 gates read 61.7 to 63.1 ps at their
+  gates, and those of 8 and 9 gates 31.0 ps. Their root,
+  ``clock_west_0``, drives seven feeds over 137 um and reads 56.6 ps.
+- The RVT ``ICGx4`` gate copies read up to 63.7 ps at their registers
+  (``ks_queue/store[10].slot_gate/gate_copy_3``, 13 registers). With the
+  cell swapped in place on the same extraction: 52.0 ps as LVT, 54.4 ps as
+  ``ICGx5``, 45.1 ps as SLVT, 40.4 ps as ``ICGx6p67DC``, whose clock pin
+  loads 5.56 fF against 2.06 fF.
+- Two nets of the east column's tree, each a ``BUFx12`` driving 14 leaf
+  buffers along the column, read up to 73.4 ps.
+
+Commit 58f6fd9 makes the copies SLVT ``ICGx4`` cells, halves the feed span
+to 12 um and gives the feeds on each side of the spine a root of their own.
+At the tree stage of run clean-9 that put the west column's mean 35 ps
+earlier (364.7 ps against 399.7 ps). By the figures above, the mean of all
+registers would then move about 10 ps earlier, the chain end to about
+46 ps after it, and no east lead can hold both the chain end and the east
+column's latest register within 45.5 ps. Commit 46d141a therefore puts one
+column root above the two half roots, which brings the west column's mean
+back to 384.1 ps, and raises the lead to 75 ps, which keeps the east
+column's target at 459.1 ps (459.7 ps). The half roots are named off the
+pattern by which ``clock.tcl`` finds its roots, since the first names let
+it count the column's groups twice. The east column's two tree nets are
+left as they are.
+
+What was not checked
+--------------------
+
+The branch mend's five endpoints that it left are counted, not named, in
+its log. The slew classes rest on the DEF's routed segments, not on the
+extraction. The column-gate readings change one cell at a time on a fixed
+extraction, and the feed and root figures come from existing feeds of each
+size, not from a rerouted tree.
