@@ -4,8 +4,8 @@ Top: short hold branches, the east column's lead, and the ECO's new nets
 Run clean-7 met setup but missed hold at FF on two ``ks_ready`` paths and
 the port-skew bound on one register. This record reads those misses on run
 clean-7's routed top, gives the changes that followed, the failed run
-clean-8a and run clean-8, and what run clean-8 showed about the ECO's own
-slew repair and the column gates' clock.
+clean-8a and run clean-8, what run clean-8 showed about the ECO's own slew
+repair and the column gates' clock, and the trial run clean-9 that followed.
 
 Why the ks_ready paths are short
 --------------------------------
@@ -191,11 +191,79 @@ pattern by which ``clock.tcl`` finds its roots, since the first names let
 it count the column's groups twice. The east column's two tree nets are
 left as they are.
 
+Run clean-9 (trial)
+-------------------
+
+Run clean-9 was meant to build commit 46d141a from its clock tree, in a copy
+of run clean-8's build folder. Two runs of the tree stage overlapped in that
+folder: the first, on the working files between 58f6fd9 and 46d141a (one
+column root above half roots named ``clock_west_0_north`` and ``_south``,
+lead 60 ps), was still running when the settings of 46d141a were copied in
+and the stage was started again. The second run failed at the end, on the
+stage log that the first had moved,
+
+::
+
+   mv: cannot stat '.../4_1_cts.tmp.log': No such file or directory
+
+and the first run's ``4_cts.odb``, newer than the stamp, went on through
+routing, the ECO and sign-off. Its tree is therefore that of no commit: the
+half roots match ``clock.tcl``'s root pattern, so the pad step read every
+column group twice (236 west groups left as built), and with the lead at
+60 ps the east column's target was 444.6 ps. The run is kept as a trial of
+the ECO's estimate (a879b9a) and of the column gates' clock, and run
+clean-10 builds 46d141a from its tree stage.
+
+Sign-off (SIGNOFF OPEN: 26 checks pass; ir, lvs, electrical and levels are
+open) and the project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run clean-8
+     - run clean-9 (trial)
+   * - setup at SS
+     - +5.9 ps
+     - +9.3 ps (``operand_in/beat[676]`` to ``scale_tracker/first_gate``)
+   * - hold, worst
+     - +10.5 ps (FF, aged clock cells)
+     - +10.4 ps (FF, aged clock cells, ``ks_ready`` to ``visible_count[4]``); +14.9 ps at FF, +18.2 ps at SS
+   * - port skew at SS
+     - 36.4 ps (mean 382.7 ps)
+     - 43.8 ps (the same register at 420.8 ps, mean 377.0 ps)
+   * - pins over 80 ps at SS, TT, FF
+     - 2,036, 1,699, 1,444 (worst 366.0 ps)
+     - 1,510, 1,341, 1,279 (worst 386.1 ps, ``pass_through/wire15356/A``)
+   * - clock pins over 50 ps at SS (own report)
+     - 403 (worst 74.3 ps)
+     - 37 (worst 75.3 ps): 25 leaf buffers of the east column's tree, 5 feeds on the half roots, 3 on ``clock_branch``, 3 on a gate tree of the spine, 1 ring root
+   * - flat timing
+     - pass (hold +4.4 ps at FF, aged)
+     - pass (setup +2.4 ps, hold +4.6 ps at FF with aged clock cells; latest register 575.8 ps, 49.1 ps across the slices)
+   * - routed wire
+     - 698,248 um
+     - 697,047 um
+
+The ECO's own lines: the routed top read -20.06 ps of setup and -25.07 ps
+of hold on its extraction (run clean-8: -28.18 and -27.59 ps), its slew
+repair inserted 992 buffers on 697 nets, and after the repairs the flow read
++11.15 ps and -7.83 ps. After the reroute its swaps took the flow's count
+from 1,991 pins to 1,528, and the setup swaps changed 70 cells (+9.3 ps).
+Run clean-8's ECO had ended at -28.8 ps in the flow's view after its
+reroute, which its new nets without parasitics explain.
+
+The port-skew reading bears out the model above. The west column came about
+15 ps earlier and the east column with it, since the lead stayed at 60 ps,
+so the mean moved 5.7 ps earlier and the chain end came 43.8 ps after it.
+Run clean-10's lead of 75 ps keeps the east column where run clean-8 had it.
+
 What was not checked
 --------------------
 
 The branch mend's five endpoints that it left are counted, not named, in
-its log. The slew classes rest on the DEF's routed segments, not on the
+its log. Run clean-9's views were not written and its tree is that of no
+commit, so none of its figures stands in the README. The slew classes rest on the DEF's routed segments, not on the
 extraction. The column-gate readings change one cell at a time on a fixed
 extraction, and the feed and root figures come from existing feeds of each
 size, not from a rerouted tree.
