@@ -779,6 +779,15 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - top 6,605.3 cells + six slices
+   * - clean-10
+     - cf8b057, d327aa0
+     - run clean-9's build folder from the clock tree at main's flow (46d141a), to GDS and sign-off (FAIL: setup -3.0 ps on 2 ``ks_ready`` paths, port skew 46.5 ps on 1 register; OPEN: slews 1,476 pins at SS, tool rows, the slice's level); own checks (clock pins over 50 ps at SS: 54); not released
+     - top -3.0
+     - -5.4
+     - met
+     - 0
+     - 0
+     - top 6,603.0 cells + six slices
 
 Records of the runs that decided something:
 
@@ -812,4 +821,4 @@ Records of the runs that decided something:
 - ``slice_strip_walls.rst``: fences over the SRAM strip's channels and buffers at its walls (slice-h1 to slice-h7), none of which beat run clean-5's slews.
 - ``top_ninth_route.rst``: the pad chains' leaf span (top-w1), flat timing's port budgets counted from the top's own registers, and run clean-6's top.
 - ``top_tenth_route.rst``: what sets the slew of the nets that cross a slice, the crossing rule and blocked tracks (runs clean-7a, clean-7b, clean-7), and the clk pin on M7.
-- ``top_eleventh_route.rst``: why the ``ks_ready`` hold paths are short and the branch mend, the mean that port skew is judged against and the east lead, the ECO's slew repair and its new nets, the column gates' clock, runs clean-8a and clean-8, and the trial run clean-9.
+- ``top_eleventh_route.rst``: why the ``ks_ready`` hold paths are short and the branch mend, the mean that port skew is judged against and the east lead, the ECO's slew repair and its new nets, the column gates' clock, runs clean-8a and clean-8, the trial run clean-9, and run clean-10.

@@ -5,7 +5,8 @@ Run clean-7 met setup but missed hold at FF on two ``ks_ready`` paths and
 the port-skew bound on one register. This record reads those misses on run
 clean-7's routed top, gives the changes that followed, the failed run
 clean-8a and run clean-8, what run clean-8 showed about the ECO's own slew
-repair and the column gates' clock, and the trial run clean-9 that followed.
+repair and the column gates' clock, the trial run clean-9 that followed,
+and run clean-10, which builds those changes.
 
 Why the ks_ready paths are short
 --------------------------------
@@ -257,6 +258,66 @@ The port-skew reading bears out the model above. The west column came about
 15 ps earlier and the east column with it, since the lead stayed at 60 ps,
 so the mean moved 5.7 ps earlier and the chain end came 43.8 ps after it.
 Run clean-10's lead of 75 ps keeps the east column where run clean-8 had it.
+
+Run clean-10
+------------
+
+Run clean-10 is a clean clone of commit cf8b057 (the flow of 46d141a) in a
+copy of run clean-9's build folder, with the tree stage's stamp touched so
+that ``make top-final`` (eight threads) ran the top again from its clock
+tree; the floorplan and placement are run clean-8's, whose inputs did not
+change. The tree stage read the west column at 384.1 ps and padded the east
+column to 459.1 ps, with 648 pad buffers. The top's sign-off ran at commit
+d327aa0, whose changes since cf8b057 are records.
+
+.. image:: top_routed_clean10.png
+
+The ECO's lines: -15.68 ps of setup and -35.33 ps of hold on the routed
+top's extraction, 988 buffers on 697 nets from the slew repair, +1.07 and
+-8.79 ps after the setup and hold repair, 5 delay cells from the branch
+mend (+6.67 and -15.20 ps after it, the changed nets now estimated), and
+after the reroute 1,627 slew swaps (2,030 pins to 1,494 in the flow's view)
+and 109 setup swaps (+1.9 ps).
+
+Sign-off FAIL: 24 checks pass; slack and clocks fail, and ir, lvs,
+electrical and levels are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run clean-8 (release 1.4)
+     - run clean-10
+   * - setup at SS
+     - +5.9 ps
+     - -3.0 ps on 2 endpoints (``ks_ready`` into ``ks_queue/visible_count[0]``)
+   * - hold, worst
+     - +10.5 ps (FF, aged clock cells)
+     - met in every mode and corner
+   * - port skew at SS
+     - 36.4 ps (mean 382.7 ps)
+     - 46.5 ps, 1 of 753 (``configuration/table_entry[24].constants[57]`` at 422.7 ps, mean 376.2 ps)
+   * - pins over 80 ps at SS, TT, FF
+     - 2,036, 1,699, 1,444 (worst 366.0 ps)
+     - 1,476, 1,303, 1,221 (worst 362.9 ps)
+   * - clock pins over 50 ps at SS (own report)
+     - 403 (worst 74.3 ps)
+     - 54 (worst 79.9 ps)
+   * - flat timing
+     - pass
+     - FAIL: setup -3.7 ps at SS on the same 2 paths; hold met; latest register 572.1 ps, 48.2 ps across the slices
+   * - trunk layers
+     - ``clock_branch`` 0.4 um below M6
+     - ``clock_branch`` 0.1 um below M6
+
+Floorplan, scan (17 chains, 1,722 shifts) and SLVT pass. The mean fell
+6.5 ps against run clean-8 although the east column's target held, so the
+lead of 75 ps, set from the tree stage's own view of the west column, did
+not hold the mean in sign-off's view: the west column's SLVT gates and
+shorter feeds gain more in the routed, derated reading than at the tree
+stage. The chain end also came 3.6 ps later. The setup miss was not read
+further. ``make ir-top`` and ``make views`` were not run on run clean-10,
+and it is not released.
 
 What was not checked
 --------------------
