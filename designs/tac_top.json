@@ -65,6 +65,7 @@
       "+case=limbs",
       "+case=clk_reset",
       "+case=ring_reset",
+      "+case=ring_keep",
       "+case=reset_sweep",
       "+case=crossings"
     ],

@@ -203,9 +203,24 @@ class Case:
             record["data_cycle"] = clk_cycle_at(ring_edge(m + 1))
             free = m + 2 + (1 if record["flags"] & MAY_RETRY else 0)
 
+    def reset_edges(self):
+        lows = [(fall, fall + length) for kind, fall, length in self.resets if kind & 2]
+        last = max((record["ring_cycle"] for record in self.ring), default=0) + 3
+        return model.ring_reset_edges(lows, last)
+
+    def stopped(self, record, edges=None):
+        """Whether a ring reset stops the packet before its data word leaves ring_out."""
+        if edges is None:
+            edges = self.reset_edges()
+        return any(record["ring_cycle"] + n in edges for n in range(3))
+
     def build(self, end):
         self.end = end
         self.schedule_ring()
+        edges = self.reset_edges()
+        for record in self.ring:
+            if record["effect"] is not None and self.stopped(record, edges):
+                record["effect"] = None
         sim = model.Model(end)
         sim.segments = self.segments
         sim.ks_ready = sorted(self.ks)
@@ -888,8 +903,7 @@ def ring_reset():
     case.read(first_cycle, REGISTER_ID, 0x7AC00001 | (SLICES << 8))
     case.schedule_ring()
     assert case.ring[-1]["ring_cycle"] == release_ring + 4
-    case.threshold = 0xFF
-    case.read(first_cycle + 5, REGISTER_THRESHOLD, 0xFF)
+    case.read(first_cycle + 5, REGISTER_THRESHOLD, case.threshold)
     case.read(first_cycle + 100, REGISTER_CREDIT)
     case.read(first_cycle + 110, REGISTER_REQUESTS)
     case.read(first_cycle + 120, REGISTER_LIMB_Q, 0)
@@ -931,15 +945,17 @@ def reset_sweep():
         case.read(data + 200, REGISTER_CREDIT, credit)
         at = data + 220
 
-    # ring_rst_n alone in each ring cycle of a THRESHOLD crossing
+    # ring_rst_n alone in each ring cycle of a THRESHOLD crossing, after its data word has left
+    crossing = []
     for offset in range(0, 11):
-        case.write(at, REGISTER_THRESHOLD, 0x40 + offset, effect=False)
+        case.write(at, REGISTER_THRESHOLD, 0x40 + offset)
         case.schedule_ring()
+        crossing.append(case.ring[-1])
         ring_cycle = case.ring[-1]["ring_cycle"] + 1
         fall = ring_edge(ring_cycle + offset) - RING_PERIOD // 2 + 11
         case.reset(2, fall, 8 * RING_PERIOD)
         after = clk_cycle_at(fall + 8 * RING_PERIOD) + 30
-        case.read(after, REGISTER_THRESHOLD, 0xFF)
+        case.read(after, REGISTER_THRESHOLD, 0x40 + offset)
         case.write(after + 10, REGISTER_THRESHOLD, 0x20 + offset)
         case.read(after + 80, REGISTER_THRESHOLD, 0x20 + offset)
         at = after + 120
@@ -972,6 +988,7 @@ def reset_sweep():
         at = closes[-1] + BEATS + 200
     end = at + 100
     case.build(end)
+    assert all(record["effect"] is not None for record in crossing)
     return case
 
 
@@ -981,7 +998,7 @@ def crossings():
     at = case.configure(100, credits=20, limbs=1, k=1)
     handshakes = case.handshakes
     checks = []
-    state = dict(credit=20, requests=1)
+    state = dict(credit=20, requests=1, threshold=0x80, writes=0)
 
     # rst_n while a drain reads at full rate, so that reads are in flight in every slice
     close = case.group(at, 1, 4)
@@ -1017,19 +1034,20 @@ def crossings():
 
     def after_ring_reset(kind, release):
         """Read-backs after a reset that includes ring_rst_n; returns the next free cycle."""
-        # The status copy is refreshed within 16 ring_clk cycles of the node leaving its reset.
         cycle = release + 100
         state["requests"] = 0
         if kind == 2:
             read_back(cycle, REGISTER_CREDIT, state["credit"])
             read_back(cycle + 10, REGISTER_REQUESTS, 0)
-            read_back(cycle + 20, REGISTER_THRESHOLD, 0xFF)
+            read_back(cycle + 20, REGISTER_THRESHOLD, state["threshold"])
             case.write(cycle + 30, REGISTER_CREDIT, 1)
             state["credit"] += 1
         else:
             read_back(cycle, REGISTER_CREDIT, 0)
+            read_back(cycle + 10, REGISTER_THRESHOLD, 0xFF)
             case.write(cycle + 30, REGISTER_CREDIT, 3)
             state["credit"] = 3
+            state["threshold"] = 0xFF
         read_back(cycle + 160, REGISTER_CREDIT, state["credit"])
         return cycle + 180
 
@@ -1064,8 +1082,12 @@ def crossings():
     pending = {}
 
     def write_window():
-        register, value = {1: (REGISTER_CREDIT, 1), 2: (REGISTER_THRESHOLD, 0x40), 3: (REGISTER_CREDIT, 5)}[pending["kind"]]
-        case.write(at, register, value, effect=pending["kind"] == 1)
+        kind = pending["kind"]
+        state["writes"] += 1
+        register, value = {1: (REGISTER_CREDIT, 1), 2: (REGISTER_THRESHOLD, 0x40 + state["writes"] % 0x40),
+                           3: (REGISTER_CREDIT, 5)}[kind]
+        case.write(at, register, value, effect=kind != 3)
+        pending["record"] = case.ring[-1]
         return handshakes.write_window(launch_all())
 
     def write_trial(kind, release):
@@ -1073,6 +1095,8 @@ def crossings():
             state["credit"] += 1
             read_back(release + 30, REGISTER_CREDIT, state["credit"])
             return release + 50
+        if kind == 2 and not case.stopped(pending["record"]):
+            state["threshold"] = pending["record"]["data"] & 0xFF
         return after_ring_reset(kind, release)
 
     for kind in (1, 2, 3):
@@ -1092,7 +1116,89 @@ def crossings():
     return case
 
 
-CASES = [workload, groups, queue_case, overrun, credits, limbs, clk_reset, ring_reset, reset_sweep, crossings]
+def ring_keep():
+    case = Case("ring_keep", "ring_rst_n alone keeps limb table, threshold and credits, lands answered writes, reads CREDIT at once", 111)
+    case.power_on()
+    at = case.configure(100, credits=30, limbs=1, k=2, threshold=0x80)
+    tags = tag_source(20)
+    q, mu = case.limbs[0]
+
+    def first_packet():
+        fall, length = case.resets[-1][1:]
+        release_ring = model.ring_cycle_at(fall + length)
+        return release_ring, clk_cycle_at(ring_edge(release_ring + 4) - RING_PERIOD // 2)
+
+    # ring_rst_n alone in mid-group, then limb 0 written again from the first ring cycle after it
+    first = at
+    close = case.group(first, 1, next(tags), limb=0, seed=900)
+    case.ring_reset(first + 64)
+    release_ring, cycle = first_packet()
+    case.limb(cycle, 0, q, mu)
+    case.schedule_ring()
+    assert case.ring[-3]["ring_cycle"] == release_ring + 4
+    rewrite = case.ring[-1]
+
+    # a group opening after it, with a scale at the threshold or above
+    start = close + model.DRAIN_START + BEATS + 40
+    close = case.group(start, 1, next(tags), limb=0, scale=0x90, seed=901)
+    at = close + model.DRAIN_START + BEATS + 200
+    case.read(at - 120, REGISTER_THRESHOLD, 0x80)
+    case.read(at - 110, REGISTER_CREDIT, 30)
+
+    # both resets clear the credits and the threshold
+    release = both_reset(case, at)
+    case.read(release + 40, REGISTER_CREDIT, 0)
+    case.read(release + 50, REGISTER_THRESHOLD, 0xFF)
+    at = case.configure(release + 80, credits=50, limbs=0)
+
+    # CREDIT writes with ring_rst_n falling 0 to 5 clk cycles after the data word is taken, and one it stops
+    credit = 50
+    trials = []
+    for delay in (0, 1, 2, 3, 4, 5, None):
+        case.write(at, REGISTER_CREDIT, 5)
+        case.schedule_ring()
+        record = case.ring[-1]
+        if delay is None:
+            fall = ring_edge(record["ring_cycle"]) - RING_PERIOD // 2
+        else:
+            fall = ring_edge(record["ring_cycle"] + 1) + delay * CLK_PERIOD + 15
+            credit += 5
+        case.reset(2, fall, MINIMUM_RESET * RING_PERIOD)
+        release = clk_cycle_at(fall + MINIMUM_RESET * RING_PERIOD)
+        case.read(release + 100, REGISTER_CREDIT, credit)
+        trials.append((record, delay, case.ring[-1], credit))
+        at = release + 120
+
+    # CREDIT reads in the first ring cycles that the node takes after ring_rst_n alone, datapath idle
+    release = both_reset(case, at)
+    at = case.configure(release + 80, credits=54, limbs=0)
+    case.ring_reset(at)
+    release_ring, cycle = first_packet()
+    for _ in range(3):
+        case.read(cycle, REGISTER_CREDIT, 54)
+    case.read(cycle, REGISTER_THRESHOLD, 0x80)
+    case.read(cycle, REGISTER_LIMB_Q, 0)
+    case.schedule_ring()
+    reads = case.ring[-5:-2]
+    assert [record["ring_cycle"] - release_ring for record in reads] == [4, 6, 8]
+    end = cycle + 200
+    case.build(end)
+
+    # the drain of the first group starts before the rewrite crosses and uses the kept entry
+    sim = case.sim
+    kept, after = sim.groups
+    assert kept.reads[0] == kept.close + model.DRAIN_START <= rewrite["data_cycle"]
+    assert kept.constants == (q, mu) and kept.alternative is None and len(kept.reads) == BEATS
+    assert sim.threshold_at(after.opened + 1) == 0x80 and after.rescale == 1 and after.scale < 0xFF
+    for record, delay, read, value in trials:
+        assert (record["effect"] is None) == (delay is None)
+        assert sim.credit_history[read["data_cycle"]] == value, (delay, value)
+    assert all(sim.credit_history[record["data_cycle"]] == 54 for record in reads)
+    return case
+
+
+CASES = [workload, groups, queue_case, overrun, credits, limbs, clk_reset, ring_reset, ring_keep, reset_sweep,
+         crossings]
 
 
 

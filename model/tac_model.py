@@ -59,6 +59,18 @@ class Synchronizer:
         self.release = [0, 0] if low else [1, self.release[0]]
 
 
+def ring_reset_edges(lows, last):
+    """Ring edges up to last at which the node's internal reset acts, for ring_rst_n low in the given intervals."""
+    synchronizer = Synchronizer()
+    edges = set()
+    for m in range(last + 1):
+        if synchronizer.asserted():
+            edges.add(m)
+        start = ring_edge(m - 1) if m else 0
+        Handshakes.sync_edge(synchronizer, lows, start, ring_edge(m))
+    return edges
+
+
 class Handshakes:
     """The write and snapshot handshakes between ring_clk and clk, edge by edge at the bench's clocks.
 
@@ -66,13 +78,18 @@ class Handshakes:
     """
 
     def __init__(self):
+        self.clk_lows = []
         self.ring_lows = []
         self.launches = set()
         self.time = 0
         self.clk_next = 0
         self.ring_next = 0
+        self.reset = Synchronizer()
         self.config = Synchronizer()
         self.ring = Synchronizer()
+        self.clear = 0
+        self.clear_hold = 0
+        self.clear_seen = [0, 0]
         self.snapshot_request = 0
         self.snapshot_seen = [0, 0]
         self.snapshot_sync = [0, 0]
@@ -85,17 +102,19 @@ class Handshakes:
         self.write_idle = []
 
     def add_reset(self, kind, fall, length):
-        # rst_n reaches neither end of the handshakes, so only ring_rst_n is kept
         assert fall >= self.time, (fall, self.time)
+        if kind & 1:
+            self.clk_lows.append((fall, fall + length))
         if kind & 2:
             self.ring_lows.append((fall, fall + length))
 
     def add_launch(self, ring_cycle):
         self.launches.add(ring_cycle)
 
-    def sync_edge(self, synchronizer, start, end):
-        cleared = any(fall <= end and rise > start for fall, rise in self.ring_lows)
-        low = any(fall <= end < rise for fall, rise in self.ring_lows)
+    @staticmethod
+    def sync_edge(synchronizer, lows, start, end):
+        cleared = any(fall <= end and rise > start for fall, rise in lows)
+        low = any(fall <= end < rise for fall, rise in lows)
         synchronizer.edge(cleared, low)
 
     def run_until(self, time):
@@ -121,7 +140,8 @@ class Handshakes:
         return [request, sync[0]], acknowledge
 
     def clk_step(self, time):
-        if self.config.asserted():
+        # only the clear of both resets stops the clk end of either handshake
+        if self.clear:
             self.snapshot_sync = [0, 0]
             self.snapshot_acknowledge = 0
             self.write_sync = [0, 0]
@@ -131,17 +151,27 @@ class Handshakes:
                 self.snapshot_sync, self.snapshot_acknowledge, self.snapshot_request)
             self.write_sync, self.write_acknowledge = self.acknowledge(
                 self.write_sync, self.write_acknowledge, self.write_request)
+
+        # configuration clear: from the first cycle of the overlap until seven cycles after the configuration reset
+        both = self.reset.asserted() and self.config.asserted()
+        self.clear = int(both or self.clear_hold > 0)
+        if both:
+            self.clear_hold = 6
+        elif not self.config.asserted() and self.clear_hold:
+            self.clear_hold -= 1
+
         previous = clk_edge(self.clk_next - 1) if self.clk_next else 0
-        self.sync_edge(self.config, previous, time)
+        self.sync_edge(self.reset, self.clk_lows, previous, time)
+        self.sync_edge(self.config, self.ring_lows, previous, time)
         self.clk_next += 1
 
     def ring_step(self, time):
         m = self.ring_next
-        if self.ring.asserted():
+
+        # snapshot: runs through a ring reset alone and stops for the clear of both
+        if self.clear_seen[1]:
             self.snapshot_request = 0
             self.snapshot_seen = [0, 0]
-            self.write_request = 0
-            self.write_seen = [0, 0]
         else:
             seen = self.snapshot_seen[1]
             self.snapshot_seen = [self.snapshot_acknowledge, self.snapshot_seen[0]]
@@ -150,6 +180,13 @@ class Handshakes:
                 self.snapshot_rises.append(m)
             elif self.snapshot_request and seen:
                 self.snapshot_request = 0
+        self.clear_seen = [self.clear, self.clear_seen[0]]
+
+        # write: the ring reset drops the request
+        if self.ring.asserted():
+            self.write_request = 0
+            self.write_seen = [0, 0]
+        else:
             seen = self.write_seen[1]
             self.write_seen = [self.write_acknowledge, self.write_seen[0]]
             if m in self.launches:
@@ -159,7 +196,7 @@ class Handshakes:
         if not (self.write_request or self.write_seen[1]):
             self.write_idle.append(m)
         previous = ring_edge(m - 1) if m else 0
-        self.sync_edge(self.ring, previous, time)
+        self.sync_edge(self.ring, self.ring_lows, previous, time)
         self.ring_next += 1
 
     def ahead(self, time):
@@ -352,10 +389,18 @@ class Model:
             self.clk_resets.append(self.reset_window(fall, length, clk_cycle_at))
 
     def add_ring_reset(self, fall, length):
-        first, last = self.reset_window(fall, length, clk_cycle_at)
-        self.ring_resets.append((first, last))
-        self.commits.append((first - 1, last, None, 0, 0))
-        self.threshold_writes.append((first - 1, last, 0xFF))
+        self.ring_resets.append(self.reset_window(fall, length, clk_cycle_at))
+
+    def clears(self):
+        """Windows in which the clear of both resets lands on the limb table and the threshold."""
+        # The clear acts from the first cycle in which both internal resets are asserted and is held until seven
+        # cycles after the configuration reset ends.
+        windows = []
+        for clk_first, clk_last in self.clk_resets:
+            for ring_first, ring_last in self.ring_resets:
+                if clk_first <= ring_last and ring_first <= clk_last:
+                    windows.append((max(clk_first, ring_first) - 1, ring_last + 8))
+        return windows
 
     def in_clk_reset(self, x):
         return any(first <= x <= last for first, last in self.clk_resets)
@@ -383,7 +428,8 @@ class Model:
         # Each table event lands somewhere in [earliest, latest]; a drain starting in cycle x sees it only if it landed before x.
         value = (0, 0)
         unsure = None
-        for earliest, latest, target, q, mu in sorted(self.commits, key=lambda event: event[1]):
+        events = self.commits + [(earliest, latest, None, 0, 0) for earliest, latest in self.clears()]
+        for earliest, latest, target, q, mu in sorted(events, key=lambda event: event[1]):
             if target != limb and target is not None:
                 continue
             if latest < x:
@@ -396,7 +442,8 @@ class Model:
 
     def threshold_at(self, x):
         value = 0xFF
-        for earliest, latest, threshold in sorted(self.threshold_writes, key=lambda event: event[1]):
+        events = self.threshold_writes + [(earliest, latest, 0xFF) for earliest, latest in self.clears()]
+        for earliest, latest, threshold in sorted(events, key=lambda event: event[1]):
             if latest < x:
                 value = threshold
             elif earliest <= x:

@@ -1,8 +1,10 @@
-// Limb table, rescale threshold and status counters, reset by the configuration reset only.
+// Limb table, rescale threshold and status counters, cleared by the ring reset and the clk reset together.
 module tac_config (
     input             clk,
+    input             reset,
     input             config_reset,
     input             scan_en,
+    output reg        configuration_clear,
 
     input             threshold_write,
     input      [7:0]  threshold_value,
@@ -26,9 +28,25 @@ module tac_config (
     output reg [15:0] requests
 );
 
+    // CONFIGURATION CLEAR
+    // The clear is held for seven cycles after the configuration reset ends,
+    // so that the ring node's synchronizer sees it however short the overlap
+    // of the two resets was. It must still end before the ring node takes its
+    // first packet after the ring reset.
+    reg [2:0] clear_hold;
+
+    always @(posedge clk) begin
+        if (reset && config_reset) begin
+            clear_hold <= 3'd6;
+        end else if (!config_reset && clear_hold != 3'd0) begin
+            clear_hold <= clear_hold - 3'd1;
+        end
+        configuration_clear <= (reset && config_reset) || clear_hold != 3'd0;
+    end
+
     // RESCALE THRESHOLD
     always @(posedge clk) begin
-        if (config_reset) begin
+        if (configuration_clear) begin
             threshold <= 8'hFF;
         end else if (threshold_write) begin
             threshold <= threshold_value;
@@ -45,7 +63,7 @@ module tac_config (
 
             tac_clock_gate entry_gate (
                 .clk         (clk),
-                .enable      ((commit && commit_limb == limb) | config_reset),
+                .enable      ((commit && commit_limb == limb) | configuration_clear),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -53,7 +71,7 @@ module tac_config (
             reg [64:0] constants;
 
             always @(posedge entry_clk) begin
-                if (config_reset) begin
+                if (configuration_clear) begin
                     constants <= 65'd0;
                 end else begin
                     constants <= {commit_q, commit_mu};

@@ -1,7 +1,7 @@
 // Clock-domain end of the ring node's write and snapshot handshakes.
 module tac_ring_bridge (
     input             clk,
-    input             config_reset,
+    input             configuration_clear,
     input             scan_en,
 
     input             write_request,
@@ -37,12 +37,14 @@ module tac_ring_bridge (
 
     // WRITE HANDSHAKE
     // The payload has been stable since the request rose, so it is used
-    // directly once the synchronized request is seen.
+    // directly once the synchronized request is seen. Only the clear of both
+    // resets stops this end: a request raised just before a ring reset alone
+    // is still taken, since the ring node has already answered it.
     wire write_seen;
 
     tac_sync write_sync (
         .clk      (clk),
-        .reset    (config_reset),
+        .reset    (configuration_clear),
         .data_in  (write_request),
         .data_out (write_seen)
     );
@@ -50,7 +52,7 @@ module tac_ring_bridge (
     wire accept = write_seen && !write_acknowledge;
 
     always @(posedge clk) begin
-        if (config_reset) begin
+        if (configuration_clear) begin
             write_acknowledge <= 1'b0;
             credit_add <= 8'd0;
         end else begin
@@ -77,13 +79,13 @@ module tac_ring_bridge (
 
     tac_sync snapshot_sync (
         .clk      (clk),
-        .reset    (config_reset),
+        .reset    (configuration_clear),
         .data_in  (snapshot_request),
         .data_out (snapshot_seen)
     );
 
     always @(posedge clk) begin
-        if (config_reset) begin
+        if (configuration_clear) begin
             snapshot_acknowledge <= 1'b0;
         end else if (capture) begin
             snapshot_acknowledge <= 1'b1;
@@ -92,9 +94,12 @@ module tac_ring_bridge (
         end
     end
 
+    // The snapshot register takes no reset term: it changes only at a
+    // capture, so a clear cannot change it while the ring end may load it.
+    // The ring end loads it only after a capture.
     tac_clock_gate snapshot_gate (
         .clk         (clk),
-        .enable      (capture | config_reset),
+        .enable      (capture),
         .test_enable (scan_en),
         .gated_clk   (snapshot_clk)
     );

@@ -5,6 +5,7 @@ module tac_ring_node #(
 ) (
     input             ring_clk,
     input             ring_reset,
+    input             configuration_clear,
     input             scan_en,
 
     input             ring_in_valid,
@@ -101,6 +102,16 @@ module tac_ring_node #(
         end
     end
 
+    // CONFIGURATION CLEAR
+    wire clear_seen;
+
+    tac_sync clear_sync (
+        .clk      (ring_clk),
+        .reset    (1'b0),
+        .data_in  (configuration_clear),
+        .data_out (clear_seen)
+    );
+
     // REGISTERS
     reg [27:0] staged_q;
     reg [31:0] staged_mu;
@@ -115,7 +126,6 @@ module tac_ring_node #(
         if (ring_reset) begin
             staged_q <= 28'd0;
             staged_mu <= 32'd0;
-            threshold_copy <= 8'hFF;
         end else if (write_pending) begin
             if (pending_register == REGISTER_LIMB_Q) begin
                 staged_q <= word[27:0];
@@ -123,9 +133,16 @@ module tac_ring_node #(
             if (pending_register == REGISTER_LIMB_MU) begin
                 staged_mu <= word;
             end
-            if (pending_register == REGISTER_THRESHOLD) begin
-                threshold_copy <= word[7:0];
-            end
+        end
+    end
+
+    // The threshold copy follows the threshold itself, which only the clear
+    // of both resets sets back, and takes a write exactly when it is launched.
+    always @(posedge ring_clk) begin
+        if (clear_seen) begin
+            threshold_copy <= 8'hFF;
+        end else if (launch && !ring_reset && pending_register == REGISTER_THRESHOLD) begin
+            threshold_copy <= word[7:0];
         end
     end
 
@@ -207,17 +224,20 @@ module tac_ring_node #(
     end
 
     // SNAPSHOT HANDSHAKE
+    // The copies mirror registers that a ring reset alone keeps, so this
+    // handshake runs on through that reset and stops only for the clear of
+    // both resets.
     wire snapshot_acknowledge_seen;
 
     tac_sync snapshot_acknowledge_sync (
         .clk      (ring_clk),
-        .reset    (ring_reset),
+        .reset    (clear_seen),
         .data_in  (snapshot_acknowledge),
         .data_out (snapshot_acknowledge_seen)
     );
 
     always @(posedge ring_clk) begin
-        if (ring_reset) begin
+        if (clear_seen) begin
             snapshot_request <= 1'b0;
             status_copy <= 72'd0;
         end else if (!snapshot_request && !snapshot_acknowledge_seen) begin

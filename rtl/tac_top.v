@@ -49,6 +49,7 @@ module tac_top #(
     wire [SLICES-1:0] copy_reset;
     wire config_reset;
     wire ring_reset;
+    wire configuration_clear;
 
     tac_reset_sync #(
         .COPIES (SLICES + 3)
@@ -325,27 +326,29 @@ module tac_top #(
     wire [15:0] requests;
 
     tac_config configuration (
-        .clk              (clk),
-        .config_reset     (config_reset),
-        .scan_en          (scan_en),
-        .threshold_write  (threshold_write),
-        .threshold_value  (threshold_value),
-        .commit           (commit),
-        .commit_limb      (commit_limb),
-        .commit_q         (commit_q),
-        .commit_mu        (commit_mu),
-        .threshold        (threshold),
-        .limb_select      (limb_select),
-        .limb_q           (limb_q),
-        .limb_mu          (limb_mu),
-        .lost             (lost),
-        .publish          (request_publish),
-        .publish_overrun  (publish_overrun),
-        .publish_mismatch (publish_mismatch),
-        .overruns         (overruns),
-        .mismatches       (mismatches),
-        .lost_groups      (lost_groups),
-        .requests         (requests)
+        .clk                 (clk),
+        .reset               (reset),
+        .config_reset        (config_reset),
+        .scan_en             (scan_en),
+        .configuration_clear (configuration_clear),
+        .threshold_write     (threshold_write),
+        .threshold_value     (threshold_value),
+        .commit              (commit),
+        .commit_limb         (commit_limb),
+        .commit_q            (commit_q),
+        .commit_mu           (commit_mu),
+        .threshold           (threshold),
+        .limb_select         (limb_select),
+        .limb_q              (limb_q),
+        .limb_mu             (limb_mu),
+        .lost                (lost),
+        .publish             (request_publish),
+        .publish_overrun     (publish_overrun),
+        .publish_mismatch    (publish_mismatch),
+        .overruns            (overruns),
+        .mismatches          (mismatches),
+        .lost_groups         (lost_groups),
+        .requests            (requests)
     );
 
     // REGISTER RING
@@ -366,6 +369,7 @@ module tac_top #(
     ) ring_node (
         .ring_clk             (ring_clk),
         .ring_reset           (ring_reset),
+        .configuration_clear  (configuration_clear),
         .scan_en              (scan_en),
         .ring_in_valid        (ring_in_valid),
         .ring_in_data         (ring_in_data),
@@ -385,7 +389,7 @@ module tac_top #(
 
     tac_ring_bridge ring_bridge (
         .clk                  (clk),
-        .config_reset         (config_reset),
+        .configuration_clear  (configuration_clear),
         .scan_en              (scan_en),
         .write_request        (write_request),
         .write_kind           (write_kind),

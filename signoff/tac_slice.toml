@@ -93,6 +93,7 @@ plusargs = [
   "+case=limbs",
   "+case=clk_reset",
   "+case=ring_reset",
+  "+case=ring_keep",
   "+case=reset_sweep",
   "+case=crossings"
 ]

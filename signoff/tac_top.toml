@@ -99,8 +99,8 @@ reason = "asserted asynchronously by the cluster, each reset reaches only its re
 # RING HANDSHAKE
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_node/write_request*", "ring_node/snapshot_request*", "ring_bridge/write_acknowledge*", "ring_bridge/snapshot_acknowledge*"]
-reason = "request and acknowledge of the four-phase handshakes between ring_clk and clk, each through a two-stage synchronizer"
+from = ["ring_node/write_request*", "ring_node/snapshot_request*", "ring_bridge/write_acknowledge*", "ring_bridge/snapshot_acknowledge*", "configuration/configuration_clear*"]
+reason = "request and acknowledge of the four-phase handshakes between ring_clk and clk, and the configuration clear of both resets into the ring node, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -128,6 +128,7 @@ plusargs = [
   "+case=limbs",
   "+case=clk_reset",
   "+case=ring_reset",
+  "+case=ring_keep",
   "+case=reset_sweep",
   "+case=crossings"
 ]
