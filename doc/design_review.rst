@@ -4,7 +4,9 @@ Towhee-TAC design review
 The architecture was reviewed before design work by reviewers who had no part
 in it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show with a failing
-case. A second review of the plan, by reading alone, added cases C1 to C5.
+case. A second review of the plan, by reading alone, added cases C1 to C5,
+and a review of the changed reset rules after the ring reset repair added C6
+to C10.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the testbench run (``+case=NAME``) or script that covers
 it.
@@ -46,7 +48,7 @@ it.
    * - R6
      - A ``clk`` reset alone cleared the configuration and the credit count while the crossbar held beats, leaving a surplus or a stall.
      - serious
-     - Configuration reset by ``ring_rst_n`` only; the credit count survives a ``clk`` reset and takes back the credits of cancelled reads.
+     - The configuration is cleared only by both resets together, so a reset of either domain alone keeps it; the credit count survives a ``clk`` reset and takes back the credits of cancelled reads.
      - ``clk_reset`` (reset in mid-drain with credits outstanding, full-rate traffic after it against the crossbar's capacity, configuration used after the reset)
    * - R7
      - At six slices the square slice gives a 1.53:1 die with no middle channel.
@@ -93,3 +95,28 @@ it.
      - serious
      - Two stages without asynchronous reset follow each reset synchronizer, so both edges of every internal reset are synchronous.
      - ``reset_sweep`` (each reset and both together at minimum length, in each cycle of a crossing and from random points in traffic), sign-off ``crossings``. The design plan, section Reset tests, maps every reset requirement to its run.
+   * - C6
+     - A ``ring_rst_n`` that stops ``ring_out_valid`` after a write's header has left with ``done`` but before its data word leaves: the plan said that a write answered without ``retry`` takes effect, the interface that it has no effect.
+     - minor
+     - A crossing write takes effect exactly when its data word has left ``ring_out``; the plan, the interface and the integration notes say so alike.
+     - ``ring_keep`` (a ``CREDIT`` write whose data word the reset stops, and six whose data word left), ``reset_sweep``
+   * - C7
+     - ``rst_n`` low from 0 to 7.3 ns and ``ring_rst_n`` falling at 8.0 ns: the ports never overlap, but the internal resets do, so the configuration and the credit count are cleared by what was meant as a ring reset alone.
+     - minor
+     - The integration notes define the two resets as together when their internal resets overlap, and ask that a reset meant to act alone falls at least four ``clk`` cycles after the other rises.
+     - ``ring_keep`` (``ring_rst_n`` four cycles and one cycle after ``rst_n`` rises)
+   * - C8
+     - Both resets begin while the ring end is about to load a snapshot: the clear reloads the snapshot register in every cycle while the ring end samples it, and a read in the next ring cycle can return a value that no register held.
+     - minor
+     - The snapshot register's gate takes no reset term, so it changes only at a capture; the request's payload is a register of its own that no reset clears.
+     - ``crossings`` (both resets in each cycle of a snapshot handshake); the race itself lies in a sub-cycle phase window that the bench's clocks do not place
+   * - C9
+     - The clear of both resets is held seven ``clk`` cycles past the configuration reset; with a ``clk`` period above about 1.45 ns, or in ``test_mode``, the node's synchronized clear can set the threshold copy back after it has taken the first write.
+     - minor
+     - The plan states the ``clk`` periods for which the clear ends before the node's first write request, and that a ring write after a reset of both in ``test_mode`` waits four ``ring_clk`` cycles.
+     - ``ring_keep`` (a ``RESCALE_THRESHOLD`` write in ring cycle *R'* + 4 after both resets, read back); no case runs at a slower ``clk``
+   * - C10
+     - After ``ring_rst_n`` alone, ``LIMB_COMMIT`` with no new ``LIMB_Q`` and ``LIMB_MU`` writes a zero entry, and the interface did not say that the reset clears them.
+     - minor
+     - The interface says that ``ring_rst_n`` clears ``LIMB_Q`` and ``LIMB_MU``.
+     - ``ring_reset`` (``LIMB_Q`` read back as zero after the reset)

@@ -326,12 +326,12 @@ Points to note for integration:
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring node and the
-configuration. Each is asserted asynchronously and released through a
-synchronizer in its own clock domain, followed by two more stages, and the
-logic uses the result as a synchronous reset. Each clock must therefore run
-while its reset is asserted, and ``clk`` must also run during ``ring_rst_n``,
-which clears the configuration in the ``clk`` domain.
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring node. The two
+together also clear the configuration. Each is asserted asynchronously and
+released through a synchronizer in its own clock domain, followed by two more
+stages, and the logic uses the result as a synchronous reset. Each clock must
+therefore run while its reset is asserted, and ``clk`` must also run during
+``ring_rst_n``, which clears the status counters in the ``clk`` domain.
 
 .. list-table::
    :header-rows: 1
@@ -345,18 +345,23 @@ which clears the configuration in the ``clk`` domain.
      - clears the datapath, open groups, drains and the request queue. It keeps the configuration, the status counters, the ring node and the credit count, to which it adds back the credits of reads that it cancels.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
-     - clears the ring node, the limb table (to zero), the rescale threshold (to 0xFF) and the status counters. It keeps the datapath, its traffic and the credit count.
+     - clears the ring node (with ``LIMB_Q`` and ``LIMB_MU``) and the status counters. It keeps the datapath, its traffic, the credit count, the limb table and the rescale threshold, and a crossing write whose data word has left ``ring_out`` takes effect.
 
-The design plan, section Resets, gives the cycle in which the outputs fall
-and the first cycle in which a beat or a ring packet is taken again. No port
-takes a transfer while the logic behind it is in reset.
+The two resets act together when their internal resets overlap in a ``clk``
+cycle, which can happen even when the ports do not overlap. A reset meant to
+act alone must therefore fall at least four ``clk`` cycles after the other
+reset port rises. The design plan, section Resets, gives the cycle in which
+the outputs fall and the first cycle in which a beat or a ring packet is taken
+again. No port takes a transfer while the logic behind it is in reset.
 
 At power-up:
 
 1. Run both clocks, and hold ``test_mode`` and ``scan_en`` low.
 2. Assert both resets together and hold each for at least its own minimum
-   length. The credit count is cleared only in a ``clk`` cycle in which
-   both internal resets are asserted, so the two must overlap.
+   length. The credit count, the limb table and the threshold are cleared only
+   in a ``clk`` cycle in which both internal resets are asserted, so the two
+   must overlap. The crossbar must be reset with the block, since a credit
+   that it returns after the count is cleared is added to the count.
 3. Release them in either order. ``test_mode`` must not change while either
    reset is asserted or within four cycles after its release.
 4. Write the limb entries, ``RESCALE_THRESHOLD`` and ``CREDIT`` through the

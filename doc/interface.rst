@@ -34,7 +34,7 @@ Ports
    * - ``ring_rst_n``
      - in
      - 1
-     - ring and configuration reset, active low, asserted asynchronously
+     - ring node reset, active low, asserted asynchronously; with ``rst_n`` it also clears the configuration
    * - ``op_valid``
      - in
      - 1
@@ -212,7 +212,7 @@ Key-switch request
      - the group had more than 128 products; products after the 128th were not added
    * - 37:30
      - ``products``
-     - number of products added, 1 to 128
+     - products in the group, at most 128, also for a dropped group
    * - 63:38
      - reserved
      - zero
@@ -237,7 +237,7 @@ a cycle with ``ring_in_valid`` low is forwarded and otherwise ignored.
      - meaning
    * - 31:30
      - ``op``
-     - 1 read, 2 write, 0 and 3 no operation
+     - 1 read, 2 write, 0 and 3 no operation: the packet is forwarded unchanged, ``done`` included
    * - 29
      - ``done``
      - set by the node that served the packet; a node serves only packets with ``done`` clear
@@ -276,15 +276,15 @@ write, the data word is forwarded unchanged.
    * - 0x02
      - ``RESCALE_THRESHOLD``
      - RW
-     - bits 7:0; ``rescale_pending`` is set when a group's scale is at or above it; reset value 0xFF
+     - bits 7:0; ``rescale_pending`` is set when a group's scale is at or above it; reset value 0xFF; a read returns the last value written, also while that write is still crossing
    * - 0x03
      - ``LIMB_Q``
      - RW
-     - staging: modulus ``q`` in bits 27:0
+     - staging: modulus ``q`` in bits 27:0; bits 31:28 read as zero; cleared by ``ring_rst_n``
    * - 0x04
      - ``LIMB_MU``
      - RW
-     - staging: Barrett constant bits 31:0
+     - staging: Barrett constant bits 31:0; cleared by ``ring_rst_n``
    * - 0x05
      - ``LIMB_COMMIT``
      - W
@@ -292,11 +292,11 @@ write, the data word is forwarded unchanged.
    * - 0x06
      - ``OVERRUNS``
      - R
-     - groups dropped by overrun, 16 bits, saturating
+     - groups dropped by overrun, 16 bits, saturating, counted when the group's request is written
    * - 0x07
      - ``MISMATCHES``
      - R
-     - groups with a level, scale or limb mismatch, 16 bits, saturating
+     - groups with a level, scale or limb mismatch, 16 bits, saturating, counted when the group's request is written
    * - 0x08
      - ``LOST``
      - R
@@ -304,18 +304,25 @@ write, the data word is forwarded unchanged.
    * - 0x09
      - ``REQUESTS``
      - R
-     - key-switch requests written to the queue, 16 bits, wrapping
+     - key-switch requests written to the queue, 16 bits, wrapping; a request written at the edge at which a ``clk`` reset clears the queue is counted
 
-Other register numbers read as zero and ignore writes. The Barrett constant of
+Since ``OVERRUNS`` and ``MISMATCHES`` count at the request's write, a lost
+group counts in ``LOST`` alone, and a group that a ``clk`` reset cuts before
+its request is not counted. Other register numbers read as zero and ignore writes. The Barrett constant of
 limb *l* with modulus *q* (2^27 < *q* < 2^28) is floor(2^64 / *q*), which fits 37 bits.
 
 Writes to ``CREDIT``, ``RESCALE_THRESHOLD`` and ``LIMB_COMMIT`` cross into the
 ``clk`` domain by a request and acknowledge handshake, which takes at most
 eight ``ring_clk`` cycles. A write to one of these three that arrives while the
 previous one is still crossing is answered with ``retry`` and has no effect.
-Writes to ``LIMB_Q`` and ``LIMB_MU`` stay in the ring node and never retry.
-``CREDIT`` and the four counters are read from copies that the ring node
-refreshes from the ``clk`` domain at least every 16 ``ring_clk`` cycles.
+A write to one of the three whose data word has left ``ring_out`` takes effect
+exactly once, also when ``rst_n`` or ``ring_rst_n`` alone follows it; one whose
+data word a ``ring_clk`` reset stops has no effect. Writes to ``LIMB_Q`` and
+``LIMB_MU`` stay in the ring node and never retry. ``CREDIT`` and the four
+counters are read from copies that the ring node refreshes from the ``clk``
+domain continuously, also during a ``ring_rst_n`` reset alone, and a read
+returns a value that the register held at most 16 ``ring_clk`` cycles before
+its data word leaves the node.
 
 Fixed latencies
 ---------------
@@ -353,7 +360,7 @@ Where requests meet
      - outcome
    * - accumulating read and drain read on one SRAM at one edge
      - the drain read is served; the accumulating group is dropped (`Overrun`_)
-   * - partial-sum write to an entry whose drain read has not been issued before the write's edge
+   * - partial-sum write at edge *w* to an entry whose drain read reaches the SRAMs at edge *w* or later (issued in cycle *w* - 2 or later)
      - the write is suppressed and its group is dropped (`Overrun`_)
    * - SRAM entry read and written at the same edge
      - cannot occur in a group that is not dropped: writes follow reads of the same entry by at least 128 beats, and a drain starts only after its group's last write has landed

@@ -52,9 +52,9 @@ open group counts, and the beat at index 127 ends a product.
 
 The first product's limb, level, scale and tag are the group's. The scale
 tracker compares every later beat's limb, level and scale with these and sets
-the matching mismatch flag. ``rescale_pending`` is decided on the first beat,
-against the ``RESCALE_THRESHOLD`` in force then. Mismatched products are still
-added.
+the matching mismatch flag. ``rescale_pending`` is decided against the
+``RESCALE_THRESHOLD`` in force in the cycle after the group's first beat is on
+the port (the sequencer's decision). Mismatched products are still added.
 
 Products after the 128th are not added: their reads and writes are suppressed,
 ``too_long`` is set, and ``products`` stays at 128.
@@ -163,8 +163,10 @@ read of the previous one, so back-to-back groups of three products drain with
 no gap. The sequencer latches the limb's ``q`` and ``mu`` when a drain issues
 its first read, and the drain uses them throughout. A dropped group at the head
 of the queue reserves an entry, issues no read, and leaves the queue after one
-cycle; its request passes down the same delay line as a beat, so requests keep
-the group order. A group that closes while the queue holds four groups at the
+cycle. It waits for cycle *c* + 9 and a free request entry, but not for a
+credit. Its request passes down the same delay line as a beat, so requests keep
+the group order: it is written 13 cycles after the cycle *t* in which the group
+leaves the head, where a read's beat would be in cycle *t* + 13. A group that closes while the queue holds four groups at the
 start of cycle *c* + 2 is lost, even if the head leaves in that cycle: it gets
 no drain and no request, and ``LOST`` counts it.
 
@@ -236,10 +238,10 @@ either reset is asserted or within four cycles after its release.
      - operand, pass-through and accumulating pipelines, open group, drain queue, drain pipeline, key-switch queue and reservations, result register
      - configuration (limb table, threshold), status counters, credit count (with the credits of cancelled reads added back), ``res_credit`` path, the ring node and its handshake
    * - ``ring_rst_n`` alone
-     - ring node, staging registers, handshake, limb table (to zero), threshold (to 0xFF), status counters
-     - the datapath and its traffic, the credit count; a drain that has started keeps its latched constants
+     - ring node (framing, ``LIMB_Q`` and ``LIMB_MU`` staging, the ring end of the write handshake), status counters
+     - the datapath and its traffic, the credit count, the configuration (limb table, threshold), the snapshot handshake and the node's copies of ``CREDIT``, the counters and the threshold; a crossing write whose data word has left ``ring_out`` takes effect
    * - both together
-     - everything, and the credit count (to zero)
+     - everything: the credit count (to zero), the limb table (to zero), the threshold (to 0xFF), both ends of both handshakes. The crossbar must be reset with the block, since a credit that it returns after the count is cleared is added to the count
      -
 
 Let cycle *r* be the cycle in which ``rst_n`` falls and cycle *R* the first
@@ -259,12 +261,14 @@ itself needs less, and the eight cycles are margin:
   first of them, in the top and two cycles later in the slices, and the first
   beat after the reset reaches the slice input register only after the slices'
   reset has ended.
-- ``ring_rst_n``: at least three ``ring_clk`` cycles. The ``clk`` end of the
-  ring handshakes leaves its configuration reset four ``clk`` cycles after the
-  port rises, and by then the ``ring_clk`` end must have dropped its requests,
-  which it does at the third ``ring_clk`` edge after the port falls. With a
-  shorter reset a stale write request can be taken after the configuration
-  reset. The four-state reset check bears out both bounds (run resets-3).
+- ``ring_rst_n``: at least three ``ring_clk`` cycles. The ``ring_clk`` end of
+  the write handshake drops its request at the third ``ring_clk`` edge after
+  the port falls, and the ``clk`` end, which a ring reset alone does not stop,
+  takes a request that was raised before that. When both resets are asserted
+  together, the ``clk`` end is held from the first cycle of their overlap until
+  seven cycles after the configuration reset ends, by which time the request
+  has long dropped, so no stale write request is taken after the reset. The
+  four-state reset check bears out the bounds (run resets-3).
 
 A ``clk`` reset in mid-drain cancels the beats between the read and
 ``res_data``. The sequencer counts the reads that are issued and whose beats
@@ -293,50 +297,61 @@ through the resets too.
    * - ``rst_n`` alone in mid-traffic
      - ``clk_reset``: in mid-drain with credits outstanding and pass-through beats in flight, in mid-group, while idle, and in mid-drain in ``test_mode``. Full-rate traffic after it is checked against the crossbar's capacity, and a threshold written during the reset is read back. ``crossings``: during a drain at full rate, with reads in flight in every slice.
    * - ``ring_rst_n`` alone in mid-traffic
-     - ``ring_reset``: during back-to-back groups and their drains, with a ring read sent during the reset
+     - ``ring_reset``: during back-to-back groups and their drains, with a ring read sent during the reset. ``ring_keep``: in a group that then drains with the limb entry it had, before the entry written again after the reset has crossed, a group opening after it against the threshold it had, and ``CREDIT`` writes whose data word left the node 0 to 5 ``clk`` cycles before it fell, each read back
    * - an access in the first cycle after ``rst_n`` ends
      - ``clk_reset``: a group's first beat and a pass-through beat in cycle *R* + 4
    * - an access in the first cycle after ``ring_rst_n`` ends
-     - ``ring_reset``: a read packet in the first ``ring_clk`` cycle that the node takes
+     - ``ring_reset``: a read packet in the first ``ring_clk`` cycle that the node takes. ``ring_keep``: ``CREDIT`` reads with headers in ring cycles *R'* + 4, *R'* + 6 and *R'* + 8, which return the kept count
    * - each reset alone at its minimum length
      - ``clk_reset`` and ``ring_reset`` (eight cycles of the reset's own clock), ``reset_sweep``, ``crossings``
    * - both resets together at their minimum lengths
-     - ``reset_sweep``: 40 times around a ``CREDIT`` crossing and 3 times from random points in traffic, each followed by traffic or a read-back. ``crossings``: in each cycle of a status snapshot and of a write crossing. The four-state reset check of the RTL (``make xcheck``), from an unknown state.
+     - ``reset_sweep``: 40 times around a ``CREDIT`` crossing and 3 times from random points in traffic, each followed by traffic or a read-back. ``crossings``: in each cycle of a status snapshot and of a write crossing. ``ring_keep``: a ``RESCALE_THRESHOLD`` write in ring cycle *R'* + 4 after both, which takes effect, and ``ring_rst_n`` falling four ``clk`` cycles (alone: the configuration and the count are kept) and one cycle (together: both are cleared) after ``rst_n`` rises. The four-state reset check of the RTL (``make xcheck``), from an unknown state.
    * - from a random start state
      - sign-off's gate-level runs of every case from random start states, whose power-on resets last exactly the minimum lengths, eight ``clk`` and eight ``ring_clk`` cycles from the same instant. The four-state reset check, with both resets at their minimum lengths from an unknown state, which checks only that no control output is unknown.
    * - in each cycle of a transfer between ``clk`` and ``ring_clk``
      - ``crossings``: ``rst_n`` alone, ``ring_rst_n`` alone and both, in each ``clk`` cycle of one status snapshot handshake (``clk`` to ``ring_clk``) and of one configuration write crossing (``ring_clk`` to ``clk``), from three cycles before the handshake to its end. The case finds those cycles with the model of the two handshakes, and reads back the credit count, ``REQUESTS`` or ``RESCALE_THRESHOLD`` after each reset. ``reset_sweep``: ``rst_n`` alone in each of 40 ``clk`` cycles around a ``CREDIT`` write crossing, ``ring_rst_n`` alone in each of 11 ``ring_clk`` cycles of a ``RESCALE_THRESHOLD`` crossing, both in each of 40 ``clk`` cycles of a ``CREDIT`` crossing, each followed by a read-back of the register
-
-A random start can leave the last stage of the ``clk`` reset synchronizer low
-and the stage before it high. The internal reset then pulses for one cycle at
-the first edge, before the power-on reset has passed the synchronizer, and
-the top's stage-count assertions, which arm at the first cycle of reset, judge
-the next cycle with random contents and fail. The outputs are not affected,
-since the testbench judges them only after the power-on reset, but a run from
-such a start fails.
 
 Configuration
 -------------
 
 The configuration is the limb table (32 entries of a 28-bit ``q`` and a 37-bit
 ``mu``, 2,080 bits), the rescale threshold and the credit count. It lives in
-the ``clk`` domain and is reset by ``ring_rst_n`` only. A limb entry is written
-as three ring words: ``LIMB_Q`` and ``LIMB_MU`` are staged in the ring node,
-and ``LIMB_COMMIT`` carries the limb number and the top five bits of ``mu``,
-and sends the whole entry across the handshake, where it is written in one
-``clk`` cycle. A drain latches its constants when it issues its first read, so
-a commit takes effect from the next drain to start, and a commit in the same
-cycle as a drain start is not seen by that drain.
+the ``clk`` domain. A limb entry is written as three ring words: ``LIMB_Q`` and
+``LIMB_MU`` are staged in the ring node, and ``LIMB_COMMIT`` carries the limb
+number and the top five bits of ``mu``, and sends the whole entry across the
+handshake, where it is written in one ``clk`` cycle. A drain latches its
+constants when it issues its first read, so a commit takes effect from the next
+drain to start, and a commit in the same cycle as a drain start is not seen by
+that drain.
+
+Only both resets together clear the configuration. A ``clk`` cycle in which the
+``clk`` reset and the configuration reset (``ring_rst_n`` synchronized into
+``clk``) are both asserted clears the table and the threshold, and holds them
+clear until seven cycles after the configuration reset ends. The ring node sees
+that clear through a synchronizer, sets its copies back and holds its end of
+the snapshot handshake with it. The synchronized clear ends before the node
+raises the request of its first write after the ring reset, at the edge that
+ends ring cycle *R'* + 6 at the earliest, for a ``clk`` period up to 1.4 ns
+with ``ring_clk`` at 4 ns. In ``test_mode`` the node takes packets from the
+cycle after the port rises, so a ring write after a reset of both must then
+wait four ``ring_clk`` cycles.
 
 Ring node
 ---------
 
 The ring node runs on ``ring_clk`` and forwards every word with a latency of
 two cycles. Writes that reach the ``clk`` domain use a four-phase request and
-acknowledge handshake through two-stage synchronizers at both ends. The
-``clk`` end is reset by the configuration reset only, so a ``clk`` reset alone
-neither loses nor repeats a write. The same handshake brings back a snapshot of
-the credit count and the status counters, refreshed continuously.
+acknowledge handshake through two-stage synchronizers at both ends. The node
+raises the request at the edge at which the write's data word leaves
+``ring_out``, and the ``clk`` end stops only for the clear of both resets, so a
+write whose data word has left lands exactly once when either reset alone
+follows it. The request's payload is a register of its own, loaded as the
+request rises and held until the next request, and no reset clears it, so a
+later ``LIMB_Q`` or ``LIMB_MU`` write or a ring reset cannot change a payload
+that is crossing. A second handshake of the same kind brings back a snapshot of
+the credit count and the status counters, refreshed continuously, also through
+a ring reset alone. The node's threshold copy, which a ``RESCALE_THRESHOLD``
+read returns, takes each write as the node raises its request.
 
 Clocks, clock gating and scan
 -----------------------------
@@ -345,8 +360,10 @@ Clocks, clock gating and scan
 ``ring_clk`` drives only the ring node. Every data stage is clock-gated by the
 valid that enters that stage (``tac_clock_gate``), so a beat in flight keeps
 moving when the stream goes idle. Valid and control registers run on the free
-clock. The synchronous reset is ORed into every gate enable, and each gate's
-test enable is ``scan_en``.
+clock. The synchronous reset is ORed into every gate enable but the ring
+snapshot register's, and each gate's test enable is ``scan_en``. The snapshot
+register changes only at a capture, so that a reset cannot change it while the
+ring end may be loading it, and the ring end loads it only after a capture.
 
 A gated stage is clocked at the edges at which it takes a valid beat and at
 every edge of a reset. At all other edges its clock is stopped and its

@@ -4,7 +4,7 @@ import random
 import sys
 
 import tac_model as model
-from tac_model import SLICES, BEATS, clk_cycle_at, clk_edge, ring_edge, RING_PERIOD, CLK_PERIOD
+from tac_model import SLICES, BEATS, clk_cycle_at, clk_edge, ring_edge, RING_PERIOD, CLK_PERIOD, RING_FIRST_EDGE
 
 NODE = 0x3C
 
@@ -68,7 +68,6 @@ class Case:
         self.figure = (0, 0)
         self.threshold = 0xFF
         self.limbs = {}
-        self.both_resets = []
         self.handshakes = model.Handshakes()
         self.seeds = [self.random.getrandbits(24) for _ in range(3)]
 
@@ -239,7 +238,8 @@ class Case:
                 continue
             register, value = record["effect"]
             earliest = record["data_cycle"]
-            latest = clk_cycle_at(ring_edge(record["ring_cycle"] + 1 + LANDING_RING_CYCLES)) + 1
+            taken = record.get("taken_by", record["ring_cycle"])
+            latest = clk_cycle_at(ring_edge(taken + 1 + LANDING_RING_CYCLES)) + 1
             if register == REGISTER_CREDIT:
                 sim.credit_writes.append((earliest, latest, value & 0xFF))
             elif register == REGISTER_THRESHOLD:
@@ -249,8 +249,10 @@ class Case:
         capacity = 0
         events = [(record["data_cycle"], record["effect"][1] & 0xFF) for record in self.ring
                   if record["effect"] is not None and record["effect"][0] == REGISTER_CREDIT]
-        events += [(cycle, None) for cycle in self.both_resets]
+        events += [(first, None) for first, last, _ in sim.overlaps()]
         for cycle, amount in sorted(events, key=lambda event: event[0]):
+            if amount is None and not capacity:
+                continue
             capacity = 0 if amount is None else min(255, capacity + amount)
             self.crossbar_event(cycle, SET_CAPACITY, capacity)
         sim.run()
@@ -920,12 +922,27 @@ def ring_reset():
     return case
 
 
+def away_from_ring_edges(cycle, offset):
+    """The first clk cycle from cycle in which a port edge offset into it is a quarter ring period from any ring_clk edge."""
+    while not RING_PERIOD // 4 <= (cycle * CLK_PERIOD + offset - RING_FIRST_EDGE) % RING_PERIOD <= 3 * RING_PERIOD // 4:
+        cycle += 1
+    return cycle
+
+
+def separate_resets(case, cycle, gap):
+    """rst_n low eight clk cycles from cycle, ring_rst_n low eight ring cycles from gap clk cycles after rst_n rises."""
+    fall = cycle * CLK_PERIOD + 13
+    ring_fall = fall + (MINIMUM_RESET + gap) * CLK_PERIOD
+    case.reset(1, fall, MINIMUM_RESET * CLK_PERIOD)
+    case.reset(2, ring_fall, MINIMUM_RESET * RING_PERIOD)
+    return clk_cycle_at(ring_fall + MINIMUM_RESET * RING_PERIOD)
+
+
 def both_reset(case, cycle, ring_offset=0.0):
     fall = cycle * CLK_PERIOD + 13
     ring_fall = fall - int(ring_offset * 10000) - 7
     case.reset(2, ring_fall, 8 * RING_PERIOD)
     case.reset(1, fall, 8 * CLK_PERIOD)
-    case.both_resets.append(cycle)
     return clk_cycle_at(ring_fall + 8 * RING_PERIOD)
 
 
@@ -1028,8 +1045,6 @@ def crossings():
             case.reset(1, fall, MINIMUM_RESET * CLK_PERIOD)
         if kind & 2:
             case.reset(2, fall, MINIMUM_RESET * RING_PERIOD)
-        if kind == 3:
-            case.both_resets.append(cycle)
         return clk_cycle_at(fall + MINIMUM_RESET * (RING_PERIOD if kind & 2 else CLK_PERIOD))
 
     def after_ring_reset(kind, release):
@@ -1117,14 +1132,15 @@ def crossings():
 
 
 def ring_keep():
-    case = Case("ring_keep", "ring_rst_n alone keeps limb table, threshold and credits, lands answered writes, reads CREDIT at once", 111)
+    case = Case("ring_keep", "ring_rst_n alone keeps limb table, threshold and credits; writes right after both resets; "
+                "overlapping resets", 111)
     case.power_on()
     at = case.configure(100, credits=30, limbs=1, k=2, threshold=0x80)
     tags = tag_source(20)
     q, mu = case.limbs[0]
 
     def first_packet():
-        fall, length = case.resets[-1][1:]
+        fall, length = [reset[1:] for reset in case.resets if reset[0] & 2][-1]
         release_ring = model.ring_cycle_at(fall + length)
         return release_ring, clk_cycle_at(ring_edge(release_ring + 4) - RING_PERIOD // 2)
 
@@ -1181,12 +1197,67 @@ def ring_keep():
     case.schedule_ring()
     reads = case.ring[-5:-2]
     assert [record["ring_cycle"] - release_ring for record in reads] == [4, 6, 8]
-    end = cycle + 200
+
+    # both resets, then RESCALE_THRESHOLD in the first ring cycle that the node takes and CREDIT right behind it
+    at = away_from_ring_edges(cycle + 100, 13 - 7)
+    both_reset(case, at)
+    release_ring, cycle = first_packet()
+    case.write(cycle, REGISTER_THRESHOLD, 0x50)
+    case.write(cycle, REGISTER_CREDIT, 40, flags=MAY_RETRY)
+    case.schedule_ring()
+    threshold, credit = case.ring[-2:]
+    assert [threshold["ring_cycle"] - release_ring, credit["ring_cycle"] - release_ring] == [4, 6]
+
+    # The node answers CREDIT with retry until the threshold's handshake is idle, and the ring master repeats it
+    # every third ring cycle. Its landing is allowed one repeat more than the handshake model gives.
+    handshakes = case.handshakes
+    launch = threshold["ring_cycle"] + 2
+    handshakes.add_launch(launch)
+    before = handshakes.ahead(ring_edge(launch) - 1)
+    assert not before.clear and not any(before.clear_seen)
+    idle = handshakes.write_window(launch)[1]
+    assert credit["ring_cycle"] < idle
+    repeat = credit["ring_cycle"]
+    while repeat < idle:
+        repeat += 3
+    credit["taken_by"] = repeat + 3
+    handshakes.add_launch(repeat + 2)
+    idle = handshakes.write_window(repeat + 2)[1]
+    case.limb(clk_cycle_at(ring_edge(idle + 3)) + 1, 0, q, mu)
+    case.schedule_ring()
+    assert case.ring[-1]["ring_cycle"] > idle + 3
+
+    # a group opening after the threshold has landed, then both read back
+    close = case.group(cycle + 100, 1, next(tags), limb=0, scale=0x60, seed=902)
+    at = close + model.DRAIN_START + BEATS + 140
+    case.read(at, REGISTER_THRESHOLD, 0x50)
+    case.read(at + 10, REGISTER_CREDIT, 40)
+    written = case.ring[-2:]
+
+    # rst_n, then ring_rst_n four clk cycles after it rises: each alone, so the configuration stays
+    apart = away_from_ring_edges(at + 40, 13 + 12 * CLK_PERIOD)
+    release = separate_resets(case, apart, 4)
+    case.read(release + 30, REGISTER_THRESHOLD, 0x50)
+    case.read(release + 40, REGISTER_CREDIT, 40)
+    kept_reads = case.ring[-2:]
+    close = case.group(release + 30, 1, next(tags), limb=0, scale=0x60, seed=903)
+
+    # the same with ring_rst_n one clk cycle after rst_n rises: the internal resets overlap and clear everything
+    at = close + model.DRAIN_START + BEATS + 60
+    overlap = away_from_ring_edges(at, 13 + 9 * CLK_PERIOD)
+    release = separate_resets(case, overlap, 1)
+    case.read(release + 40, REGISTER_CREDIT, 0)
+    case.read(release + 50, REGISTER_THRESHOLD, 0xFF)
+    cleared_reads = case.ring[-2:]
+    at = case.configure(release + 80, credits=30, limbs=1)
+    case.read(at, REGISTER_THRESHOLD, 0x80)
+    case.read(at + 10, REGISTER_CREDIT, 30)
+    end = at + 100
     case.build(end)
 
     # the drain of the first group starts before the rewrite crosses and uses the kept entry
     sim = case.sim
-    kept, after = sim.groups
+    kept, after, fresh, across = sim.groups
     assert kept.reads[0] == kept.close + model.DRAIN_START <= rewrite["data_cycle"]
     assert kept.constants == (q, mu) and kept.alternative is None and len(kept.reads) == BEATS
     assert sim.threshold_at(after.opened + 1) == 0x80 and after.rescale == 1 and after.scale < 0xFF
@@ -1194,6 +1265,24 @@ def ring_keep():
         assert (record["effect"] is None) == (delay is None)
         assert sim.credit_history[read["data_cycle"]] == value, (delay, value)
     assert all(sim.credit_history[record["data_cycle"]] == 54 for record in reads)
+
+    # the clear of both resets ends before the first writes after them, which take effect
+    assert all(latest < threshold["data_cycle"] for earliest, latest in sim.clears() if earliest < threshold["data_cycle"])
+    assert threshold["effect"] is not None and credit["effect"] is not None
+    assert sim.threshold_at(fresh.opened + 1) == 0x50 and fresh.rescale == 1 and fresh.scale < 0x80
+    assert sim.settled("credit", written[1]["data_cycle"]) == 40
+
+    # the model finds no overlap in the resets four cycles apart and one in those one cycle apart
+    def overlaps(cycle):
+        return [window for window in sim.overlaps() if cycle <= window[0] < cycle + 60]
+
+    assert not overlaps(apart) and len(overlaps(overlap)) == 1
+    assert sim.settled("credit", kept_reads[1]["data_cycle"]) == 40
+    assert sim.threshold_at(across.opened + 1) == 0x50 and across.rescale == 1
+    for group in (fresh, across):
+        assert group.constants == (q, mu) and group.alternative is None and len(group.reads) == BEATS
+    assert sim.credit_history[cleared_reads[0]["data_cycle"]] == 0
+    assert sim.threshold_at(cleared_reads[1]["data_cycle"]) == 0xFF
     return case
 
 

@@ -391,16 +391,20 @@ class Model:
     def add_ring_reset(self, fall, length):
         self.ring_resets.append(self.reset_window(fall, length, clk_cycle_at))
 
-    def clears(self):
-        """Windows in which the clear of both resets lands on the limb table and the threshold."""
-        # The clear acts from the first cycle in which both internal resets are asserted and is held until seven
-        # cycles after the configuration reset ends.
+    def overlaps(self):
+        """Clk cycles in which both internal resets are asserted, as (first, last, configuration reset's last)."""
         windows = []
         for clk_first, clk_last in self.clk_resets:
             for ring_first, ring_last in self.ring_resets:
                 if clk_first <= ring_last and ring_first <= clk_last:
-                    windows.append((max(clk_first, ring_first) - 1, ring_last + 8))
-        return windows
+                    windows.append((max(clk_first, ring_first), min(clk_last, ring_last), ring_last))
+        return sorted(windows)
+
+    def clears(self):
+        """Windows in which the clear of both resets lands on the limb table and the threshold."""
+        # The clear acts from the first cycle in which both internal resets are asserted and is held until seven
+        # cycles after the configuration reset ends.
+        return [(first - 1, ring_last + 8) for first, last, ring_last in self.overlaps()]
 
     def in_clk_reset(self, x):
         return any(first <= x <= last for first, last in self.clk_resets)
@@ -470,6 +474,7 @@ class Model:
             credit_adds.setdefault(latest, []).append(amount)
         reset_starts = {first for first, _ in self.clk_resets}
         config_starts = {first for first, _ in self.ring_resets}
+        overlaps = self.overlaps()
 
         groups = []
         queue = deque()
@@ -663,7 +668,7 @@ class Model:
             count = count - read_now + returns.get(x - 2, 0)
             for amount in credit_adds.get(x, []):
                 count = min(255, count + amount)
-            if in_reset and any(first <= x <= last for first, last in self.ring_resets):
+            if any(first <= x <= last for first, last, _ in overlaps):
                 count = 0
             credit_history.append(count)
             counter_history.append(dict(counters))
