@@ -130,3 +130,53 @@ change leaves no survivor with the enable bench; by the design's own bench
 alone it catches 28 of 30 and 19 of 20 (run clean-4's draw: 28 of 30 and
 18 of 20).
 
+Ring reset repair
+-----------------
+
+A reading of the reset rules against the interface found that ``ring_rst_n``
+alone broke what the plan promised it would keep. A group in flight across
+the ring reset drained with a limb table cleared to zero (every result beat
+the sum modulo 2^28), a group opening after it was flagged against a
+threshold of 0xFF, a ``CREDIT`` write whose data word had left the node was
+lost when the ring reset fell within five ``clk`` cycles of it, and
+``CREDIT`` read 0 for a few ring cycles after the reset. The configuration
+reset cleared the table and the threshold, reset the ``clk`` end of the write
+handshake before it took a request that the node had already answered, and
+the node cleared its status copy, whose source the reset keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - change
+     - reason
+     - checks
+   * - The limb table, the threshold and the ``clk`` ends of both ring
+       handshakes are cleared only by both resets together, and held clear
+       until seven cycles after the configuration reset ends. The ring node
+       takes that clear through a synchronizer for its copies and its end of
+       the snapshot handshake, which otherwise run through a ring reset. Its
+       threshold copy takes a write when the write's request is raised. The
+       snapshot register's clock gate has no reset term.
+     - The three faults above, each shown by the new case ``ring_keep``
+       failing on the previous RTL (every result beat of the cut group, the
+       lost ``rescale_pending``, six lost ``CREDIT`` writes, a ``CREDIT`` read
+       of 0 in ring cycle *R'* + 5). A review of the changed rules then found
+       a snapshot that a clear could change while the ring end loaded it
+       (design review, row C8).
+     - bench 15 of 15 runs at the top and 14 of 14 at the slice, coverage
+       100%, mutants 27 of 30 and 19 of 20 by the design's own bench (29 of
+       30 and 20 of 20 with the gate bench), four-state reset check (commit
+       27404cd); equivalence, crossings and the gate-level runs follow with
+       the layout, which is a new run from this RTL
+
+The top's mutant draw of this RTL leaves one survivor by every bench:
+``tac_ring_bridge.v`` line 55 with the write acknowledge set, not cleared,
+while the clear of both resets lasts. The held acknowledge drops in the
+first cycle after the clear, at most twelve ``clk`` cycles (10.9 ns) after
+``ring_rst_n`` rises, while the ring end's synchronizer first samples it at
+the edge that ends ring cycle *R'* + 4, 16 ns or more after the rise, so at
+the specified clocks the node never sees it. It would show as a retry of the
+first write after a reset of both only with a ``clk`` period above about
+1.3 ns, which no run uses. It is listed here as a survivor that no behaviour at the ports catches
+at the specified clocks.
