@@ -788,6 +788,24 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - top 6,603.0 cells + six slices
+   * - top-y1
+     - 791b088
+     - trial: the top of the mended ring-reset RTL on run clean-11's clock-tree-stage slice views, six threads, to detailed routing; stopped in its third pass (12,170 violations after the first); 19,045 cells at synthesis, no overflow at global routing, 863,126 um
+     - -2.75 (global routes, after repair)
+     - -5.2
+     - -33.7 (before the ECO)
+     - 0
+     - --
+     - --
+   * - clean-11
+     - 734eb5f
+     - an empty build folder on a new machine: the slice from synthesis (eight threads), its routing stage to 0 violations in 2 h 50 min, then its ECO's reroute (8,880 violations after its first pass), which had not finished when this row was written; the top waits for the slice
+     - --
+     - --
+     - --
+     - 0 (slice)
+     - 0 (routing stage)
+     - --
 
 Records of the runs that decided something:
 
@@ -822,3 +840,4 @@ Records of the runs that decided something:
 - ``top_ninth_route.rst``: the pad chains' leaf span (top-w1), flat timing's port budgets counted from the top's own registers, and run clean-6's top.
 - ``top_tenth_route.rst``: what sets the slew of the nets that cross a slice, the crossing rule and blocked tracks (runs clean-7a, clean-7b, clean-7), and the clk pin on M7.
 - ``top_eleventh_route.rst``: why the ``ks_ready`` hold paths are short and the branch mend, the mean that port skew is judged against and the east lead, the ECO's slew repair and its new nets, the column gates' clock, runs clean-8a and clean-8, the trial run clean-9, and run clean-10.
+- ``ring_reset_repair.rst``: the function checks of the ring reset repair, the new case on the previous RTL, and the trial top-y1.
