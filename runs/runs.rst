@@ -798,14 +798,14 @@ the SRAM rest on its typical-only model and are estimates.
      - --
      - --
    * - clean-11
-     - 734eb5f
-     - an empty build folder on a new machine: the slice from synthesis (eight threads), its routing stage to 0 violations in 2 h 50 min, then its ECO's reroute (8,880 violations after its first pass), which had not finished when this row was written; the top waits for the slice
-     - --
-     - --
-     - --
+     - 734eb5f (slice), 78e581a (top)
+     - an empty build folder on a new machine: the slice from synthesis (eight threads), its routing stage to 0 violations in 2 h 53 min and its ECO's reroute (8,880 violations after its first pass) to 0, sign-off OPEN on its slews alone (69 pins at SS, figures equal to run clean-5's); the top from synthesis (twelve threads), routing stage to 0 violations in 1 h 16 min, then its ECO
+     - slice +2.4
      - 0 (slice)
-     - 0 (routing stage)
-     - --
+     - slice +4.9 (FF aged)
+     - 0
+     - 0
+     - slice 6,303.4 cells
 
 Records of the runs that decided something:
 
