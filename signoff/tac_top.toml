@@ -100,7 +100,8 @@ reason = "asserted asynchronously by the cluster, each reset reaches only its re
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring_node/write_request*", "ring_node/snapshot_request*", "ring_bridge/write_acknowledge*", "ring_bridge/snapshot_acknowledge*", "configuration/configuration_clear*"]
-reason = "request and acknowledge of the four-phase handshakes between ring_clk and clk, and the configuration clear of both resets into the ring node, each through a two-stage synchronizer"
+gated_by = ["configuration/configuration_clear*", "ring_node/clear_sync*"]
+reason = "request and acknowledge of the four-phase handshakes between ring_clk and clk, and the configuration clear of both resets into the ring node, each through a two-stage synchronizer; the clear of both resets empties the handshakes' synchronizers, synchronous to each one's own clock (configuration_clear in clk, its synchronized copy in ring_clk)"
 
 [[crossing]]
 scheme = "qualified"
