@@ -13,7 +13,7 @@ accepts six tensor coefficients per cycle on ``clk`` (1.1 GHz).
 These notes give what integration receives and what it must provide. The
 ports, fields, protocols and latencies are specified in the interface note,
 and the behaviour behind them in the design plan. Figures are from run
-clean-8 (release 1.4), the build of a clean checkout, its sign-off and
+clean-11 (release 1.5), the build of an empty build folder, its sign-off and
 ``make views`` after it (``runs/clean_checkout.rst``), where a section says
 so; the clock and port tables of the timing sections are still those of
 run clean-2 (release 1.0, commit be35d9f) and were not read again on later
@@ -240,7 +240,7 @@ mean of all registers (run clean-8 at SS), and their hold is met by hold cells i
 minimum input delay of 0 ps from the mean arrival at every corner on
 ``op_*`` and ``pt_in_*``. With that, hold at the west inputs is met in run
 clean-2's sign-off at every corner. In the sign-off of runs clean-4 to
-clean-6 and clean-8 every input's hold is met with a 0 ps minimum delay at
+clean-6, clean-8 and clean-11 every input's hold is met with a 0 ps minimum delay at
 every corner, ``ks_ready`` and ``res_credit`` at the east edge included
 (``ks_ready`` missed by 11.6 ps at FF with aged clock cells in run clean-7,
 and both by up to 25.4 ps in run clean-2).
@@ -375,7 +375,7 @@ Power
 -----
 
 Power on the sustained workload at TT and 1.1 GHz, from sign-off in run
-clean-8, without glitch power (estimates):
+clean-11, without glitch power (estimates):
 
 .. list-table::
    :header-rows: 1
@@ -387,11 +387,11 @@ clean-8, without glitch power (estimates):
    * - one slice
      - 74.4
      - 48.4
-   * - one block: six slices and the top's own 20.2 mW
-     - 466.5
+   * - one block: six slices and the top's own 20.6 mW
+     - 466.9
      - 290.6
    * - four blocks
-     - 1,866
+     - 1,867
      - 1,162
 
 The block draws about 3.9 W/mm2 over its die. The SRAM has only a typical
@@ -409,7 +409,7 @@ the SRAM's 8.1 mW from its Liberty view, not the 2 mW of the specification.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - static IR drop (run clean-8)
+   * - static IR drop (run clean-11)
      - limit
      - VDD
      - VSS
@@ -428,8 +428,8 @@ the SRAM's 8.1 mW from its Liberty view, not the 2 mW of the specification.
 
 Sign-off's top figures rest on its model of a slice as one current source
 at its centre node. Spread over the slice's supply vias, the worst nodes
-in run clean-8 are a slice load pin on VDD (108.3 um, 12.8 um) and a
-repeater on VSS (18.6 um, 179.3 um). The
+in run clean-11 are a slice load pin on VDD (108.3 um, 12.8 um) and a
+repeater on VSS (18.6 um, 61.6 um). The
 channels' grid has not been strengthened, and this is open.
 
 Test
@@ -453,51 +453,55 @@ of the reset synchronizers are not scanned.
      - ``clk``
    * - ``scan_*[12]`` to ``scan_*[15]``
      - the top's ``clk`` chains
-     - 1,657, 1,658, 1,657, 1,658
+     - 1,658, 1,659, 1,658, 1,659
      - ``clk``
    * - ``scan_*[16]``
      - the ring node's chain
-     - 300
+     - 302
      - ``ring_clk``
 
 Every scan flip-flop passes its inverted output (QN) to the next, so a chain
-of odd length inverts: the first chain of each slice and the top's chains 12
-and 14. A tester must expect the data at ``scan_out`` inverted on those.
+of odd length inverts: the first chain of each slice and the top's chains 13
+and 15. A tester must expect the data at ``scan_out`` inverted on those.
 
 In shift mode ``scan_en`` and ``test_mode`` are high, both resets are held
 high, and both clocks run at 100 MHz, so the longest chain loads in 2,028
 shifts (20.3 us). ``scan_en`` also enables every clock gate. ``test_mode``
 passes the reset ports straight to the internal resets, which then act in
 the cycle in which the port is low. A shift simulation through every chain
-of both levels passes on run clean-8 (``make scan-slice``, ``make
+of both levels passes on run clean-11 (``make scan-slice``, ``make
 scan-top``). The repository generates no test patterns.
 
 Open at this release
 --------------------
 
-The block is not signed off. Both levels' sign-off ends OPEN in run clean-8
-(release 1.4; ``runs/clean_checkout.rst`` gives the commit of each stage).
+The block is not signed off. Both levels' sign-off ends OPEN in run clean-11
+(release 1.5; ``runs/clean_checkout.rst`` gives the commit of each stage).
 Setup and hold are met in every mode and corner at both levels (setup
-+5.9 ps at SS at the top and +2.4 ps in the slice, hold +10.5 ps and
-+4.9 ps at FF with aged clock cells), and so are the top's clock slew at
-TT and its port skew (the worst port register 36.4 ps from the mean, within
-45.5 ps). These items are open:
++9.0 ps at SS at the top and +2.4 ps in the slice, hold +9.1 ps at SS at
+the top and +4.9 ps in the slice at FF with aged clock cells), and so is
+the top's clock slew at TT. These items are open:
 
-- 2,036 pins of the top and 69 of each slice over 80 ps at SS, 9 of the
-  top's over the Liberty's own 320 ps
-- clock transition over 50 ps at SS on 403 pins of the top and 5 of each
-  slice, and 1 of the top's 9 trunk nets with 0.4 um below M6 beyond its
-  pin stubs
+- port skew at the top: 80 of the east column's 753 port registers (64
+  result registers and 16 of the pass-through's east stage) are clocked up
+  to 55.7 ps after the mean arrival at SS, against 45.5 ps, so the result
+  and pass-through outputs leave up to 10.2 ps later than their budgets
+  assume against the mean, although sign-off meets their output budgets
+  with the actual arrivals
+- 1,494 pins of the top and 69 of each slice over 80 ps at SS
+- clock transition over 50 ps at SS on 42 pins of the top and 5 of each
+  slice, and 2 of the top's 9 trunk nets with 1.0 um each below M6 beyond
+  their pin stubs
 - IR drop of the top in sign-off's own model, 5.82% on VDD and 6.34% on
   VSS, which puts each slice's current on one node; with it spread over
   the slice's supply vias (``make ir-top``) 1.23% and 1.18%, within 2.0%
-- the top's Liberty views time the slices' scan outputs up to 70.7 ps later
-  at SS than the top's sign-off, whose slice models carry no derate on
-  their delay arcs but the top's cell factor
+- the top's Liberty views time the slices' scan outputs later at SS than
+  the top's sign-off, whose slice models carry no derate on their delay
+  arcs but the top's cell factor
 - LVS of the top counts the slices' own row wells as untapped
 
-The latest register stands 576.0 ps from ``clk`` at SS (within 600 ps), and
-the slices' registers arrive within 51.2 ps of one another; flat timing
+The latest register stands 582.6 ps from ``clk`` at SS (within 600 ps), and
+the slices' registers arrive within 52.5 ps of one another; flat timing
 across both netlists meets setup and hold.
 
 Each stands in ``signoff/pending`` with its cause.

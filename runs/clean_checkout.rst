@@ -1,6 +1,156 @@
 Sign-off from a clean checkout
 ==============================
 
+Run clean-11
+------------
+
+Run clean-11 builds the RTL of the ring reset repair (``runs/rtl_freeze.rst``,
+section Ring reset repair) from an empty build folder on a new machine,
+about three times slower than the one of the earlier runs. The slice ran
+from synthesis at commit 734eb5f on eight threads (``make grade
+slice-final NUM_CORES=8``); its sources and flow are the same at every
+later commit. Its sign-off ran at commit 78e581a. ``make top-final
+TOP_CORES=12`` then built the slice views and the top from synthesis at
+commit 78e581a, and the top's sign-off ran at commit e615bec
+(``signoff run signoff/tac_top.toml --record``, on that commit's configuration
+and pending keys), followed by the project's
+own checks.
+
+.. image:: top_routed_clean11.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - slice, synthesis to GDS (routing stage 2 h 53 min, to 0 violations; ECO stage 2 h 2 min, its whole-block reroute from 8,880 violations after its first pass to 0)
+     - 5 h 43 min
+   * - slice sign-off
+     - 15 min
+   * - slice views, top synthesis to the routed top (global routing 17 min, detailed routing 1 h 16 min, 18 passes: 12,206 after the first, 0 after the last)
+     - 2 h 11 min
+   * - top ECO stage and GDS
+     - 1 h 45 min
+   * - top sign-off
+     - 44 min (after a first run of the timing groups alone, 24 min)
+
+Slice
+~~~~~
+
+The slice's sign-off ends OPEN on its slews alone (28 checks pass). Its
+figures equal run clean-5's in every digit that sign-off prints: setup
++2.4 ps at SS, hold +4.9 ps at FF with aged clock cells, port skew 25.0 ps,
+69 pins over 80 ps at SS (41 at TT, 35 at FF, worst 163.8 ps), 216,255 um
+of wire, 0 router violations, DRC pass, IR drop 0.60%, 74.4 mW at TT. The
+bench on the slice's netlist, which runs the top's testbench with the new
+case ``ring_keep``, passes 14 of 14 runs. The project's own checks on the
+slice: floorplan, scan (2 chains, 2,092 shifts), SLVT (2.48%) and trunk
+layers pass; the clock-transition report fails on the same 5 pins as
+before; the four-state reset check passes.
+
+Top
+~~~
+
+Top (``build/signoff/tac_top``, SIGNOFF OPEN with the pending rows of commit
+e615bec: 25 checks pass; ir, lvs, clocks, electrical and levels are
+open):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run clean-10 (previous RTL)
+     - run clean-11
+   * - cells at synthesis
+     - 18,482 (release 1.4)
+     - 19,039
+   * - clock tree (tree stage's view)
+     - west column as built at 384.1 ps, east column padded to 459.1 ps, 648 pad buffers
+     - spine padded to 450.3 ps, east column to 461.3 ps, 648 pad buffers
+   * - global routing
+     - (run clean-8's)
+     - no overflow, 842,507 um
+   * - setup at SS
+     - -3.0 ps on 2 endpoints (``ks_ready`` into ``ks_queue/visible_count[0]``)
+     - +9.0 ps
+   * - hold, worst corner and mode
+     - met
+     - +9.1 ps at SS, +14.9 ps at FF (fresh and with aged clock cells)
+   * - port registers over 45.5 ps from the mean at SS
+     - 1 of 753 (46.5 ps)
+     - 80 of 753 (55.7 ps at ``pass_through/pt_out_data[86]``, 442.1 ps against a mean of 386.5 ps): 64 result registers and 16 of the east pass-through stage
+   * - pins over 80 ps at SS, TT, FF
+     - 1,476, 1,303, 1,221 (worst 362.9 ps)
+     - 1,494, 1,353, 1,275 (worst 378.4 ps, at ``wire17308/A``)
+   * - clock slew at TT (sign-off's 60 ps)
+     - pass
+     - 30.5 ps, pass
+   * - router violations, DRC
+     - 0, pass
+     - 0 in the routing stage (18 passes) and in the ECO's reroute; DRC pass
+   * - routed wire
+     - 698,248 um (release 1.4)
+     - 705,518 um
+   * - IR drop in sign-off's model (tool rows)
+     - 5.82% VDD, 6.34% VSS
+     - 5.82% VDD, 6.34% VSS (tried again; the same)
+   * - LVS wells (tool row)
+     - 1,890
+     - 1,896 (tried again)
+   * - placed cells, SLVT share
+     - 41,393 (run clean-8), 8.70%
+     - 41,993, 8.44%
+   * - power at TT (estimate)
+     - 466.5 mW (release 1.4)
+     - 466.9 mW
+
+The ECO's lines: -22.01 ps of setup and -35.08 ps of hold on the routed
+top's extraction, 1,099 buffers on 690 nets from the slew repair, +3.24 and
+-19.86 ps after the setup and hold repair, 7 delay cells from the branch
+mend (7 endpoints left as they were), and after the reroute 1,639 slew swaps
+(2,067 pins to 1,515 in the flow's view) and 72 setup swaps (+9.0 ps). The
+flow's report after the branch mend read -1,584.69 ps of setup. A placed
+estimate of the ECO's database before its reroute reads +1.10 ps on the same
+netlist, and the swap stage, on a new extraction, +9.0 ps, so the figure
+was a timer reading in the mend's own session, whose trial cells are made
+and removed, and not a path of the design; its cause was not traced further.
+
+The top's first sign-off failed its crossings check: the synchronizers of
+both ring handshakes are now emptied by the clear of both resets, not by
+their own domain's reset, and the check takes a clear between two stages
+only where the crossing's ``gated_by`` names it. The clear is synchronous to
+each synchronizer's own clock (``configuration_clear`` in ``clk``, its
+synchronized copy in ``ring_clk``), so ``signoff/tac_top.toml`` names both,
+and the check then passed. A first run of the timing groups alone had also
+found that nothing failed under the setup row, which was removed.
+
+The project's own checks on run clean-11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan, scan (17 chains, 1,723 shifts), SLVT (top 8.44%)
+     - pass
+   * - flat timing (``make flat-timing``)
+     - pass: setup +2.4 ps at SS (inside the slices), hold +4.6 ps at FF with aged clock cells, +8.7 ps at SS; latest register 582.6 ps from clk, skew across the slices 52.5 ps
+   * - clock transition
+     - FAIL: top 42 pins over 50 ps at SS (worst 87.3 ps), 29 of them the leaf buffers of two nets of the east column's register tree; slice 5 (run clean-10: 54 and 5)
+   * - trunk layers
+     - FAIL at the top: 2 of 9 trunk nets, ``clock_tap_1`` and ``clock_branch``, 1.0 um each off M6 and M7 beyond the pin stubs; slice pass
+   * - ``make ir-top``
+     - pass: 1.23% VDD, 1.18% VSS
+   * - ``make views`` (views-check)
+     - FAIL only on the top's Liberty views: 12 output arcs more than 42.5 ps off sign-off at SS (17.6 to 25.4 ps at the other views), the count of the slices' scan outputs that failed in run clean-8 (70.7 ps); the arcs were not named in this run. LEF, GDS and the slice's Liberty views pass
+
+Run clean-11 is release 1.5. It meets setup and hold where run clean-10
+missed setup by 3.0 ps, and carries the ring reset repair, but its port
+skew misses on 80 registers of the east column where run clean-10 missed on
+one. The result registers average 418.3 ps at SS against a mean of 386.5 ps,
+which the west column's 1,377 operand registers at 330.0 ps pull down; the tree stage set the east column from its own view, as in run
+clean-10. The miss was not read further.
+
 Run clean-8
 -----------
 

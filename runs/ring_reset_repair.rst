@@ -68,12 +68,31 @@ without an error. The warnings of its logs were not compared with those of
 an earlier run, since no earlier top was built on this machine. It decides
 nothing about the layout, which waits for run clean-11.
 
+Layout and sign-off
+-------------------
+
+Run clean-11 (``clean_checkout.rst``) lays out the repaired RTL from an
+empty build folder and signs off both levels. Equivalence, the gate-level
+bench with ``ring_keep`` (22 of 22 runs at the top, 22 of 22 at the slice),
+the bench (15 of 15 and 14 of 14), coverage and mutants pass at both
+levels. The crossings check first failed on the three synchronizers that
+the clear of both resets now empties (``ring_bridge.write_sync``,
+``ring_bridge.snapshot_sync`` and ``ring_node.snapshot_acknowledge_sync``):
+
+::
+
+   FAIL  crossings    6 of 7 items passed, 244 s
+           fail synchroniser/ring_node/write_request*: ... logic between stage 1
+           (ring_bridge.write_sync.stage[0]) and ring_bridge.write_sync.stage[1]
+           takes configuration.configuration_clear (a clear or an enable goes
+           under gated_by) ...
+
+Each clear is synchronous to the clock of the synchronizer that it empties,
+so the handshakes' crossing entry names both in its ``gated_by``
+(commit e615bec), and the check passed (7 of 7).
+
 What was not run
 ----------------
 
-The layout of the mended RTL has not reached sign-off. Equivalence,
-crossings, the gate-level runs from random starts and every layout check
-of the top therefore still stand for the previous RTL (run clean-10 and
-release 1.4). The new crossing (``configuration/configuration_clear`` into
-the ring node's synchronizer) is declared in ``signoff/tac_top.toml`` but
-has not been checked by sign-off's crossings check.
+The bench runs no slower ``clk``, so the surviving mutant's window and the
+clock range of design review row C9 are not exercised.

@@ -167,8 +167,10 @@ the node cleared its status copy, whose source the reset keeps.
      - bench 15 of 15 runs at the top and 14 of 14 at the slice, coverage
        100%, mutants 27 of 30 and 19 of 20 by the design's own bench (29 of
        30 and 20 of 20 with the gate bench), four-state reset check (commit
-       27404cd); equivalence, crossings and the gate-level runs follow with
-       the layout, which is a new run from this RTL
+       27404cd); equivalence, crossings (with the clear named in the
+       handshakes' ``gated_by``, commit e615bec) and the gate-level runs
+       pass on run clean-11, a new layout of this RTL at both levels
+       (``clean_checkout.rst``)
 
 The top's mutant draw of this RTL leaves one survivor by every bench:
 ``tac_ring_bridge.v`` line 55 with the write acknowledge set, not cleared,

@@ -798,14 +798,14 @@ the SRAM rest on its typical-only model and are estimates.
      - --
      - --
    * - clean-11
-     - 734eb5f (slice), 78e581a (top)
-     - an empty build folder on a new machine: the slice from synthesis (eight threads), its routing stage to 0 violations in 2 h 53 min and its ECO's reroute (8,880 violations after its first pass) to 0, sign-off OPEN on its slews alone (69 pins at SS, figures equal to run clean-5's); the top from synthesis (twelve threads), routing stage to 0 violations in 1 h 16 min, then its ECO
-     - slice +2.4
-     - 0 (slice)
-     - slice +4.9 (FF aged)
+     - 734eb5f (slice), 78e581a (top), e615bec (top sign-off)
+     - release 1.5: an empty build folder on a new machine, the RTL of the ring reset repair; the slice from synthesis (eight threads), sign-off OPEN on its slews alone (figures equal to run clean-5's); the top from synthesis (twelve threads) to GDS, routing stage and ECO reroute to 0 violations, sign-off OPEN (port skew 80 registers, 55.7 ps; slews 1,494 pins at SS; tool rows; the slice's level); own checks (clock pins over 50 ps at SS: 42; trunk layers 2 of 9; flat timing pass)
+     - top +9.0, slice +2.4
+     - 0
+     - top +9.1 (SS), slice +4.9 (FF aged)
      - 0
      - 0
-     - slice 6,303.4 cells
+     - top 6,675.2 cells + six slices
 
 Records of the runs that decided something:
 
@@ -840,4 +840,4 @@ Records of the runs that decided something:
 - ``top_ninth_route.rst``: the pad chains' leaf span (top-w1), flat timing's port budgets counted from the top's own registers, and run clean-6's top.
 - ``top_tenth_route.rst``: what sets the slew of the nets that cross a slice, the crossing rule and blocked tracks (runs clean-7a, clean-7b, clean-7), and the clk pin on M7.
 - ``top_eleventh_route.rst``: why the ``ks_ready`` hold paths are short and the branch mend, the mean that port skew is judged against and the east lead, the ECO's slew repair and its new nets, the column gates' clock, runs clean-8a and clean-8, the trial run clean-9, and run clean-10.
-- ``ring_reset_repair.rst``: the function checks of the ring reset repair, the new case on the previous RTL, and the trial top-y1.
+- ``ring_reset_repair.rst``: the function checks of the ring reset repair, the new case on the previous RTL, and the trial top-y1; run clean-11, which lays out and signs off the repaired RTL, is in ``clean_checkout.rst``.
