@@ -1252,6 +1252,28 @@ def ring_keep():
     at = case.configure(release + 80, credits=30, limbs=1)
     case.read(at, REGISTER_THRESHOLD, 0x80)
     case.read(at + 10, REGISTER_CREDIT, 30)
+
+    # both resets overlapping in one clk cycle while a CREDIT write crosses: ring_rst_n falls 3.6 ns after the node
+    # takes the data word, or up to 0.675 ns sooner, in the cycle after the one in which rst_n, low for 17 cycles, is
+    # sampled high again
+    release = both_reset(case, at + 60)
+    at = case.configure(release + 80, credits=10, limbs=0)
+    case.read(at + 10, REGISTER_CREDIT, 10)
+    late_writes = []
+    for shift in (0, 2250, 4500, 6750):
+        case.write(at + 80, REGISTER_CREDIT, 7)
+        case.schedule_ring()
+        late = case.ring[-1]
+        ring_fall = ring_edge(late["ring_cycle"] + 1) + 36000 - shift
+        rise = (clk_cycle_at(ring_fall) - 1) * CLK_PERIOD + 13
+        case.reset(1, rise - 17 * CLK_PERIOD, 17 * CLK_PERIOD)
+        case.reset(2, ring_fall, MINIMUM_RESET * RING_PERIOD)
+        release = clk_cycle_at(ring_fall + MINIMUM_RESET * RING_PERIOD)
+        case.read(release + 40, REGISTER_CREDIT, 0)
+        late_writes.append((late, clk_cycle_at(rise), case.ring[-1]))
+        case.write(release + 60, REGISTER_CREDIT, 10)
+        case.read(release + 200, REGISTER_CREDIT, 10)
+        at = release + 220
     end = at + 100
     case.build(end)
 
@@ -1283,6 +1305,12 @@ def ring_keep():
         assert group.constants == (q, mu) and group.alternative is None and len(group.reads) == BEATS
     assert sim.credit_history[cleared_reads[0]["data_cycle"]] == 0
     assert sim.threshold_at(cleared_reads[1]["data_cycle"]) == 0xFF
+
+    # each late write is answered and crosses, and the internal resets overlap in exactly cycle R + 3
+    for late, rise_cycle, read in late_writes:
+        assert late["effect"] is not None
+        assert overlaps(rise_cycle - 20) == [(rise_cycle + 3, rise_cycle + 3, overlaps(rise_cycle - 20)[0][2])]
+        assert sim.credit_history[read["data_cycle"]] == 0
     return case
 
 

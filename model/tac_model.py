@@ -140,20 +140,26 @@ class Handshakes:
         return [request, sync[0]], acknowledge
 
     def clk_step(self, time):
-        # only the clear of both resets stops the clk end of either handshake
+        # only both resets together stop the clk end of either handshake; the write end also in the first overlap cycle
+        both = self.reset.asserted() and self.config.asserted()
         if self.clear:
             self.snapshot_sync = [0, 0]
             self.snapshot_acknowledge = 0
-            self.write_sync = [0, 0]
-            self.write_acknowledge = 0
         else:
             self.snapshot_sync, self.snapshot_acknowledge = self.acknowledge(
                 self.snapshot_sync, self.snapshot_acknowledge, self.snapshot_request)
+        if self.clear:
+            self.write_sync = [0, 0]
+            self.write_acknowledge = 0
+        elif both:
+            self.write_sync = [self.write_request, self.write_sync[0]]
+            self.write_acknowledge = 0
+        else:
             self.write_sync, self.write_acknowledge = self.acknowledge(
                 self.write_sync, self.write_acknowledge, self.write_request)
 
-        # configuration clear: from the first cycle of the overlap until seven cycles after the configuration reset
-        both = self.reset.asserted() and self.config.asserted()
+        # configuration clear: from the cycle after the first of the overlap until seven cycles after the
+        # configuration reset
         self.clear = int(both or self.clear_hold > 0)
         if both:
             self.clear_hold = 6
@@ -469,9 +475,15 @@ class Model:
                 beats[cycle] = (segment, index, mark)
         self.beats = beats
 
+        # A CREDIT write that crosses while both resets act is lost: it lands before the overlap clears the count,
+        # or the write end, held from the first overlap cycle to the end of the clear, drops it.
         credit_adds = {}
         for earliest, latest, amount in self.credit_writes:
-            credit_adds.setdefault(latest, []).append(amount)
+            stopped = [(first, last) for first, last in self.clears() if first <= latest and earliest <= last]
+            if any(latest > last for first, last in stopped):
+                raise ValueError("CREDIT write in cycles %d to %d may land after the clear of both resets" % (earliest, latest))
+            if not stopped:
+                credit_adds.setdefault(latest, []).append(amount)
         reset_starts = {first for first, _ in self.clk_resets}
         config_starts = {first for first, _ in self.ring_resets}
         overlaps = self.overlaps()

@@ -1,6 +1,8 @@
 // Clock-domain end of the ring node's write and snapshot handshakes.
 module tac_ring_bridge (
     input             clk,
+    input             reset,
+    input             config_reset,
     input             configuration_clear,
     input             scan_en,
 
@@ -37,8 +39,8 @@ module tac_ring_bridge (
 
     // WRITE HANDSHAKE
     // The payload has been stable since the request rose, so it is used
-    // directly once the synchronized request is seen. Only the clear of both
-    // resets stops this end: a request raised just before a ring reset alone
+    // directly once the synchronized request is seen. Only both resets
+    // together stop this end: a request raised just before a ring reset alone
     // is still taken, since the ring node has already answered it.
     wire write_seen;
 
@@ -51,8 +53,13 @@ module tac_ring_bridge (
 
     wire accept = write_seen && !write_acknowledge;
 
+    // The configuration registers its clear, so this end is also held in the
+    // first cycle in which both resets are asserted. A CREDIT write accepted
+    // there would reach the count after the count's last clearing edge.
+    wire write_clear = configuration_clear || (reset && config_reset);
+
     always @(posedge clk) begin
-        if (configuration_clear) begin
+        if (write_clear) begin
             write_acknowledge <= 1'b0;
             credit_add <= 8'd0;
         end else begin

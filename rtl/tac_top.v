@@ -389,6 +389,8 @@ module tac_top #(
 
     tac_ring_bridge ring_bridge (
         .clk                  (clk),
+        .reset                (reset),
+        .config_reset         (config_reset),
         .configuration_clear  (configuration_clear),
         .scan_en              (scan_en),
         .write_request        (write_request),

@@ -182,3 +182,40 @@ the specified clocks the node never sees it. It would show as a retry of the
 first write after a reset of both only with a ``clk`` period above about
 1.3 ns, which no run uses. It is listed here as a survivor that no behaviour at the ports catches
 at the specified clocks.
+
+Credit write at the overlap of both resets
+------------------------------------------
+
+A ``CREDIT`` write could still count after a reset of both. The sequencer
+clears the credit count only in a ``clk`` cycle in which both internal resets
+are asserted, and the write end of the ring bridge was held by the
+configuration's clear, which is registered from that condition and so begins
+one cycle later. With the two resets overlapping in exactly one cycle
+(``ring_rst_n`` falling in the cycle after ``rst_n`` is sampled high again), a
+write accepted in that cycle loaded ``credit_add`` at the count's last
+clearing edge, and the count added it in the next cycle. ``CREDIT`` then read
+the written value instead of 0, and firmware following power-up step 4 would
+load the crossbar's capacity on top of it. Threshold writes and limb commits
+accepted in the same cycle are set back by the clear at the next edge, so
+only the credit path showed the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - change
+     - reason
+     - checks
+   * - The write end of the ring bridge is also held in every cycle in which
+       both internal resets are asserted (``write_clear``), so it takes no
+       write from the first cycle of the overlap until the clear ends. The
+       model holds its write end the same way and drops a ``CREDIT`` write
+       that crosses while both resets act.
+     - The new part of case ``ring_keep``: four ``CREDIT`` writes of 7 whose
+       data word the node takes 2.9 to 3.6 ns before ``ring_rst_n`` falls, in
+       the cycle after ``rst_n`` (low 17 cycles) is sampled high, each with
+       the internal resets overlapping in cycle *R* + 3 only. On the previous
+       RTL the bench fails at cycle 5979 (``CREDIT`` read 7, expected 0).
+     - bench 15 of 15; the other ten cases are generated unchanged by the
+       new model. Coverage, mutants, equivalence and crossings: see the
+       layout run of this RTL (``clean_checkout.rst``).
