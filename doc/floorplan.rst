@@ -321,39 +321,30 @@ own, which is not padded to the rest of the top:
   keeps the column's arrival near that of the single root it replaced.
 - The east column's gates are copied and fed in the same way.
 
-The lead that the column keeps over the mean follows from the east column.
 Sign-off takes the port-skew bound (45.5 ps) from the mean arrival of every
-register of ``clk``, midway between its early and late arrival. In run
-clean-7 at SS that mean was 369.0 ps over 6,634 registers: the spine's 3,381
-at 400.0 ps on average, the west column's 1,892 at 330.2 ps and the east
-column's 1,361 at 345.8 ps. The judged port registers are the east column's
-and the scan chains' ends in the spine. The west column's are listed as a
-clock offset. The east column's groups are padded to the west column's mean
-plus ``TOP_EAST_LEAD``, so the east column's place against the mean sets
-the margin at both ends:
+register of ``clk``, midway between its early and late arrival at SS. The
+judged port registers are the east column's and the scan chains' ends in the
+spine. The west column's are listed as a clock offset. The west column holds
+about 1,890 of the 6,640 registers, some 55 ps before the mean, so it pulls
+the mean early: the spine, padded to its latest group, lies 20 to 45 ps after
+it, and the chain ends with it.
 
-- With a lead of 20 ps (run clean-7) the east port registers lay from 38 ps
-  before the mean to 1 ps after it, and one chain end in the spine, a
-  constant register of the limb table behind its entry's clock gate, lay
-  46.8 ps after it.
-- Each ps of lead moves the east column about 0.8 ps later against the mean,
-  and the mean itself about 0.2 ps later (1,361 of 6,634 registers). A lead
-  of 60 ps therefore puts the east column from about 7 ps before the mean
-  to 33 ps after it, and that chain end about 39 ps after it.
-- With a lead of 60 ps (run clean-8) the mean was 382.7 ps, the east port
-  registers lay from 32.3 ps before it to 34.0 ps after it, and the chain
-  end 36.4 ps after it.
-- The west column moves the mean by about 0.29 ps for each ps (1,894
-  registers), and so moves every judged register the other way. With SLVT
-  copies on shorter feeds the column came 15 ps earlier at the tree stage,
-  so the lead is 75 ps, which keeps the east column where it was and moves
-  the mean and the judged registers by about 4 ps.
+The east column's groups are padded to that mean, measured at the tree stage
+in the same terms, plus ``TOP_EAST_OFFSET`` (10 ps), so that the east column
+sits just after the mean and leaves room for the chain ends. Padding the east
+column (about 1,360 registers) moves the mean by about 0.2 ps for each ps, so
+the tree stage measures the mean again after each pass and pads once more,
+up to four passes. Each pass moves a group's late arrival by what its midway
+arrival lacks, which falls short by the early derate, so the passes approach
+the target from below. On run clean-11's placement the east column's
+registers then lay from 1 ps before the mean to 26 ps after it at the tree
+stage, against 6 ps before to 47 ps after with a fixed lead over the west
+column's mean, which sign-off read as up to 55.7 ps after it.
 
-The west column's lead over the mean grows by the same 0.2 ps for each ps,
-which its input hold welcomes. Its input hold is met by hold buffers in the
-column: +11.5 ps on the global routes of trial top-t1. The east column's
-inputs (``ks_ready``, ``res_credit``) lose about 0.8 ps of hold for each ps
-of lead, which the hold repair of the later stages restores.
+The west column's lead over the mean helps its input hold, which is met by
+hold buffers in the column: +11.5 ps on the global routes of trial top-t1.
+The east column's inputs (``ks_ready``, ``res_credit``) lose hold as the
+column comes later, which the hold repair of the later stages restores.
 
 .. list-table::
    :header-rows: 1

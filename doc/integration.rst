@@ -233,9 +233,9 @@ to 451 ps.
 The west column's input registers are clocked through their own gate
 copies, unpadded. Their minimum input delay of 0 ps from the mean would
 otherwise miss hold behind the tree's late derate (by 126 ps at SS in run
-top-c2). The east column is padded to the west column's mean and a lead (60 ps in
-release 1.4), so the west column's registers run about 43 ps ahead of the
-mean of all registers (run clean-8 at SS), and their hold is met by hold cells in the column
+top-c2). The east column is padded to the mean of all registers and 10 ps,
+and the west column's registers run about 56 ps ahead of that mean (run
+clean-11 at SS). Their hold is met by hold cells in the column
 (floorplan note, section West column). The NTT cluster must guarantee a
 minimum input delay of 0 ps from the mean arrival at every corner on
 ``op_*`` and ``pt_in_*``. With that, hold at the west inputs is met in run

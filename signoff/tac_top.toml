@@ -57,7 +57,7 @@ output_ns = [0.0, 2.5]
 # WEST COLUMN
 [[timing.offset]]
 name = ["operand_in/beat*", "pass_through/west_data*", "pass_through/west_valid*"]
-reason = "the input registers of the operand and pass-through buses are clocked through their own gate copies, unpadded, ahead of the mean clock arrival, because their minimum input delay of 0 ps from that mean, behind a 500 ps tree with the long-life derates, otherwise misses hold by 126 ps at SS; the east column is padded to their mean (floorplan note, section West column)"
+reason = "the input registers of the operand and pass-through buses are clocked through their own gate copies, unpadded, ahead of the mean clock arrival, because their minimum input delay of 0 ps from that mean, behind a 500 ps tree with the long-life derates, otherwise misses hold by 126 ps at SS; the east column is padded to the mean of all registers (floorplan note, section West column)"
 
 [[mode]]
 name = "func"

@@ -6,6 +6,88 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_insertion
 
+# LONG TREE NETS
+# The tree builder joined the free registers by the east tap in two levels,
+# and a BUFx12 of the upper level drove 13 leaf buffers over 125 x 54 um:
+# 110 ps of slew at its sinks here and 87.3 ps at SS on the routed top (run
+# clean-11). The sinks of such a net are split into clusters no wider or
+# taller than TOP_TREE_CLUSTER_SPAN, each behind a buffer at its centre, and
+# the net is split again with twice the span while its own sinks stay over
+# TOP_TREE_SLEW. This comes before the groups are padded, which balances the
+# new level.
+proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+proc split_tree_net {net span} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set placed {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend placed [list $x $y [get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]]
+    }
+    set parts {}
+    set part {}
+    foreach entry [lsort -integer -index 0 $placed] {
+        lassign $entry x y
+        if {[llength $part] && ($x - $x0 > $span * $dbu || max($y1, $y) - min($y0, $y) > $span * $dbu)} {
+            lappend parts $part
+            set part {}
+        }
+        if {![llength $part]} {
+            set x0 $x
+            set y0 $y
+            set y1 $y
+        }
+        lappend part $entry
+        set y0 [expr {min($y0, $y)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    lappend parts $part
+    set added 0
+    foreach part $parts {
+        if {[llength $part] < 2 && [llength $parts] > 1} continue
+        set x 0.0
+        set y 0.0
+        set pins {}
+        foreach entry $part {
+            set x [expr {$x + [lindex $entry 0]}]
+            set y [expr {$y + [lindex $entry 1]}]
+            lappend pins [lindex $entry 2]
+        }
+        set location [list [expr {$x / [llength $part] / $dbu}] [expr {$y / [llength $part] / $dbu}]]
+        insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -net [get_nets [$net getName]] -load_pins $pins \
+            -location $location -buffer_name clock_split -net_name clock_split_net
+        incr added
+    }
+    return $added
+}
+
+set split 0
+set long_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match clknet_* [$net getName]] && [worst_sink_slew $net] > $::env(TOP_TREE_SLEW)} { lappend long_nets $net }
+}
+foreach net $long_nets {
+    set before [worst_sink_slew $net]
+    set span $::env(TOP_TREE_CLUSTER_SPAN)
+    while {[worst_sink_slew $net] > $::env(TOP_TREE_SLEW) && $span <= 4 * $::env(TOP_TREE_CLUSTER_SPAN)} {
+        incr split [split_tree_net $net $span]
+        estimate_parasitics -placement
+        set span [expr {2 * $span}]
+    }
+    utl::info FLW 986 [format "%s: sinks at %.1f ps, %.1f ps after the split." [$net getName] $before [worst_sink_slew $net]]
+}
+utl::info FLW 987 "Tree nets split: [llength $long_nets], with $split buffers."
+report_insertion
+
 # REGISTER GROUPS
 # The tree builder balances each net that it is given on its own, so the
 # registers behind a clock gate come 100 to 200 ps after those on the free
@@ -104,6 +186,52 @@ proc late_mean {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
+# Sign-off judges port skew against the mean over every register of the
+# clock of the arrival midway between early and late, at SS. The SDC's
+# helper gives that arrival for every register at once.
+proc middle_arrivals {clock} {
+    set found {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set corner [expr {[dict exists $corners slow] ? "slow" : [lindex [dict keys $corners] 0]}]
+        dict set found [get_full_name $pin] [sta::time_sta_ui [dict get $corners $corner]]
+    }
+    return $found
+}
+
+proc mean_of {arrivals pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [dict get $arrivals [get_full_name $pin]]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Pad buffers go ahead of a group's root until the late arrival of its
+# registers comes within half a buffer's step of the target.
+proc pad_group {root registers target} {
+    set step 0
+    set pads 0
+    while {1} {
+        set now [late_mean $registers]
+        if {$step > 0 && $target - $now < $step / 2} break
+        if {$step == 0 && $target - $now < 10} break
+        set previous $now
+        if {[llength $root] > 1} {
+            set buffer [insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -net [get_nets -of_objects [lindex $root 0]] \
+                -load_pins $root -buffer_name clock_pad -net_name clock_pad_net]
+        } else {
+            set buffer [insert_buffer -buffer_cell $::env(TOP_CLOCK_PAD) -load_pins $root \
+                -buffer_name clock_pad -net_name clock_pad_net]
+        }
+        set root [get_pins -of_objects $buffer -filter "direction == input"]
+        incr pads
+        set step [expr {[late_mean $registers] - $previous}]
+        if {$step <= 0} break
+    }
+    return [list $root $pads]
+}
+
 # BALANCE
 # Each group of the spine is delayed to the spine's latest group by buffers
 # ahead of its root. Free registers first get a tree buffer of their own, so
@@ -111,12 +239,12 @@ proc late_mean {pins} {
 # column take the input buses from the ports and run ahead of the rest, to
 # meet the hold of their inputs (see clock_trunk.tcl), so they are not
 # padded. Padded to the latest of them, they lost 40 ps of that lead in run
-# top-c2. The east column's groups are padded to the west column's mean
-# arrival and TOP_EAST_LEAD. Sign-off's port-skew bound is taken from the
-# mean of every register of the clock, and the judged port registers are the
-# east column's and the scan chains' ends in the spine, which arrive with the
-# spine's latest group. With the east column padded to the spine, 748 of its
-# 748 judged registers lay more than 45.5 ps from that mean (trial top-k3).
+# top-c2. With the east column padded to the spine, 748 of its 748 judged
+# registers lay more than 45.5 ps from sign-off's mean (trial top-k3), since
+# the west column pulls that mean early.
+# The east column's groups are then padded to that mean and TOP_EAST_OFFSET.
+# Padding the east column moves the mean too, so the target is taken again
+# after each pass.
 set ::column_edge [expr {($::top(west) + $::env(TOP_WEST_EDGE_TOLERANCE)) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set ::east_edge [expr {($::top(width) - $::top(east) - $::env(TOP_WEST_EDGE_TOLERANCE)) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 proc group_side {pins} {
@@ -127,8 +255,6 @@ proc group_side {pins} {
     }
     return [expr {[dict size $sides] == 1 ? [lindex [dict keys $sides] 0] : "spine"}]
 }
-set tree_buffer $::env(CTS_BUF_LIST)
-set pad_buffer $::env(TOP_CLOCK_PAD)
 set pads 0
 foreach {clock roots} {clk clock_\[rgwe\]*_\[0-9\]* ring_clk clock_ring} {
     set ::tree_groups {}
@@ -136,51 +262,57 @@ foreach {clock roots} {clk clock_\[rgwe\]*_\[0-9\]* ring_clk clock_ring} {
         if {[string match $roots [$net getName]]} { find_groups $net }
     }
     set spine_target 0
-    set west_total 0.0
-    set west_count 0
     set west_groups 0
+    set east_groups {}
     foreach group $::tree_groups {
         set registers [lindex $group 1]
         switch [group_side $registers] {
-            west {
-                set west_total [expr {$west_total + [late_mean $registers] * [llength $registers]}]
-                incr west_count [llength $registers]
-            }
+            west { incr west_groups }
+            east { lappend east_groups $group }
             spine { set spine_target [expr {max($spine_target, [late_mean $registers])}] }
         }
     }
-    set east_target [expr {$west_count ? $west_total / $west_count + $::env(TOP_EAST_LEAD) : $spine_target}]
-    set target $spine_target
 
     foreach group $::tree_groups {
         lassign $group root registers
         set side [group_side $registers]
-        if {$side eq "west"} {
-            incr west_groups
-            continue
-        }
-        set target [expr {$side eq "east" ? $east_target : $spine_target}]
-        set before [late_mean $registers]
-        set step 0
-        while {1} {
-            set late [late_mean $registers]
-            if {$step > 0 && $target - $late < $step / 2} break
-            if {$step == 0 && $target - $late < 10} break
-            set previous $late
-            if {[llength $root] > 1} {
-                set buffer [insert_buffer -buffer_cell $tree_buffer -net [get_nets -of_objects [lindex $root 0]] \
-                    -load_pins $root -buffer_name clock_pad -net_name clock_pad_net]
-            } else {
-                set buffer [insert_buffer -buffer_cell $pad_buffer -load_pins $root \
-                    -buffer_name clock_pad -net_name clock_pad_net]
-            }
-            set root [get_pins -of_objects $buffer -filter "direction == input"]
-            incr pads
-            set step [expr {[late_mean $registers] - $previous}]
-            if {$step <= 0} break
+        if {$side eq "spine" || ($side eq "east" && !$west_groups)} {
+            incr pads [lindex [pad_group $root $registers $spine_target] 1]
         }
     }
-    utl::info FLW 981 [format "%s: register groups padded to %.1f ps in the spine and %.1f ps in the east column, %d of the west column left as built." \
+
+    # A pass moves each east group's late arrival by what its midway arrival
+    # lacks, which undershoots by the early derate, so the passes close in
+    # from below.
+    set east_target 0
+    if {$west_groups && [llength $east_groups]} {
+        set east_roots {}
+        set east_registers {}
+        foreach group $east_groups {
+            lappend east_roots [lindex $group 0]
+            lappend east_registers {*}[lindex $group 1]
+        }
+        for {set pass 0} {$pass < 4} {incr pass} {
+            set arrivals [middle_arrivals $clock]
+            set mean [tcl::mathop::/ [tcl::mathop::+ {*}[dict values $arrivals]] [dict size $arrivals]]
+            set east_target [expr {$mean + $::env(TOP_EAST_OFFSET)}]
+            utl::info FLW 985 [format "%s pass %d: east column %.1f ps midway, mean of the clock's registers %.1f ps, target %.1f ps." \
+                $clock $pass [mean_of $arrivals $east_registers] $mean $east_target]
+            set added 0
+            set roots {}
+            foreach group $east_groups root $east_roots {
+                set registers [lindex $group 1]
+                set late [expr {[late_mean $registers] + $east_target - [mean_of $arrivals $registers]}]
+                lassign [pad_group $root $registers $late] root count
+                lappend roots $root
+                incr added $count
+            }
+            set east_roots $roots
+            incr pads $added
+            if {!$added} break
+        }
+    }
+    utl::info FLW 981 [format "%s: register groups padded to %.1f ps late in the spine and %.1f ps midway in the east column, %d of the west column left as built." \
         $clock $spine_target $east_target $west_groups]
 }
 utl::info FLW 982 "Clock pad buffers: $pads."

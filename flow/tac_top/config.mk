@@ -91,6 +91,14 @@ export GPL_TIMING_DRIVEN = 0
 export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_SPAN         = 80
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# The tree's nets whose sinks read more than this (ps, SS, placement estimate)
+# are split into clusters of this span (um) behind buffers of their own
+# (clock.tcl). The estimate reads high: 110 ps where the routed top of run
+# clean-11 read 87 ps, and 53 to 66 ps on nets that it read under 50 ps. At
+# 45 ps, nine nets took a level more and the spine's latest group came 23 ps
+# later (trial top-z1).
+export TOP_TREE_SLEW          = 70
+export TOP_TREE_CLUSTER_SPAN  = 30
 export TOP_CLOCK_PAD          = BUFx2_ASAP7_75t_R
 # Free registers on one leaf net are padded in groups no wider or taller than
 # this (um), each with its own tree buffer (clock.tcl).
@@ -108,16 +116,13 @@ export TOP_WEST_GATE_CELL     = ICGx4_ASAP7_75t_SL
 export TOP_WEST_FEED_SPAN     = 12
 export TOP_WEST_EDGE_TOLERANCE = 3
 # The east column's gates are copied and fed in the same way, and its
-# register groups are padded to the west column's mean arrival and this
-# many ps. Sign-off's mean counts every register, the spine's 3,381 too,
-# and in run clean-7 (lead 20 ps) the east port registers lay 0 to 38 ps
-# before it at SS and the spine's chain ends up to 46.8 ps after it. A lead
-# of 60 ps moves the east column about 32 ps closer to the mean and the mean
-# about 8 ps later, which centres both near 38 ps (doc/floorplan.rst). The
-# SLVT gate copies and shorter feeds put the west column's mean 15 ps earlier
-# at the tree stage of run clean-9 (384.6 ps against 399.7 ps), so the lead
-# grows by as much and the east column stays where it was.
-export TOP_EAST_LEAD          = 75
+# register groups are padded to this many ps after the mean clock arrival of
+# every register of the clock, midway between early and late, which is the
+# mean that sign-off judges port skew against. The judged registers are the
+# east column's and the scan chains' ends in the spine, which arrive with the
+# spine's latest group some 30 to 40 ps after that mean at SS, so the east
+# column is set a little after the mean to leave both inside the limit.
+export TOP_EAST_OFFSET        = 10
 # These registers are not padded (clock.tcl, early registers).
 export TOP_EARLY_REGISTERS    = group_seq/limb_select*
 # The copies' enable and scan enable pins hang on buffer trees of this cell
