@@ -13,9 +13,10 @@ accepts six tensor coefficients per cycle on ``clk`` (1.1 GHz).
 These notes give what integration receives and what it must provide. The
 ports, fields, protocols and latencies are specified in the interface note,
 and the behaviour behind them in the design plan. Figures are from run
-clean-11 (release 1.5), the build of an empty build folder, its sign-off and
-``make views`` after it (``runs/clean_checkout.rst``), where a section says
-so; the clock and port tables of the timing sections are still those of
+clean-12 (release 1.6), whose top was laid out again from synthesis in run
+clean-11's build folder, its sign-off and ``make views`` after it
+(``runs/top_twelfth_route.rst``; the slice is run clean-11's,
+``runs/clean_checkout.rst``), where a section says so; the clock and port tables of the timing sections are still those of
 run clean-2 (release 1.0, commit be35d9f) and were not read again on later
 runs' views. Figures that involve the SRAM rest on its typical-only
 model and are estimates.
@@ -235,12 +236,12 @@ copies, unpadded. Their minimum input delay of 0 ps from the mean would
 otherwise miss hold behind the tree's late derate (by 126 ps at SS in run
 top-c2). The east column is padded to the mean of all registers and 10 ps,
 and the west column's registers run about 56 ps ahead of that mean (run
-clean-11 at SS). Their hold is met by hold cells in the column
+clean-12 at SS). Their hold is met by hold cells in the column
 (floorplan note, section West column). The NTT cluster must guarantee a
 minimum input delay of 0 ps from the mean arrival at every corner on
 ``op_*`` and ``pt_in_*``. With that, hold at the west inputs is met in run
 clean-2's sign-off at every corner. In the sign-off of runs clean-4 to
-clean-6, clean-8 and clean-11 every input's hold is met with a 0 ps minimum delay at
+clean-6, clean-8, clean-11 and clean-12 every input's hold is met with a 0 ps minimum delay at
 every corner, ``ks_ready`` and ``res_credit`` at the east edge included
 (``ks_ready`` missed by 11.6 ps at FF with aged clock cells in run clean-7,
 and both by up to 25.4 ps in run clean-2).
@@ -375,7 +376,7 @@ Power
 -----
 
 Power on the sustained workload at TT and 1.1 GHz, from sign-off in run
-clean-11, without glitch power (estimates):
+clean-12, without glitch power (estimates):
 
 .. list-table::
    :header-rows: 1
@@ -387,8 +388,8 @@ clean-11, without glitch power (estimates):
    * - one slice
      - 74.4
      - 48.4
-   * - one block: six slices and the top's own 20.6 mW
-     - 466.9
+   * - one block: six slices and the top's own 20.4 mW
+     - 466.6
      - 290.6
    * - four blocks
      - 1,867
@@ -409,7 +410,7 @@ the SRAM's 8.1 mW from its Liberty view, not the 2 mW of the specification.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - static IR drop (run clean-11)
+   * - static IR drop (run clean-12)
      - limit
      - VDD
      - VSS
@@ -424,12 +425,12 @@ the SRAM's 8.1 mW from its Liberty view, not the 2 mW of the specification.
    * - top, ``make ir-top`` (slice current spread over its supply vias)
      - 2.0%
      - 1.23%
-     - 1.18%
+     - 1.16%
 
 Sign-off's top figures rest on its model of a slice as one current source
 at its centre node. Spread over the slice's supply vias, the worst nodes
-in run clean-11 are a slice load pin on VDD (108.3 um, 12.8 um) and a
-repeater on VSS (18.6 um, 61.6 um). The
+in run clean-12 are a slice load pin on VDD (108.3 um, 12.8 um) and a
+repeater on VSS (18.6 um, 60.5 um). The
 channels' grid has not been strengthened, and this is open.
 
 Test
@@ -469,39 +470,34 @@ high, and both clocks run at 100 MHz, so the longest chain loads in 2,028
 shifts (20.3 us). ``scan_en`` also enables every clock gate. ``test_mode``
 passes the reset ports straight to the internal resets, which then act in
 the cycle in which the port is low. A shift simulation through every chain
-of both levels passes on run clean-11 (``make scan-slice``, ``make
-scan-top``). The repository generates no test patterns.
+of both levels passes (``make scan-slice`` on run clean-11, ``make
+scan-top`` on run clean-12). The repository generates no test patterns.
 
 Open at this release
 --------------------
 
-The block is not signed off. Both levels' sign-off ends OPEN in run clean-11
-(release 1.5; ``runs/clean_checkout.rst`` gives the commit of each stage).
-Setup and hold are met in every mode and corner at both levels (setup
-+9.0 ps at SS at the top and +2.4 ps in the slice, hold +9.1 ps at SS at
-the top and +4.9 ps in the slice at FF with aged clock cells), and so is
-the top's clock slew at TT. These items are open:
+The block is not signed off. Both levels' sign-off ends OPEN: the slice's
+in run clean-11 (release 1.5, ``runs/clean_checkout.rst``), the top's in run
+clean-12 (release 1.6, ``runs/top_twelfth_route.rst``). Setup and hold are
+met in every mode and corner at both levels (setup +4.2 ps at SS at the top
+and +2.4 ps in the slice, hold +13.3 ps at the top and +4.9 ps in the slice
+at FF with aged clock cells), and so are the top's clock slew at TT and its
+port skew (43.5 ps against 45.5 ps). These items are open:
 
-- port skew at the top: 80 of the east column's 753 port registers (64
-  result registers and 16 of the pass-through's east stage) are clocked up
-  to 55.7 ps after the mean arrival at SS, against 45.5 ps, so the result
-  and pass-through outputs leave up to 10.2 ps later than their budgets
-  assume against the mean, although sign-off meets their output budgets
-  with the actual arrivals
-- 1,494 pins of the top and 69 of each slice over 80 ps at SS
-- clock transition over 50 ps at SS on 42 pins of the top and 5 of each
-  slice, and 2 of the top's 9 trunk nets with 1.0 um each below M6 beyond
+- 1,655 pins of the top and 69 of each slice over 80 ps at SS
+- clock transition over 50 ps at SS on 9 pins of the top and 5 of each
+  slice, and 2 of the top's 9 trunk nets with 1.3 um each below M6 beyond
   their pin stubs
 - IR drop of the top in sign-off's own model, 5.82% on VDD and 6.34% on
   VSS, which puts each slice's current on one node; with it spread over
-  the slice's supply vias (``make ir-top``) 1.23% and 1.18%, within 2.0%
+  the slice's supply vias (``make ir-top``) 1.23% and 1.16%, within 2.0%
 - the top's Liberty views time the slices' scan outputs later at SS than
   the top's sign-off, whose slice models carry no derate on their delay
   arcs but the top's cell factor
 - LVS of the top counts the slices' own row wells as untapped
 
-The latest register stands 582.6 ps from ``clk`` at SS (within 600 ps), and
-the slices' registers arrive within 52.5 ps of one another; flat timing
+The latest register stands 573.6 ps from ``clk`` at SS (within 600 ps), and
+the slices' registers arrive within 49.3 ps of one another; flat timing
 across both netlists meets setup and hold.
 
 Each stands in ``signoff/pending`` with its cause.

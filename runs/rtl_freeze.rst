@@ -216,6 +216,8 @@ only the credit path showed the fault.
        the cycle after ``rst_n`` (low 17 cycles) is sampled high, each with
        the internal resets overlapping in cycle *R* + 3 only. On the previous
        RTL the bench fails at cycle 5979 (``CREDIT`` read 7, expected 0).
-     - bench 15 of 15; the other ten cases are generated unchanged by the
-       new model. Coverage, mutants, equivalence and crossings: see the
-       layout run of this RTL (``clean_checkout.rst``).
+     - bench 15 of 15 (the other ten cases are generated unchanged by the
+       new model), coverage 100%, mutants 30 of 30 and 20 of 20 (28 and 19
+       by the design's own bench, commit 05bdbbb); equivalence, crossings
+       7 of 7 and the gate-level bench 22 of 22 on run clean-12, the layout
+       of this RTL (``top_twelfth_route.rst``)

@@ -806,6 +806,15 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - top 6,675.2 cells + six slices
+   * - clean-12
+     - 22082fb (top), 734eb5f and 78e581a (slice, run clean-11's)
+     - release 1.6: the top of the credit-write mend and the tree stage that pads the east column to sign-off's mean, from synthesis (twelve threads) in run clean-11's build folder to GDS, ECO reroute to 0 violations, sign-off OPEN (slews 1,655 pins at SS; tool rows; the slice's level); port skew 43.5 ps, 0 of 753; own checks (clock pins over 50 ps at SS: 9, worst 72.1 ps; trunk layers 2 of 9, 1.3 um each; flat timing pass)
+     - top +4.2
+     - 0
+     - top +13.3 (FF aged)
+     - 0
+     - 0
+     - top 6,650.8 cells + six slices
 
 Records of the runs that decided something:
 
@@ -841,3 +850,4 @@ Records of the runs that decided something:
 - ``top_tenth_route.rst``: what sets the slew of the nets that cross a slice, the crossing rule and blocked tracks (runs clean-7a, clean-7b, clean-7), and the clk pin on M7.
 - ``top_eleventh_route.rst``: why the ``ks_ready`` hold paths are short and the branch mend, the mean that port skew is judged against and the east lead, the ECO's slew repair and its new nets, the column gates' clock, runs clean-8a and clean-8, the trial run clean-9, and run clean-10.
 - ``ring_reset_repair.rst``: the function checks of the ring reset repair, the new case on the previous RTL, and the trial top-y1; run clean-11, which lays out and signs off the repaired RTL, is in ``clean_checkout.rst``.
+- ``top_twelfth_route.rst``: why run clean-11's east column missed port skew against sign-off's mean and its east tap's tree net missed the clock transition, the tree-stage trials top-z0 to top-z3, and run clean-12.

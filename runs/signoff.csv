@@ -17,17 +17,17 @@ tac_slice,wire_length_um,216255
 tac_top,bench_coefficients_per_cycle,6
 tac_top,bench_cycles,6967
 tac_top,bench_slices,6
-tac_top,cell_area_um2,6675.25
+tac_top,cell_area_um2,6650.75
 tac_top,core_area_um2,117469
 tac_top,die_area_um2,119045
 tac_top,excepted_endpoints,13274
 tac_top,exceptions,13
-tac_top,hold_slack_ns,0.009077
+tac_top,hold_slack_ns,0.013282
 tac_top,max_delays_ns,0.909
 tac_top,period_ns,0.909
-tac_top,power_mw,466.856
-tac_top,setup_slack_ns,0.009014
-tac_top,synth_cells,19039
+tac_top,power_mw,466.644
+tac_top,setup_slack_ns,0.004224
+tac_top,synth_cells,19040
 tac_top,throughput_per_slice,1
-tac_top,timed_endpoints,48575
-tac_top,wire_length_um,705518
+tac_top,timed_endpoints,48581
+tac_top,wire_length_um,707199
