@@ -181,6 +181,10 @@ the design's own bench), equivalence, crossings 7 of 7, the gate-level bench
 (1,896) read as before under their tool rows. The own checks: floorplan,
 scan (17 chains, 1,723 shifts), SLVT, flat timing and ``make ir-top`` (1.23%
 and 1.16%) pass; clock transition and trunk layers fail as in the table.
+``make views-top``, ``views-reports`` and ``views-check`` (the slice's views
+were not written again): only the top's Liberty views fail, on the slices'
+12 scan outputs, 68.6 ps later than sign-off at SS against 41.9 ps allowed;
+the LEF and GDS checks pass.
 
 A reading of the routed top at SS in sign-off's terms put the east column
 from 4 ps before the mean to 26 ps after it, and the spine's configuration
