@@ -98,5 +98,5 @@ for {set round 0} {$round < 20} {incr round} {
 }
 utl::info FLW 965 "$swapped cells swapped to SLVT, worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps."
 
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco_swap.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_swap.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
