@@ -294,14 +294,6 @@ column's north slice.
   both face the spine, and two roots for the top's own sinks nearest it: one
   for the free registers and one for the clock gates. The tree builder
   buffers only the nets below these roots and below the gates.
-- The trunk, from the root to the taps, lies on M6 and M7 from pin to pin.
-  Routed with the other nets, it came down to M4 or M5 for a micron or two
-  where M6 is full round the clock column. So the ECO routes the trunk nets
-  first and on their own (``trunk_route.tcl``), on its global routes, in a
-  copy of the top that holds only the cells and the supply, with M2 to M5
-  blocked beyond ``TOP_TRUNK_PIN_REACH`` (0.8 um) of a trunk pin. While the
-  ECO's detailed routing lays the other nets, the trunk stands as special
-  wiring, which the router keeps clear of (``eco_route.tcl``).
 - Inside a slice the tree runs on M4 and M5.
 
 The tree builder balances each of its nets on its own, so the registers

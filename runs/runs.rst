@@ -815,6 +815,24 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 0
      - top 6,650.8 cells + six slices
+   * - top-a1
+     - 44cd7ae
+     - trial: run clean-12's routed top with the eight trunk nets routed again on M6 and M7 between the other nets' wires (twelve threads), 0 markers; trunk layers pass; ``clock_branch`` 196.1 um, far arm buffer 83.9 ps at SS; not signed off
+     - --
+     - --
+     - --
+     - --
+     - 0 (router)
+     - as clean-12
+   * - clean-13
+     - 36d5353 (top), run clean-12's synthesis to ECO global routing
+     - trial: the trunk routed first on the ECO's global routes and held as special wiring through the ECO's detailed routing (twelve threads), 0 violations; sign-off FAIL on 2 corner-spacing markers at trunk pins (routing, drc); trunk layers pass; clock pins over 50 ps at SS 8, worst 76.7 ps; port skew 40.0 ps; flat timing pass; not kept
+     - top +5.2
+     - 0
+     - top +12.8 (FF aged)
+     - 0
+     - 2
+     - top 6,650.8 cells + six slices
 
 Records of the runs that decided something:
 
@@ -851,3 +869,4 @@ Records of the runs that decided something:
 - ``top_eleventh_route.rst``: why the ``ks_ready`` hold paths are short and the branch mend, the mean that port skew is judged against and the east lead, the ECO's slew repair and its new nets, the column gates' clock, runs clean-8a and clean-8, the trial run clean-9, and run clean-10.
 - ``ring_reset_repair.rst``: the function checks of the ring reset repair, the new case on the previous RTL, and the trial top-y1; run clean-11, which lays out and signs off the repaired RTL, is in ``clean_checkout.rst``.
 - ``top_twelfth_route.rst``: why run clean-11's east column missed port skew against sign-off's mean and its east tap's tree net missed the clock transition, the tree-stage trials top-z0 to top-z3, and run clean-12.
+- ``top_trunk_route.rst``: where run clean-12's trunk nets leave M6, the trunk routed again after the ECO (trial top-a1) and routed first and held through the ECO (run clean-13), neither kept; the slice's sign-off run again.
