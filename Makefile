@@ -313,12 +313,9 @@ $(TOP_STAMPS)/route: $(TOP_STAMPS)/cts FORCE
 	$(call stage_stamp,$(TOP_CONFIG),ROUTING,$< $(wildcard $(TOP_FLOW)/route.tcl) $(TOP_FLOW)/crossing.tcl)
 
 $(TOP_STAMPS)/eco: $(TOP_STAMPS)/route FORCE
-	$(call stage_stamp,$(TOP_CONFIG),ROUTING|ECO,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/hold_branch.tcl $(TOP_FLOW)/crossing.tcl $(ROOT)/flow/common/eco_reroute.tcl)
+	$(call stage_stamp,$(TOP_CONFIG),ROUTING|ECO,$< $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/hold_branch.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/crossing.tcl $(ROOT)/flow/common/eco_reroute.tcl)
 
-$(TOP_STAMPS)/eco_route: $(TOP_STAMPS)/eco FORCE
-	$(call stage_stamp,$(TOP_CONFIG),ROUTING|ECO|TRUNK,$< $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/trunk_route.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/crossing.tcl)
-
-$(TOP_STAMPS)/eco_finish: $(TOP_STAMPS)/eco_route FORCE
+$(TOP_STAMPS)/eco_finish: $(TOP_STAMPS)/eco FORCE
 	$(call stage_stamp,/dev/null,,$< $(SLICE_FLOW)/eco_finish.tcl)
 
 $(TOP_STAMPS)/eco_swap: $(TOP_STAMPS)/eco_finish FORCE
@@ -363,16 +360,10 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # and routed again (eco.tcl, which routes globally with
 # flow/common/eco_reroute.tcl, then eco_route.tcl in a session of its own),
 # filled and extracted by the slice's eco_finish.tcl, and its slew and setup
-# misses are mended by threshold-voltage swaps (eco_swap.tcl). Ahead of the
-# ECO's detailed routing, the clock trunk is routed on its own on M6 and M7
-# (trunk_route.tcl, in a copy of the top), and the router keeps clear of it.
-$(TOP_RESULTS)/5_4_eco_grt.odb: $(TOP_STAMPS)/eco $(TOP_RESULTS)/5_3_fillcell.odb
+# misses are mended by threshold-voltage swaps (eco_swap.tcl).
+$(TOP_RESULTS)/5_4_eco_route.odb: $(TOP_STAMPS)/eco $(TOP_RESULTS)/5_3_fillcell.odb
 	@$(TOP_ORFS) vars >/dev/null
 	$(call top_run,$(TOP_FLOW)/eco.tcl) > $(TOP_WORK)/logs/asap7/tac_top/base/5_4_eco.log
-
-$(TOP_RESULTS)/5_4_eco_route.odb: $(TOP_STAMPS)/eco_route $(TOP_RESULTS)/5_4_eco_grt.odb
-	@$(TOP_ORFS) vars >/dev/null
-	$(call top_run,$(TOP_FLOW)/trunk_route.tcl) > $(TOP_WORK)/logs/asap7/tac_top/base/5_4_trunk_route.log
 	$(call top_run,$(TOP_FLOW)/eco_route.tcl) > $(TOP_WORK)/logs/asap7/tac_top/base/5_4_eco_route.log
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco_finish $(TOP_RESULTS)/5_4_eco_route.odb

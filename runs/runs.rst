@@ -833,6 +833,15 @@ the SRAM rest on its typical-only model and are estimates.
      - 0
      - 2
      - top 6,650.8 cells + six slices
+   * - top-b1
+     - 6af8c29 (ECO routing), 64b7d90 (synthesis to global routing)
+     - trial: a top built for the trial on slice views from the slice's clock-tree database (seven threads), its global routes taken as the ECO's (no ECO repair); the trunk routed first and held as special wiring grown by 20 nm through the detailed routing of the other nets, 1 marker left (a short between a grown ``clock_tap_1`` box and a NAND2's pin access on M2); trunk layers pass; every neighbour of ``clock_branch`` two tracks away, its arm buffers under 50 ps at SS, worst clock pin 61.4 ps; not signed off
+     - --
+     - --
+     - --
+     - --
+     - 1 (router)
+     - --
 
 Records of the runs that decided something:
 
@@ -869,4 +878,4 @@ Records of the runs that decided something:
 - ``top_eleventh_route.rst``: why the ``ks_ready`` hold paths are short and the branch mend, the mean that port skew is judged against and the east lead, the ECO's slew repair and its new nets, the column gates' clock, runs clean-8a and clean-8, the trial run clean-9, and run clean-10.
 - ``ring_reset_repair.rst``: the function checks of the ring reset repair, the new case on the previous RTL, and the trial top-y1; run clean-11, which lays out and signs off the repaired RTL, is in ``clean_checkout.rst``.
 - ``top_twelfth_route.rst``: why run clean-11's east column missed port skew against sign-off's mean and its east tap's tree net missed the clock transition, the tree-stage trials top-z0 to top-z3, and run clean-12.
-- ``top_trunk_route.rst``: where run clean-12's trunk nets leave M6, the trunk routed again after the ECO (trial top-a1) and routed first and held through the ECO (run clean-13), neither kept; the slice's sign-off run again.
+- ``top_trunk_route.rst``: where run clean-12's trunk nets leave M6, the trunk routed again after the ECO (trial top-a1), routed first and held through the ECO (run clean-13), and held grown by 20 nm (trial top-b1), none kept; the slice's sign-off run again.

@@ -135,18 +135,80 @@ reads 76.7 ps although the branch is as long as in run clean-12 and lies on
 M6 alone; the neighbours that the router put on the tracks beside the held
 branch were not read. The views were not written.
 
+Trial top-b1: the held trunk grown by 20 nm
+-------------------------------------------
+
+Commit 6af8c29 takes run clean-13's flow and holds every metal shape of
+the trunk on M2 and above twice while the other nets are routed: as it is,
+and as a box grown by ``TOP_TRUNK_HALO`` (0.02 um) on each side, except
+over a slice (``flow/tac_top/trunk.tcl``). The other nets then keep at
+least 38 nm from a trunk via stack on M2 and M3, against a corner spacing
+of 20 nm. On M6 and M7 a box wider than 32 nm takes the wide metal spacing
+of 72 nm, so the track next to a trunk wire stays empty and the next one
+stays free.
+
+The machine was new and its build folder empty, so the trial ran on a top
+built only to try this: synthesis to global routing at commit 64b7d90 on
+seven threads, with the slice views written from the slice's clock-tree
+database (``4_cts.odb``) while the slice was routed, and that global route
+(``5_1_grt.odb``) taken in place of the ECO's, so it had neither the
+first detailed routing nor the ECO's repair and swaps. ``trunk_route.tcl``
+and ``eco_route.tcl`` of commit 6af8c29 and the slice's ``eco_finish.tcl``
+then ran on it. Its figures therefore show the mechanism, not a layout of
+main.
+
+- The trunk routed in the copy with 0 markers; 405 shapes were grown.
+- The detailed routing of the other nets (2 h 24 min on seven threads)
+  went from 12,092 violations after its first pass to 2 after the
+  fifteenth and 1 after the thirtieth, its last:
+
+  .. code-block:: text
+
+     violation type: Short
+         srcs: net:configuration/_01264_ net:clock_tap_1
+         bbox = (246.9460, 121.9140) - (246.9830, 121.9160) on Layer M2
+
+  ``clock_tap_1`` runs on M2 for 1.6 um between the tap buffer and
+  ``clock_registers_1_buffer/A``, over the NAND2 ``configuration/_10096_``
+  that stands between them, and the grown box covers the access to that
+  cell's B pin. The router could not reach the pin elsewhere.
+- The marker's box reaches 2 nm into the 20 nm growth, so once the trunk
+  is wired again that wire lies 18 nm beside the real ``clock_tap_1``
+  shape, the M2 spacing. The corner rule round the trunk's via stacks was
+  not checked on this database: the router's checker (``drt::check_drc``)
+  wrote no marker there, and none either on a copy with that NAND2 moved
+  54 nm onto its wires, so its reading is not used. Sign-off did not run.
+- The trunk-layer check passes (``clock_branch`` 153.0 um on M6 beyond its
+  stubs).
+- Every net beside ``clock_branch`` on M6 lies 96 nm from it, the second
+  track (``group_seq/net2099`` for 53.1 um the longest). The branch's
+  extracted capacitance is 24.0 fF, 9.9 fF of it to other nets. Its two arm
+  buffers are not among the clock pins over 50 ps at SS. The one trunk net
+  beside another at 32 nm is ``clock_arm_0_1``, next to ``clock_tap_0`` for
+  35.3 um, since the two were routed together in the copy with no rule
+  between them.
+- The clock-transition report reads 10 clock pins over 50 ps at SS, worst
+  61.4 ps (a pad buffer on a register net of tap 1), then five loads of
+  ``clock_tap_0`` and ``clock_tap_2`` (50.0 to 54.1 ps) and four feeds of
+  the west column's gates (50.3 to 52.2 ps). The data pins
+  (4,971 over 80 ps, worst 370.9 ps) are without the ECO's slew repair and
+  swaps and do not compare with a release.
+
 Outcome
 -------
 
-Neither trial meets all of the trunk-layer check, the worst clock pin of
-release 1.4 (74.3 ps) and a clean DRC, so main keeps release 1.6's flow and
-the trunk-layer check stays open. The stages of run clean-13 are at commit
-36d5353 (``flow/tac_top/trunk_route.tcl``, ``trunk.tcl`` and its
-``eco_route.tcl``), and trial top-a1's at commit 44cd7ae; neither is in
-main's build. Next to try: keep the other nets' pin access and wires a
-corner's spacing away from the held trunk's via stacks, and read the
-branch's neighbours on M6.
+No run meets all of the trunk-layer check, the worst clock pin of release
+1.4 (74.3 ps) and a clean DRC, so main keeps release 1.6's flow and the
+trunk-layer check stays open. The stages of trial top-b1 are at commit
+6af8c29, run clean-13's at commit 36d5353 and trial top-a1's at commit
+44cd7ae; none is in main's build. Trial top-b1 shows that the grown trunk
+keeps the branch's neighbours a track away and its arm buffers under 50 ps,
+but its growth must not cover another cell's pin access. Next to try: a
+trunk that rises from its pins at once rather than run on M2 over the
+neighbouring cells (a smaller ``TOP_TRUNK_PIN_REACH``), a spacing rule
+between trunk nets in the copy, and then main's top laid out from synthesis
+with the ECO of commit 6af8c29 and signed off.
 
-The slice's sign-off was run again in this session, at commit b96a8af with
-the slice's unchanged database and views: SIGNOFF OPEN, 27 checks pass, its
-slews alone open (69 pins at SS), and its figures equal run clean-11's.
+The slice's sign-off was run again at commit b96a8af with the slice's
+unchanged database and views: SIGNOFF OPEN, 27 checks pass, its slews alone
+open (69 pins at SS), and its figures equal run clean-11's.

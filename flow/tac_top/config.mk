@@ -174,20 +174,6 @@ export ECO_ROUTE_ITERATIONS = 30
 export ECO_HOLD_BRANCH_MARGIN = 10
 export ECO_HOLD_BRANCH_CELLS  = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
-# TRUNK
-# The trunk nets, routed on their own on M6 and M7 ahead of the ECO's
-# detailed routing (trunk_route.tcl), and the reach (um) round each of their
-# pins in which they may use M2 to M5 for the pin's via stack. The
-# trunk-layer check counts wire below M6 within 1.0 um of a pin as the pin's
-# stub.
-export TOP_TRUNK_NETS      = clock_root clock_trunk_* clock_branch clock_arm_* clock_tap_*
-export TOP_TRUNK_PIN_REACH = 0.8
-# Growth (um) of the trunk's shapes while the other nets are routed
-# (trunk.tcl): at least the corner spacing of M2 and M3 (20 nm), and at most
-# the 24 nm that leaves the second M6 track beside a trunk wire free under
-# the wide metal spacing.
-export TOP_TRUNK_HALO      = 0.02
-
 # FINISHING
 # The slice's GDS comes from the project Makefile. Its SRAMs have no layout.
 export ADDITIONAL_GDS  = $(SLICE_GDS)

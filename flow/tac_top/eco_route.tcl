@@ -1,12 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_grt.odb 5_4_eco_grt.sdc
 
-# The trunk, routed first by trunk_route.tcl, stands as special wiring
-# while the other nets are routed.
-source $::env(TAC_ROOT)/flow/tac_top/trunk.tcl
-set trunk_wires $::env(RESULTS_DIR)/5_4_trunk_wires.tcl
-hold_trunk [ord::get_db_block] $trunk_wires
-
 # DETAILED ROUTING
 # The ECO's detailed routing runs in a session of its own. In the ECO's
 # session, the design that pin access had loaded for the global router still
@@ -26,6 +20,5 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 
   -drc_report_iter_step 5 -verbose 1 {*}$route_args
 source $::env(TAC_ROOT)/flow/tac_top/crossing.tcl
 remove_track_blockages
-release_trunk [ord::get_db_block] $trunk_wires
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_route.sdc
