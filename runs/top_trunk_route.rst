@@ -203,11 +203,15 @@ trunk-layer check stays open. The stages of trial top-b1 are at commit
 6af8c29, run clean-13's at commit 36d5353 and trial top-a1's at commit
 44cd7ae; none is in main's build. Trial top-b1 shows that the grown trunk
 keeps the branch's neighbours a track away and its arm buffers under 50 ps,
-but its growth must not cover another cell's pin access. Next to try: a
-trunk that rises from its pins at once rather than run on M2 over the
-neighbouring cells (a smaller ``TOP_TRUNK_PIN_REACH``), a spacing rule
-between trunk nets in the copy, and then main's top laid out from synthesis
-with the ECO of commit 6af8c29 and signed off.
+but its growth must not cover another cell's pin access. On the same
+copy, the trunk's own routing with ``TOP_TRUNK_PIN_REACH`` at 0.3 um and a
+96 nm spacing rule on M6 and M7 between the trunk nets read 8 markers
+after its first pass and stood at 1 from its second to its sixteenth,
+where it was stopped, so a trunk that rises at its pins is harder for the
+router than the 0.8 um reach (0 after the second pass). Next to try: no
+growth where it would cover another cell's pin, the spacing rule between
+trunk nets, and then main's top laid out from synthesis with the ECO of
+commit 6af8c29 and signed off.
 
 The slice's sign-off was run again at commit b96a8af with the slice's
 unchanged database and views: SIGNOFF OPEN, 27 checks pass, its slews alone
